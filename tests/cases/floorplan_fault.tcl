@@ -1,0 +1,35 @@
+# Faulty placement for the floorplan check
+
+# read the placed design
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/3_place.def
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+
+# move a spectrum pin to the east edge
+place_pin -pin_name spec_valid -layer M4 -force_to_die_boundary \
+  -location [list [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax] + [$die yMin]) / 2 / $dbu}]]
+puts "Fault: spec_valid moved to the east edge"
+
+# turn the westernmost accumulator bank so that its pins face the die edge
+set west ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    if {$west eq "" || [[$inst getBBox] xMin] < [[$west getBBox] xMin]} {
+      set west $inst
+    }
+  }
+}
+set corner [list [[$west getBBox] xMin] [[$west getBBox] yMin]]
+$west setPlacementStatus PLACED
+$west setOrient R0
+$west setLocation {*}$corner
+$west setPlacementStatus FIRM
+puts "Fault: [$west getName] turned to R0"
+
+file mkdir $::env(RESULTS_DIR)/fault
+write_def $::env(RESULTS_DIR)/fault/3_place.def
