@@ -1,0 +1,155 @@
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in it and worked only from the
+requirements and the plan. They worked concrete cases through it and reported only faults that they could show
+with a failing case. The table keeps the result, with the fix now in the specification or the reason for none,
+and the testbench run or model check that covers each finding. Testbench runs are named by their ``+test=``
+value, and cases by their folder in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Only columns p and q were rotated, so rows p and q kept stale values. On a 40-snapshot matrix, a_02 after
+       pivot (0, 1) should be 0.0511 + 0.0342j but stayed 0.128 + 0.024j, and after 8 sweeps the largest
+       eigenvalue was 1.367 instead of 2.084.
+     - high
+     - The conjugate of every rotated entry is written into rows p and q as well, inside the rotation step.
+     - Model check that the matrix is exactly Hermitian after every pivot (``check_float.py``). Run
+       ``eig_compare`` on the cases ``random_hermitian``, ``rank1`` and ``one_source_40db``.
+   * - R2
+     - With a_pp = 0.6, a_qq = 0.2 and ``|a_pq|`` = 0.2 the angle pass saw a vector at 135 degrees, beyond the 99.9
+       degrees that 18 micro-rotations reach, and theta came out 49.9 degrees. About half of all pivots meet this.
+     - high
+     - The angle pass takes ``(|a_qq - a_pp|, sign(a_qq - a_pp) 2 |a_pq|)``, so theta stays between -45 and
+       +45 degrees.
+     - Model check that the off-diagonal norm is below 2^-12 of the matrix norm after 6 sweeps, on a scene whose
+       microphone gains fall (``check_float.py``). Run ``angle_range`` on the case ``angle_range``, in which more than
+       half of the 600 pivots have a_qq < a_pp.
+   * - R3
+     - With a read-to-write latency of 5, word 64 of a bin (bank 0) is written in the cycle in which a snapshot
+       that started one cycle late reads its word 0 from bank 0. Every latency of 5 or more collides after some
+       gap.
+     - high
+     - The products are formed ahead of the read, so only the add follows it and the latency is at most 3. A read
+       of a snapshot or a harvest whose bank is written in that cycle is held, and an assertion fails two
+       accesses to one bank in a cycle.
+     - Run ``snapshot_gaps``, with snapshots 0 to 7 cycles apart and harvests among them, assertions on.
+   * - R4
+     - An 18-bit working word cannot hold a bin's matrix. One source 40 dB above the noise saturated a diagonal
+       entry within the first sweep, and with more range the 15 noise eigenvalues came out between -10 and +16
+       steps, several of them negative.
+     - medium
+     - Working and eigenvector words of 28 bits, set by the word-length study, with the CORDIC kept at 18
+       normalized bits. An eigenvalue at or below 16 working LSBs gives r_k = 0.
+     - Word-length study (``wordlength.py``). Run ``eig_compare`` on the cases ``one_source_40db`` and ``rank1``.
+   * - R5
+     - A core reset after words 0 to 6 of a burst left word 7 to become microphone 0 of every later snapshot.
+       Word 4 of a bin tagged 15 is global word 1,024, which wraps onto bin 0.
+     - high
+     - The word count restarts on every change of tag, cut bursts and tag 15 are dropped with sticky events and
+       a counter, and the channelizer restarts at word 0 after a core reset alone.
+     - Run ``framing``, with cut bursts, tag 15 and a core reset in mid-burst.
+   * - R6
+     - An APB access that raised its request just after ``core_rst_n`` fell waited for an acknowledge that the
+       core in reset never gave. Dropping the request instead let a short reset perform the write and still
+       report an error.
+     - high
+     - The core side of the bridge is reset only by the APB reset and acknowledges with an error flag while the
+       core is in reset, so every request completes and PSLVERR means that the access had no effect.
+     - Runs ``apb_reset`` (core reset at each APB clock phase around an access, and an access in the first cycle
+       after each reset) and ``apb_reset_alone``.
+   * - R7
+     - With ``map_tready`` held low the snapshots kept adding. A coherent pair at 45 degrees clamped a_11 and a_22
+       at full scale while ``|a_12|`` reached 1.2 times it, giving an eigenvalue of -0.2 times full scale.
+     - high
+     - A bin stops taking snapshots at 1,023, which its entries can hold at full scale, and counts the dropped
+       ones. Negative eigenvalues fall under the floor.
+     - Runs ``backpressure`` and ``snapshot_limits``. The case ``rank1``, whose noise eigenvalues are negative in
+       the model.
+   * - R8
+     - Scaling built a bin with nu = 1, nu was written as 4 in mid-map, and map output used 4 for the rest of the
+       bin, which is neither map.
+     - medium
+     - Configuration used by more than one unit is sampled when a bin starts and travels with the bin.
+     - Run ``config_mid_bin`` on the case ``nu_mid_bin``, which writes NU, the grid and the size in mid-map.
+   * - R9
+     - The macros' Liberty already gives 2.69 mW of clock-pin energy and 0.13 mW of leakage, so adding 3 mW on
+       top counted about 5.8 mW for each SRAM and 8.5 mW for a two-port memory with both clocks running.
+     - high
+     - Each macro adds 0.18 mW, so an SRAM clocked every cycle counts 3.0 mW, and the write clock of each
+       two-port memory is gated off except while it is written.
+     - Sign-off power report, macro power compared with 3 mW for each SRAM in the run record.
+   * - R10
+     - The cell limit of 100,000 lets synthesis reach 150,000 cells.
+     - high, not changed
+     - The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by half.
+       The target of about 50,000 cells is tracked by the project's own count at every synthesis.
+     - The first synthesis's count and the choice of L in ``runs/``.
+   * - R11
+     - If the first synthesis gives 40,000 cells at L = 2, raising L to 4 to reach 50,000 adds logic that no
+       target needs.
+     - medium, not changed
+     - L is the sizing parameter and every lane does useful work (27.1, 36.2 and 54.3 images/s at L = 2, 3 and
+       4). The die and the grid are sized after L is set.
+     - The first synthesis's count at L = 2 and the choice of L in ``runs/``.
+
+Review of the changes
+---------------------
+
+The changes made while the specification was written were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The harvest scales each bin by 2^shift to fill the working word. Without a correction, a scene at half
+       amplitude gives the same map as at full amplitude, and the eigenvalues cannot be read in absolute units.
+     - high
+     - The shift travels with the bin, 2^16 shift is subtracted from each map word, and EIG_INFO gives the shift
+       beside the eigenvalues. The floating-point check is defined on the unshifted matrix.
+     - Run ``half_amplitude`` on the case ``half_amplitude`` (map words exactly 131,072 apart). Halving checks of
+       ``check_float.py``.
+   * - C2
+     - The scan flops of the library have no asynchronous reset, so an asynchronously asserted reset cannot reach
+       them, and a reset that arrives close to a clock edge can reach two flops of one state machine in
+       different cycles.
+     - high
+     - Each reset is synchronized, assertion and release alike, by two flops in every domain that it resets, and
+       both clocks run while either reset is asserted. ``test_mode`` takes the resets from their pins.
+     - Runs ``apb_reset`` and ``apb_reset_alone``, also under the four-state simulator.
+   * - C3
+     - SNAPSHOTS = 0 would start bins that hold no snapshot, and a threshold above the cap of 1,023 could never
+       be reached, so no bin would be imaged.
+     - medium
+     - The field is 10 bits wide, so it cannot exceed 1,023, and 0 is used as 1. It resets to 16.
+     - Run ``snapshot_limits``.
+   * - C4
+     - A search that always starts at bin 0 can take a low bin again and again while a higher bin that is ready
+       waits.
+     - medium
+     - The search starts after the last harvested bin, visits the bins cyclically and skips bins with fewer
+       snapshots than SNAPSHOTS.
+     - Run ``bin_order`` on the case ``sparse_bins``, in which bin 5 never has enough snapshots and a high bin
+       must be taken before a low one.
+   * - C5
+     - After reset a bin could start with the reset settings before software had written its own, and a change
+       of MIC_POS or of the grid could land inside a map.
+     - medium
+     - HOLD is set by reset and no bin starts while it is set. STATUS.IDLE and STATUS.HOLD_ACTIVE show when no
+       harvest, solve or map is in progress, and settings are changed only while held and idle.
+     - Every case is loaded under HOLD. Run ``bin_order`` sets HOLD in mid-map and checks that only the bins
+       already started finish.

@@ -1,0 +1,484 @@
+Pomfret-BFE specification
+=========================
+
+Pomfret-BFE forms functional-beamforming maps from the cross-spectral matrices of a 16-microphone array. It takes
+complex spectra from a channelizer, 16 words a snapshot for each of up to 15 frequency bins, adds each snapshot
+into its bin's Hermitian matrix, finds the eigenvalues and eigenvectors of a bin with cyclic complex Jacobi sweeps,
+and streams a map of up to 160 x 120 pixels for that bin. It is one flat block in ASAP7, signed off at 1.0 GHz at
+SS, 0.63 V, 100 C. This document describes the design as built. What you see at the ports and registers is given
+in :doc:`interface`, and each unit has its own section:
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   front_end
+   eigensolver
+   imager
+
+The Jacobi method by 2 x 2 rotations in parallel order, the CORDIC units and the 18-bit word-length study that the
+eigensolver follows are those of "Arquitectura basada en FPGAs para la detección de objetos en movimiento,
+utilizando visión computacional y técnicas PCA", sections 4.2.3.3 to 4.2.3.10.
+
+Design and data flow
+--------------------
+
+Spectrum words enter on the west edge and maps leave on the east edge. The units below run concurrently on the
+core clock, each on a different bin, so that in steady imaging the accumulator takes snapshots, the eigensolver
+solves the next bin and the lanes image the current one at the same time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Unit
+     - Work
+     - Memories
+   * - spectrum input
+     - Takes valid/ready words, counts 16 words a burst, drops tag 15 and cut bursts, and fills one of two
+       snapshot buffers
+     - flops
+   * - accumulator
+     - Adds x x^H of a buffered snapshot into its bin's upper triangle, one 128-bit word (two entries) a cycle, 68
+       words a bin, and chooses the next bin to harvest
+     - 4 x 256x128
+   * - eigensolver (sequencer, CORDIC units, rotation lane)
+     - Harvests one bin with a block-normalizing shift, runs SWEEPS cyclic Jacobi sweeps, and holds the
+       eigenvalues in registers and the eigenvectors in their banks
+     - 2 x 128x64 working, 2 x 128x64 eigenvector
+   * - scaling
+     - Computes r_k = lambda_k^(1/(2 nu)), scales eigenvector k by r_k and writes the lane coefficients
+     - L x 128x64 two-port
+   * - steering
+     - Forms each pixel's 16 steering phasors from MIC_POS and the bin's wavenumber
+     - flops
+   * - projection lanes (L)
+     - Each lane owns ceil(16/L) eigenvectors and accumulates the sum of ``|g^H w_k|^2`` over them
+     - reads its own two-port memory every cycle
+   * - map output
+     - Adds the lane sums, forms nu log2(s) with the shift correction, and streams the map
+     - skid buffer
+   * - APB bridge and registers
+     - APB slave in the APB clock, four-phase handshake into the core clock, register file
+     - flops
+
+A bin goes through the block in this order:
+
+#. Snapshots accumulate in the bin until its count reaches the effective SNAPSHOTS.
+#. When HOLD is 0 and the eigensolver is free, the cyclic search chooses the bin and the accumulator streams its
+   68 words twice. The first pass gives the largest diagonal entry and so the shift, the second writes both
+   triangles into the working banks. The bin's count returns to 0 and its next snapshot restarts the sum. The bin
+   samples SWEEPS, NU, MAP_SIZE, GRID_ORIGIN, GRID_STEP and its WAVENUMBER at this point.
+#. The eigensolver runs SWEEPS sweeps of 120 pivots and then holds the eigenvalues, the eigenvectors and the bin's
+   context.
+#. When the lanes are free, scaling reads the eigenvectors, writes the lane coefficients and releases the
+   eigensolver, which can take the next bin at once.
+#. The lanes and map output stream the map, one pixel-bin every 16 ceil(16/L) cycles.
+
+The lane count L is the parameter ``LANES`` of ``bfe_top`` (2 by default, 2 to 4 accepted) and the only parameter
+that changes the size of the block.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_128x64``, ``rf_128x64``), which is the only module that
+names a macro. The project keeps its own simulation models of the three macros. Each wrapper has a read latency of
+one cycle, and for timing at 1 GHz every SRAM input comes straight from a flop and every read word is captured in
+a flop before any arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 18 50
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - Accumulator banks. Word w of bin b is global word 68 b + w, in bank (68 b + w) mod 4. The 15 bins use
+       1,020 of the 1,024 words.
+   * - fakeram7_128x64
+     - 4
+     - 16.72 x 21.6
+     - Working banks 0 and 1, eigenvector banks 0 and 1. Entry (row r, column slot c) is in bank c div 8 at
+       address (c mod 8) 16 + r.
+   * - fakeregfile_128x64
+     - L
+     - 8.36 x 33.6
+     - Lane coefficients, written between bins, read every cycle while a map is produced. The write clock is
+       gated off except while the memory is written.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - every unit, the register file and the core side of the APB bridge
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - the APB side of the bridge
+
+Each reset pin is synchronized by two flops into every clock domain that it resets, and the synchronizer passes
+both its assertion and its release, so every flop of the block sees a synchronous reset. No flop has an
+asynchronous reset, because the scan flops of the library have none. There are three synchronizers:
+``core_rst_n`` into ``core_clk``, ``apb_rst_n`` into ``apb_clk``, and ``apb_rst_n`` into ``core_clk`` for the core
+side of the bridge, which ``core_rst_n`` never resets. Because the reset is sampled, both clocks must run while
+either reset is asserted. Control registers reset synchronously and datapath registers have no reset. In scan test
+(``test_mode`` = 1) each synchronizer is bypassed and its reset comes from the pin. The effects of each reset at the
+ports, and the minimum reset length, are given in :doc:`interface`.
+
+APB accesses cross into ``core_clk`` by a four-phase request and acknowledge handshake. Address and write data are
+held in ``apb_clk`` flops and qualified by the synchronized request, and read data is held in ``core_clk`` flops
+and qualified by the synchronized acknowledge. While the core is in reset the core side acknowledges every request
+with an error flag and does nothing, so a raised request always completes and PSLVERR means that the access had no
+effect. Scan chains never mix the two clock domains.
+
+Numbers
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Sample x_i
+     - 18-bit signed, Q1.17
+     - Real and imaginary parts of ``spec_data``
+   * - Accumulator entry a_ij
+     - 32-bit signed, real and imaginary
+     - Sum over the snapshots of the term (x_i conj(x_j) + 2^13) >>> 14, each part formed from the exact products of
+       the 18-bit integers and rounded to nearest. One LSB is 2^-20 in units of full-scale power.
+   * - Shift s
+     - 6-bit signed, -10 to +20
+     - Chosen so that the largest diagonal entry d lies in [2^20, 2^21) after scaling, s = 21 - bits(d), and 0
+       when d = 0
+   * - Working entry
+     - 28-bit signed, real and imaginary
+     - a_ij 2^s, shifted left, or arithmetically right (floor) for a negative shift
+   * - Eigenvector element
+     - 28-bit signed, Q2.26
+     - Identity at the harvest
+   * - Eigenvalue lambda_k
+     - 28-bit signed
+     - Real part of diagonal slot k after the sweeps, in working LSBs
+   * - Exponent nu
+     - 8-bit unsigned, 1 to 255
+     - Sampled from NU
+   * - Map word
+     - 32-bit signed
+     - 2^16 per unit of nu log2(s), that is 2^16 per 3.01 dB
+
+The eigenvalue floor is 16 working LSBs. An eigenvalue at or below it, negative ones included, gives r_k = 0 and
+drops out of the map. With w_k = r_k v_k and g the steering vector of a pixel (unit-magnitude phasors), the power
+of the pixel is s = sum over k of ``|g^H w_k|^2``, and its map word is
+
+    round(2^16 nu log2(s)) + (exponent correction) - 2^16 shift
+
+saturated to 32 bits, with s = 0 giving 0x8000_0000. The exponent correction undoes the fixed-point scaling inside
+the imager, and the last term undoes the harvest shift. Because lambda_k^(1/nu) scales by 2^(s/nu) when the matrix
+scales by 2^s, the shift term does not depend on nu, and the map has the absolute level of the unshifted matrix in
+accumulator units. Halving every sample therefore lowers every map word by 2 2^16 = 131,072. The imager section
+defines the steering phase, the exponent correction and every rounding.
+
+Bin scheduling
+--------------
+
+SNAPSHOTS resets to 16. Its field is 10 bits wide, so the threshold can never exceed the cap of 1023 snapshots, and a
+value of 0 is used as 1, so a bin can always be imaged. When HOLD is 0 and the eigensolver can take a bin, the search visits the bins cyclically,
+starting after the last harvested bin (bin 0 after reset), and takes the first bin whose count is at least the
+effective SNAPSHOTS. Bins with too few snapshots are skipped and go on accumulating. HOLD is set by reset, and
+STATUS.IDLE shows when no harvest, solve or map is in progress. Change settings that must apply to whole images,
+and MIC_POS, only while HOLD is set and STATUS.IDLE is 1.
+
+A bin stops taking snapshots at a count of 1023. The largest term is (2^35 + 2^13) >>> 14 = 2^21, and 1023 terms sum to less
+than 2^31, so no entry can overflow, however long the map port is held off.
+
+Eigensolver
+-----------
+
+Pivots run one at a time, 120 to a sweep, in a fixed program derived from the round-robin (parallel) order of the
+reference, so that every pair of matrix columns meets exactly once per sweep. The matrix is kept in slot order, and
+the exchange bit of each pivot writes the rotated columns to swapped slots, so that p always lies in working bank 0
+and q in bank 1. For each pivot:
+
+#. A vectoring CORDIC pass on a_pq gives its phase phi and magnitude.
+#. A second vectoring pass on ``(|a_qq - a_pp|, sign(a_qq - a_pp) 2 |a_pq|)`` gives 2 theta, so that theta stays
+   between -45 and +45 degrees whatever the order of a_pp and a_qq.
+#. Rotation passes give the rotation coefficients from theta and phi.
+#. The rotation lane rotates columns p and q of the working and eigenvector matrices and writes the conjugate of
+   every rotated working entry into rows p and q, so the stored matrix stays Hermitian.
+#. The pivot block is formed from the rotated columns with the same coefficients. Its off-diagonal entry keeps the
+   small value that the rotation leaves instead of being forced to zero (see Word length).
+
+The CORDIC units work on 18-bit inputs normalized with two guard bits, with 18 micro-rotations, as in the
+reference's word-length study. The working and eigenvector words are 28 bits, within the 32 bits of each part of
+a memory word. After SWEEPS sweeps the eigenvalue of slot k is the real part of a_kk, and eigenvector k is column
+slot k of V.
+
+Floorplan and power grid
+------------------------
+
+The die is a 3:2 rectangle, wider east to west, sized so that cells and macros fill 52% of the core. The macros
+are placed by the data flow:
+
+* The four accumulator banks stand in the west, next to the spectrum pins, with their pins facing the accumulator
+  datapath.
+* The four eigensolver banks lie in the middle near the north edge, in two columns around the rotation lane.
+* The lane memories, the steering generator, the lanes and map output lie in the east, next to the map pins.
+* The register file and the APB bridge sit at the south edge, next to the APB and test pins.
+
+No macro pin faces the die edge or the back of another macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - ``spec_valid``, ``spec_ready``, ``spec_data``, ``spec_bin``
+     - 42
+   * - East
+     - ``map_tvalid``, ``map_tready``, ``map_tdata``, ``map_tlast``, ``map_tuser``
+     - 40
+   * - South
+     - APB, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, clocks and resets
+     - 119
+
+Signals use M1 to M7. One third of the M7 tracks is left to the top's camera and DRAM buses as evenly spaced
+vertical bands of M7 routing blockage, which appear as gaps in the M7 obstruction of the block's LEF. M8 and M9
+carry only the power grid. Supply enters from package bumps at a 50 um pitch over the block, VDD and VSS
+alternating in a checkerboard, and the bump map is delivered with the block. The grid runs from the bumps on M9
+through M8, M7, M6 and M5 straps down to the M1 and M2 rails, with M5 straps over the macros' M4 supply pins.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - Core area
+     - (6,300 um^2 of cells + 7,625 um^2 of macros) / 0.52 = 26,780 um^2, at 3:2 the sides are sqrt(1.5 x 26,780)
+       and sqrt(26,780 / 1.5)
+     - about 200 x 134 um
+   * - Macro area
+     - 4 x 16.72 x 84.0 + 4 x 16.72 x 21.6 + 2 x 8.36 x 33.6 at L = 2
+     - 7,625 um^2
+   * - Bumps
+     - A 50 um grid over about 200 x 134 um
+     - 4 columns by 3 rows, six bumps of each supply
+   * - Pixel-bin
+     - 16 ceil(16/L) cycles
+     - 128, 96, 64 cycles at L = 2, 3, 4
+   * - Imaging rate
+     - 10^9 / (160 x 120 pixels x 15 bins x pixel-bin cycles)
+     - 27.1, 36.2, 54.3 images/s at L = 2, 3, 4, against 25 required
+   * - Map of one bin
+     - 19,200 pixels x 128 cycles at L = 2
+     - 2,457,600 cycles
+   * - Pivot
+     - Planned as 3 (read) + 10 (phase) + 10 (angle) + 10 (sine and cosine) + 68 (rotation lane) + 2
+       (write-back) = 103 cycles. As built, the lane also forms the pivot block and its remainder (67 operations),
+       and the steps are given in :doc:`eigensolver`.
+     - 105 of 112 cycles, 7 in reserve
+   * - Solve of one bin
+     - SWEEPS x 120 pivots x 106 cycles (a pivot and the cycle before the next one starts), 6 sweeps
+     - 76,320 cycles, 3% of a full map at L = 2
+   * - Working word range
+     - largest eigenvalue at most the trace, 16 d < 2^25, times the CORDIC gain 1.65
+     - below 2^26, so 28 bits leave one spare bit
+   * - Static IR drop
+     - 3% at 1.25 times the workload's power, and the drop is linear in the current
+     - 2.4% per rail at the workload
+   * - SRAM power
+     - 3 mW for each SRAM accessed every cycle, of which the macros' Liberty gives 2.69 mW of clock-pin energy at
+       1 GHz and 0.13 mW of leakage
+     - 0.18 mW added to each macro
+
+The testbench's sustained run measures both figures (``FIGURE pixel_bin_cycles`` and ``FIGURE pivot_cycles``) and
+gives 128.0 cycles a pixel-bin and a longest pivot of 105 cycles on the RTL. An assertion fails any pivot over 112
+cycles, and every pipeline stage added to the pivot loop for timing is charged to its 7-cycle reserve.
+
+Word length
+-----------
+
+The word-length study (``model/wordlength.py``) runs the bit-exact eigensolver model at working widths of 20 to 30
+bits. At each width the harvest keeps the largest diagonal entry 7 bits below the top of the word, as the 28-bit
+design does, so that eigenvalues up to 16 times the largest diagonal entry with the CORDIC gain always fit and a
+narrower word loses resolution at the bottom. It compares the eigenvalues and a 12 x 9 map at nu = 4 with floating
+point on the same matrix, for one source 40 dB above the noise (64 snapshots at half of full scale) and for a rank-1
+matrix (4 noise-free snapshots near full scale, largest eigenvalue 16 times the largest diagonal entry). A width
+meets the tolerances when every noise eigenvalue lies within 10% of their mean, no noise eigenvalue falls to the
+floor unless it does so in floating point at the 28-bit floor, the rank-1 noise eigenvalues stay at or below the
+floor, the largest eigenvalue is within 2^-10, and the map is within 0.25 dB over the 40 dB below its peak. The
+results for the one-source scene are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width (bits)
+     - Mean noise eigenvalue (LSB)
+     - Largest noise error (LSB)
+     - Noise eigenvalues at the floor
+     - Map error at nu = 4 (dB)
+     - Result
+   * - 20
+     - 0.8
+     - 11.4
+     - 15 of 15
+     - 6.62
+     - misses
+   * - 24
+     - 12.7
+     - 8.6
+     - 10 of 15
+     - 5.43
+     - misses
+   * - 26
+     - 50.7
+     - 5.1
+     - 1 of 15
+     - 1.90
+     - misses
+   * - 28
+     - 202.8
+     - 5.3
+     - 0 of 15
+     - 0.059
+     - meets
+   * - 30
+     - 811.1
+     - 5.6
+     - 0 of 15
+     - 0.009
+     - meets
+
+The rounding of the eigensolver leaves an error of up to about 14 LSBs in each noise eigenvalue whatever the width,
+so the width sets how far the noise eigenvalues of a 40 dB scene stand above that error. At 28 bits they stand about
+200 LSBs high, and at 26 bits or less some of them fall to the floor and the map loses its noise floor. The largest
+eigenvalue is within 33 ppm at every width. The rank-1 case meets the tolerances from 20 to 28 bits, because its
+noise eigenvalues belong at zero. At 30 bits one of them rises above the 16-LSB floor, so the floor would have to
+grow with a wider word. The design uses 28 bits.
+
+The study also shows why the pivot's off-diagonal entry is written back. The angle from an 18-bit CORDIC is good to
+about 2^-16, so after a pivot between a large and a small diagonal entry the entry a_pq still holds about 2^-16 of
+their difference. Forcing it to zero changes the matrix by that amount. With a forced zero the noise eigenvalues of
+the one-source scene moved by up to 338 LSBs at 28 bits, the map missed by 1.2 to 5.3 dB at every width from 24 to
+30 bits, and up to 7 rank-1 noise eigenvalues rose above the floor. Written back, the entry is removed by later
+pivots like any other.
+
+Reference model and tolerances
+------------------------------
+
+The bit-exact model (``model/bfe``) defines every rounding. Its block-level part takes register writes and spectrum
+words, frames, accumulates, chooses bins, harvests, solves and images, and returns for each harvested bin the bin,
+its shift, the 16 eigenvalues and the map words. ``model/gen_vectors.py`` writes the testbench's cases from it.
+``model/reference.py`` computes the same quantities in floating point from the exact cross-spectral matrix of the
+samples, without the accumulator's truncation, and ``model/check_float.py`` holds the model to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Tolerance
+   * - Eigenvalues
+     - Within 2^-10 of the largest eigenvalue, after scaling by 2^-shift
+   * - Map words
+     - Within 0.25 dB, each map clamped at 40 dB below the peak of the reference map
+   * - Shift
+     - Equal to the shift of the reference matrix
+   * - Convergence
+     - Off-diagonal norm below 2^-12 of the matrix norm after 6 sweeps
+   * - Hermitian matrix
+     - Working matrix exactly Hermitian after every pivot
+   * - Halving every sample, samples multiples of 2^8
+     - Every map word exactly 131,072 lower and the shift larger by 2, because the accumulator is exact in both
+   * - Halving every sample, any even samples
+     - Every map word 131,072 lower within 0.5 dB, the sum of the tolerances of the two maps
+
+The eigenvalue check catches gross faults. The noise eigenvalues lie far below 2^-10 of the largest, and the map
+check at nu > 1 and the word-length study hold them. The check also splits each map error between the accumulator
+(truncated against exact matrix), the eigensolver (its eigenvalues and eigenvectors against floating point on the
+accumulated matrix) and the imager (map words against floating point on the model's eigenvectors). Seven scenes are
+run with 6 sweeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - nu
+     - Eigenvalue error
+     - Map error (dB)
+     - Accumulator / eigensolver / imager (dB)
+     - Result
+   * - One source, 40 dB, half of full scale
+     - 1
+     - 2.7e-5
+     - 0.010
+     - 0.006 / 0.005 / 0.002
+     - pass
+   * - One source, 40 dB, half of full scale
+     - 3
+     - 1.4e-5
+     - 0.433
+     - 0.321 / 0.112 / 0.001
+     - miss
+   * - Two sources
+     - 2
+     - 6.8e-5
+     - 0.280
+     - 0.276 / 0.037 / 0.001
+     - miss
+   * - Rank 1
+     - 1
+     - 2.6e-5
+     - 0.006
+     - 0.000 / 0.007 / 0.001
+     - pass
+   * - Pivots with a_qq < a_pp
+     - 2
+     - 1.1e-4
+     - 0.005
+     - 0.005 / 0.004 / 0.000
+     - pass
+   * - Random Hermitian
+     - 2
+     - 2.1e-4
+     - 0.006
+     - 0.001 / 0.006 / 0.000
+     - pass
+   * - One source, 40 dB, 1/8 of full scale
+     - 1
+     - 5.3e-5
+     - 0.025
+     - 0.026 / 0.011 / 0.002
+     - pass
+
+Every scene converges to an off-diagonal norm between 5e-5 and 1.2e-4 and stays Hermitian. The halving checks pass
+exactly at nu = 1 and 4 with samples in steps of 2^8, and within 0.011 dB at nu = 1 and 0.307 dB at nu = 4 with any
+even samples.
+
+The two misses come from the accumulator's truncation. Each term is shifted with floor, so every entry of a bin's
+matrix is biased by about -1/2 LSB a snapshot. The bias is the same in every entry, so it lowers one eigenvalue by
+about 8 LSBs a snapshot, which is 30% of a noise eigenvalue of the one-source scene. At nu = 1 the map hardly
+depends on the noise eigenvalues, but at nu = 2 and above it does. Rounding the term instead (adding 2^13 to the
+exact sum before the shift) removes the bias, and the model then meets every tolerance, with map errors of at most
+0.103 dB. This change is open.
