@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Eigensolver unit test vectors from the reference model."""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+REPO = pathlib.Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(REPO / "model"))
+
+from bfe import eigen  # noqa: E402
+from check_eigen import source_snapshots, words_from_covariance, words_from_snapshots  # noqa: E402
+
+
+def build_cases():
+    """(name, sweeps, words) of each case, kept short for the simulators."""
+    rng = np.random.default_rng(77)
+    cases = []
+
+    x = rng.standard_normal((eigen.SIZE, 24)) + 1j * rng.standard_normal((eigen.SIZE, 24))
+    cases.append(("random", 2, words_from_covariance(x @ x.conj().T, 6e8)))
+    cases.append(("source_40db", 1, words_from_snapshots(source_snapshots(rng, 48, 2.0 ** 16, 40.0))))
+    steering = np.exp(2j * np.pi * rng.uniform(size=eigen.SIZE))
+    cases.append(("rank_one", 1, words_from_covariance(np.outer(steering, steering.conj()), 2e5)))
+    noise = rng.standard_normal((eigen.SIZE, eigen.SIZE)) + 1j * rng.standard_normal((eigen.SIZE, eigen.SIZE))
+    falling = np.diag(np.linspace(16.0, 1.0, eigen.SIZE)) + 0.05 * (noise + noise.conj().T)
+    cases.append(("falling_small", 1, words_from_covariance(falling, 900.0)))
+    cases.append(("zero", 1, [0] * eigen.WORDS_PER_BIN))
+    x = rng.standard_normal((eigen.SIZE, 30)) + 1j * rng.standard_normal((eigen.SIZE, 30))
+    cases.append(("random_six_sweeps", 6, words_from_covariance(x @ x.conj().T, 2.0e9)))
+    cases.append(("source_six_sweeps", 6, words_from_snapshots(source_snapshots(rng, 1023, 2.0 ** 16, 40.0))))
+    dim = np.diag(rng.uniform(1.0, 3.0, eigen.SIZE)) + 0.1 * (noise + noise.conj().T)
+    cases.append(("dim", 2, words_from_covariance(dim.astype(complex), 3.0)))
+    return cases
+
+
+def expected_lines(sweeps, words):
+    """Sweeps and shift, 16 eigenvalues, then eigenvector words by {slot, mic}."""
+    shift, work = eigen.harvest(words)
+    values, vectors, _ = eigen.solve(work, sweeps)
+    lines = [f"{sweeps:08x}{shift & 0xFFFFFFFF:08x}"]
+    lines += [f"{value & 0xFFFFFFFFFFFFFFFF:016x}" for value in values]
+    for slot in range(eigen.SIZE):
+        for mic in range(eigen.SIZE):
+            re, im = vectors[mic][slot]
+            lines.append(f"{re & 0xFFFFFFFF:08x}{im & 0xFFFFFFFF:08x}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=pathlib.Path, default=REPO / "build" / "eigen" / "vectors")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    cases = build_cases()
+    for index, (name, sweeps, words) in enumerate(cases):
+        (args.out / f"words_{index}.hex").write_text("".join(f"{word:032x}\n" for word in words))
+        (args.out / f"expect_{index}.hex").write_text("\n".join(expected_lines(sweeps, words)) + "\n")
+        print(f"gen_eigen_vectors: case {index} {name}, {sweeps} sweeps")
+    (args.out / "cases.hex").write_text(f"{len(cases):08x}\n")
+    print(f"gen_eigen_vectors: {len(cases)} cases in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,280 @@
+// Imager unit testbench
+`timescale 1ns / 1ps
+
+module imager_tb;
+
+  parameter int LANES = 2;
+
+  localparam int MAX_BINS = 32;
+  localparam int MAX_WORDS = 8192;
+  localparam int TIMEOUT = 2_000_000;
+
+  logic              clk = 1'b0;
+  logic              rst_n = 1'b0;
+  logic              eig_done = 1'b0;
+  logic [16*28-1:0]  eig_values = '0;
+  bfe_pkg::bin_ctx_t eig_ctx = '0;
+  logic              vec_rd_en;
+  logic [7:0]        vec_rd_addr;
+  logic [63:0]       vec_rd_data;
+  logic              eig_release;
+  logic [16*32-1:0]  mic_pos;
+  logic              map_tvalid;
+  logic              map_tready = 1'b0;
+  logic [31:0]       map_tdata;
+  logic              map_tlast;
+  logic [4:0]        map_tuser;
+  logic              busy;
+  logic              map_done;
+
+  logic [116:0] ctx_mem [MAX_BINS];
+  logic [27:0]  eig_mem [16*MAX_BINS];
+  logic [63:0]  vec_mem [256*MAX_BINS];
+  logic [37:0]  expect_mem [MAX_WORDS];
+  logic [31:0]  mic_mem [16];
+  logic [31:0]  count_mem [2];
+
+  int bin_count;
+  int word_count;
+  int current_bin = 0;
+  int received = 0;
+  int errors = 0;
+  int maps_done = 0;
+  int stall_percent = 0;
+  int reset_after = 0;
+  int stall_left = 0;
+  int burst = 40;
+  int stalled_beats = 0;
+  int lane_stalls = 0;
+  int cycle = 0;
+  int last_transfer = 0;
+  int interval_min = 1 << 30;
+  int interval_max = 0;
+  int last_start = 0;
+  int issue_min = 1 << 30;
+  int issue_max = 0;
+  logic map_first = 1'b1;
+  int scale_begin = 0;
+  int final_read = 0;
+  int latency_max = 0;
+  string folder;
+
+  logic [63:0] vec_stage;
+  logic        held_valid = 1'b0;
+  logic        reset_seen = 1'b0;
+  logic [37:0] held_beat;
+
+  always #0.5 clk = !clk;
+
+  imager #(
+    .LANES (LANES)
+  ) dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (1'b0),
+    .eig_done    (eig_done),
+    .eig_values  (eig_values),
+    .eig_ctx     (eig_ctx),
+    .vec_rd_en   (vec_rd_en),
+    .vec_rd_addr (vec_rd_addr),
+    .vec_rd_data (vec_rd_data),
+    .eig_release (eig_release),
+    .mic_pos     (mic_pos),
+    .map_tvalid  (map_tvalid),
+    .map_tready  (map_tready),
+    .map_tdata   (map_tdata),
+    .map_tlast   (map_tlast),
+    .map_tuser   (map_tuser),
+    .busy        (busy),
+    .map_done    (map_done)
+  );
+
+  // answer eigenvector reads two cycles later
+  always @(posedge clk) begin
+    vec_stage <= vec_rd_en ? vec_mem[256*current_bin + int'(vec_rd_addr)] : {16{4'hD}};
+    vec_rd_data <= vec_stage;
+    if (rst_n && vec_rd_en && !eig_done) begin
+      $error("imager_tb: eigenvector read while eig_done is low");
+      errors++;
+    end
+  end
+
+  // stall the stream in random bursts
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (stall_left > 0) begin
+      stall_left <= stall_left - 1;
+      map_tready <= 1'b0;
+    end else if ($urandom_range(99) < stall_percent) begin
+      stall_left <= $urandom_range(burst);
+      map_tready <= 1'b0;
+    end else begin
+      map_tready <= 1'b1;
+    end
+  end
+
+  // compare every transferred word with the model
+  always @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (!rst_n) begin
+      received <= 0;
+      maps_done <= 0;
+      held_valid <= 1'b0;
+      if (map_tvalid && reset_seen) begin
+        $error("imager_tb: map_tvalid high in reset");
+        errors++;
+      end
+    end else begin
+      if (held_valid && (!map_tvalid || {map_tuser, map_tlast, map_tdata} != held_beat)) begin
+        $error("imager_tb: stalled beat changed or dropped");
+        errors++;
+      end
+      held_valid <= map_tvalid && !map_tready;
+      if (map_tvalid && !map_tready) begin
+        stalled_beats <= stalled_beats + 1;
+      end
+      held_beat <= {map_tuser, map_tlast, map_tdata};
+      if (map_tvalid && map_tready) begin
+        if (received >= word_count) begin
+          $error("imager_tb: extra map word %08x", map_tdata);
+          errors++;
+        end else if ({map_tuser, map_tlast, map_tdata} != expect_mem[received]) begin
+          $error("imager_tb: word %0d is user %02x last %0d data %08x, model has user %02x last %0d data %08x",
+                 received, map_tuser, map_tlast, map_tdata, expect_mem[received][37:33],
+                 expect_mem[received][32], expect_mem[received][31:0]);
+          errors++;
+        end
+        if (stall_percent == 0 && !map_tuser[0]) begin
+          interval_min <= (cycle - last_transfer < interval_min) ? cycle - last_transfer : interval_min;
+          interval_max <= (cycle - last_transfer > interval_max) ? cycle - last_transfer : interval_max;
+        end
+        last_transfer <= cycle;
+        received <= received + 1;
+      end
+      if (map_done) begin
+        maps_done <= maps_done + 1;
+        $display("imager_tb: map %0d done at cycle %0d, %0d words so far", maps_done, cycle, received);
+      end
+    end
+  end
+
+  // measure the pixel-bin period at the lanes
+  always @(posedge clk) begin
+    if (rst_n && dut.issuing && !dut.issue_enable && dut.next_ready && dut.outstanding == 3'd4) begin
+      lane_stalls <= lane_stalls + 1;
+    end
+    if (dut.scale_start) begin
+      scale_begin <= cycle;
+    end
+    if (dut.scale_done) begin
+      $display("imager_tb: scaling took %0d cycles", cycle - scale_begin);
+    end
+    if (dut.read_enable && dut.read_address == 7'(16 * ((16 + LANES - 1) / LANES) - 1)) begin
+      final_read <= cycle;
+    end
+    if (stall_percent == 0 && map_tvalid && map_tready && cycle - final_read > latency_max) begin
+      latency_max <= cycle - final_read;
+    end
+    if (dut.map_start) begin
+      map_first <= 1'b1;
+    end else if (rst_n && dut.start_pixel) begin
+      if (!map_first) begin
+        issue_min <= (cycle - last_start < issue_min) ? cycle - last_start : issue_min;
+        issue_max <= (cycle - last_start > issue_max) ? cycle - last_start : issue_max;
+      end
+      map_first <= 1'b0;
+      last_start <= cycle;
+    end
+  end
+
+  // present one bin as the eigensolver does
+  task automatic present(input int bin_index);
+    current_bin = bin_index;
+    eig_ctx <= ctx_mem[bin_index];
+    for (int k = 0; k < 16; k++) begin
+      eig_values[28*k +: 28] <= eig_mem[16*bin_index + k];
+    end
+    eig_done <= 1'b1;
+    @(posedge clk);
+    while (!eig_release) begin
+      @(posedge clk);
+    end
+    eig_done <= 1'b0;
+    eig_values <= {14{32'hA5C3_0F96}};
+    eig_ctx <= 117'({4{32'h5A3C_F069}});
+  endtask
+
+  initial begin
+    if (!$value$plusargs("folder=%s", folder)) begin
+      folder = "build/imager";
+    end
+    void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("reset_after=%d", reset_after));
+    void'($value$plusargs("burst=%d", burst));
+    $readmemh({folder, "/imager_count.hex"}, count_mem);
+    $readmemh({folder, "/imager_ctx.hex"}, ctx_mem);
+    $readmemh({folder, "/imager_eig.hex"}, eig_mem);
+    $readmemh({folder, "/imager_vec.hex"}, vec_mem);
+    $readmemh({folder, "/imager_expect.hex"}, expect_mem);
+    $readmemh({folder, "/imager_mic.hex"}, mic_mem);
+    bin_count = int'(count_mem[0]);
+    word_count = int'(count_mem[1]);
+    for (int i = 0; i < 16; i++) begin
+      mic_pos[32*i +: 32] = mic_mem[i];
+    end
+    $display("imager_tb: LANES %0d, %0d bins, %0d words, stall %0d%%", LANES, bin_count, word_count, stall_percent);
+
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+
+    // reset in mid-map, then start again from the first bin
+    if (reset_after > 0) begin
+      present(0);
+      while (received < reset_after) begin
+        @(posedge clk);
+      end
+      $display("imager_tb: reset after %0d words at cycle %0d", received, cycle);
+      rst_n <= 1'b0;
+      repeat (3) @(posedge clk);
+      rst_n <= 1'b1;
+    end
+
+    // present the bin_count with short gaps, so scaling meets a running map
+    for (int b = 0; b < bin_count; b++) begin
+      present(b);
+      $display("imager_tb: bin %0d released at cycle %0d", b, cycle);
+      repeat ($urandom_range(200)) @(posedge clk);
+    end
+  end
+
+  // finish when every word has arrived
+  initial begin
+    wait (rst_n);
+    while (cycle < TIMEOUT && !(received == word_count && maps_done >= bin_count && !busy)) begin
+      @(posedge clk);
+    end
+    repeat (50) @(posedge clk);
+    if (cycle >= TIMEOUT) begin
+      $error("imager_tb: timeout with %0d of %0d word_count", received, word_count);
+      errors++;
+    end
+    if (maps_done != bin_count) begin
+      $error("imager_tb: %0d map_done pulses for %0d maps", maps_done, bin_count);
+      errors++;
+    end
+    if (stall_percent == 0) begin
+      $display("imager_tb: pixel-bin cycles %0d to %0d between pixel starts, %0d to %0d between words of a map",
+               issue_min, issue_max, interval_min, interval_max);
+      $display("imager_tb: at most %0d cycles from the last read of a pixel to its word", latency_max);
+    end
+    $display("imager_tb: %0d cycles with a beat stalled, %0d cycles with the lanes held by back-pressure",
+             stalled_beats, lane_stalls);
+    if (errors == 0) begin
+      $display("imager_tb: PASS, %0d words match the model", received);
+      $finish;
+    end else begin
+      $fatal(1, "imager_tb: FAIL, %0d errors", errors);
+    end
+  end
+
+endmodule
