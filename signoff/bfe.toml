@@ -1,0 +1,78 @@
+include = "signoff/bfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bfe_top.synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# scan data pins in functional mode: the chains stand still, so the shift budget
+# of 40% of the period is kept on the core and APB clocks
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has the ports but no chains"
+
+[power]
+workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+reason = "the APB request enters core_clk through the responder's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.address", "u_apb_bridge.write", "u_apb_bridge.write_data"]
+reason = "address and write data are held in apb_clk flops while the request is high, and core_clk takes them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_responder.acknowledge"]
+reason = "the acknowledge enters apb_clk through the bridge's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.u_responder.read_data", "u_apb_bridge.u_responder.error"]
+reason = "read data and the error flag are held in core_clk flops while the acknowledge is high, and apb_clk takes them only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset pin feeds only two-flop synchronizers, one per receiving clock, which assert and release it in that clock"
