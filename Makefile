@@ -1,0 +1,109 @@
+# Pomfret-BFE build
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export SYNTH_NETLIST
+OPENROAD_BIN ?= openroad
+export RESULTS_DIR := build/flow
+LOGS := $(RESULTS_DIR)/logs
+STAMPS := $(RESULTS_DIR)/stamps
+FLOW_VARS := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/config.mk)
+FLOW_SETTINGS := $(foreach name,$(FLOW_VARS),$(name)=$($(name)))
+
+RTL_FILES := $(wildcard rtl/*.sv)
+FLOORPLAN_DEF := $(RESULTS_DIR)/2_1_floorplan.def
+PDN_ODB := $(RESULTS_DIR)/2_2_pdn.odb
+PLACED_ODB := $(RESULTS_DIR)/3_place.odb
+PLACED_DEF := $(RESULTS_DIR)/3_place.def
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-fault early picture bench model FORCE
+.DELETE_ON_ERROR:
+
+all: check-floorplan
+
+# Write a stamp only when the hash of its inputs and settings changes, so that a stage
+# reruns on a change of content and never on a touched date.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(1); echo '$(FLOW_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one stage script, keep its log and show its progress lines
+define run_stage
+	$(PNR_EXE) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log | { grep -E '^(Floorplan|Power grid|Scan|Placement|Timing)|ERROR|^Error' || true; }
+endef
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) $(wildcard tools/synth.tcl) $(TOOLS_MK))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	$(SYNTH_CMD)
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan, taps, pins and the M7 reservation
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) $(wildcard constraints/*.sdc) flow/config.mk flow/load.tcl flow/floorplan.tcl flow/pins.tcl)
+
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
+	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
+
+# bump map for the die
+$(BUMP_FILE): $(FLOORPLAN_DEF) scripts/make_bumps.tcl
+	tclsh scripts/make_bumps.tcl $(FLOORPLAN_DEF) $(BUMP_PITCH) $(BUMP_PAD) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# power grid
+$(STAMPS)/pdn.sha: $(FLOORPLAN_DEF) $(BUMP_FILE) FORCE
+	$(call stamp,$(RESULTS_DIR)/2_1_floorplan.odb $(BUMP_FILE) flow/config.mk flow/load.tcl flow/pdn.tcl)
+
+$(PDN_ODB): $(STAMPS)/pdn.sha
+	$(call run_stage,flow/pdn.tcl,2_2_pdn)
+
+floorplan: $(PDN_ODB)
+
+# scan, placement and repair
+$(STAMPS)/place.sha: $(PDN_ODB) FORCE
+	$(call stamp,$(PDN_ODB) $(SDC_FILE) $(wildcard constraints/*.sdc) flow/config.mk flow/load.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl)
+
+$(PLACED_ODB): $(STAMPS)/place.sha
+	$(call run_stage,flow/place.tcl,3_place)
+
+place: $(PLACED_ODB)
+
+# floorplan and scan targets
+check-floorplan: $(PLACED_ODB)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
+	  $(OPENROAD_BIN) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# the same check on a placement with a moved pin and a turned macro, which must fail
+check-floorplan-fault: $(PLACED_ODB)
+	$(OPENROAD_BIN) -no_init -exit tests/cases/floorplan_fault.tcl 2>&1 | tee $(LOGS)/floorplan_fault.log
+	! FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(RESULTS_DIR)/fault/3_place.def \
+	  $(OPENROAD_BIN) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fault.log
+
+# constraints and taps before routing
+early: $(PLACED_ODB)
+	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF)
+
+picture: $(PLACED_ODB)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_BIN) -no_init -exit scripts/layout_picture.tcl 2>&1 \
+	  | tee $(LOGS)/picture.log | { grep -E '^Picture' || true; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(RESULTS_DIR)/layout.png -rd width=600 -rd target=doc/layout.png \
+	  -r scripts/small_picture.py
+
+bench:
+	bash tests/run_bench.sh
+
+model:
+	bash model/run_models.sh
+
+FORCE:

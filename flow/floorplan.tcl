@@ -1,0 +1,161 @@
+# Floorplan
+
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# measure cells and macros
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# size the core for the target utilization, with a 3:2 die
+set site_width 0.054
+set row_height 0.27
+set margin $::env(CORE_MARGIN)
+set aspect $::env(DIE_ASPECT)
+set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set slope [expr {2.0 * $margin * ($aspect - 1.0)}]
+set core_height [expr {(-$slope + sqrt($slope * $slope + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2.0 * $margin}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# group the macros by master, in name order
+proc macros_of {macros master_name} {
+  set found {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+set accumulator_banks [macros_of $macros fakeram_256x128]
+set matrix_banks [macros_of $macros fakeram7_128x64]
+set lane_memories [macros_of $macros fakeregfile_128x64]
+
+# Place macros with their lower edge on a multiple of 0.048 um, so that their M4 pins sit on
+# M4 tracks, and their left edge on a multiple of 0.432 um (sites and M5 tracks).
+# Only R0 and MY keep the pins on tracks; MX and R180 put them half a track off.
+set x_grid 0.432
+set y_grid 0.048
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+
+proc place_bank {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc master_size {insts dbu} {
+  set master [[lindex $insts 0] getMaster]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# accumulator banks in the west, in facing pairs around two channels
+lassign [master_size $accumulator_banks $dbu] bank_width bank_height
+set bank_y [snap_down [expr {$core_top - $bank_height}] $y_grid]
+set x [snap_up $core_left $x_grid]
+set orientations {MY R0 MY R0}
+foreach inst $accumulator_banks orient $orientations {
+  place_bank $inst $x $bank_y $orient
+  if {$orient eq "MY"} {
+    set x [snap_up [expr {$x + $bank_width + $::env(ACC_CHANNEL)}] $x_grid]
+  } else {
+    set x [snap_up [expr {$x + $bank_width}] $x_grid]
+  }
+}
+set accumulator_east $x
+
+# matrix banks in two columns at the north edge, pins facing the rotation lane between them
+lassign [master_size $matrix_banks $dbu] matrix_width matrix_height
+set west_column_x $accumulator_east
+set east_column_x [snap_up [expr {$west_column_x + $matrix_width + $::env(EIG_CHANNEL)}] $x_grid]
+set index 0
+foreach inst $matrix_banks {
+  set row [expr {$index / 2}]
+  set y [snap_down [expr {$core_top - ($row + 1) * $matrix_height}] $y_grid]
+  if {$index % 2 == 0} {
+    place_bank $inst $west_column_x $y MY
+  } else {
+    place_bank $inst $east_column_x $y R0
+  }
+  incr index
+}
+
+# Put the lane memories against the east edge, pins facing the lanes, each centred on an
+# equal share of the edge. Away from the corners they lie between VDD and VSS bumps, which
+# keeps their supply drop near that of the rest of the die.
+lassign [master_size $lane_memories $dbu] lane_width lane_height
+set lane_x [snap_down [expr {$core_right - $lane_width}] $x_grid]
+set lane_count [llength $lane_memories]
+set index 0
+foreach inst $lane_memories {
+  set centre [expr {$core_top - ($index + 0.5) * $core_height / $lane_count}]
+  place_bank $inst $lane_x [snap_down [expr {$centre - $lane_height / 2.0}] $y_grid] R0
+  incr index
+}
+
+# taps, with rows cut around the macros and their halos
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO) \
+  -halo_width_y $::env(MACRO_HALO)
+
+source flow/pins.tcl
+
+# Reserve a third of the M7 tracks for the top's buses as evenly spaced vertical bands.
+# Each band covers whole tracks, wire edge to wire edge, so the next track stays usable.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_grid [$block findTrackGrid $m7]
+set m7_tracks [$m7_grid getGridX]
+set track_count [llength $m7_tracks]
+set band_count $::env(M7_BANDS)
+set band_tracks [expr {int(ceil($track_count * $::env(M7_RESERVED_SHARE) / $band_count))}]
+set half_wire [expr {[$m7 getWidth] / 2}]
+set die_box [$block getDieArea]
+for {set band 0} {$band < $band_count} {incr band} {
+  set centre [expr {int(($band + 0.5) * $track_count / $band_count)}]
+  set first [expr {$centre - $band_tracks / 2}]
+  set last [expr {$first + $band_tracks - 1}]
+  set x_low [expr {[lindex $m7_tracks $first] - $half_wire}]
+  set x_high [expr {[lindex $m7_tracks $last] + $half_wire}]
+  odb::dbObstruction_create $block $m7 $x_low [$die_box yMin] $x_high [$die_box yMax]
+}
+puts [format "Floorplan: %d of %d M7 tracks reserved in %d bands" \
+  [expr {$band_tracks * $band_count}] $track_count $band_count]
+
+write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_1_floorplan.def
