@@ -309,13 +309,13 @@ Banks and broadcast
 
 Two banks of 16 phases work in turn. While the lanes use one bank, which
 rotates by one phase a cycle, the other is filled with the phases of the next
-pixel, which takes 40 cycles. A pixel starts only when its bank is full. The
+pixel, which takes 42 cycles. A pixel starts only when its bank is full. The
 phase at the head of the active bank passes through the sine and cosine
 pipeline, and a register broadcasts
 
 ``{g_re (18 bits), -(g_re + g_im) (19 bits), g_re - g_im (19 bits)}``
 
-to every lane. The lane memories are read four cycles after the bank rotates,
+to every lane. The lane memories are read five cycles after the bank rotates,
 so that each coefficient and its phasor reach the lanes in the same cycle.
 The banks are clocked through clock gates, which open only while a bank
 rotates or fills.
@@ -332,15 +332,19 @@ A lane reads one coefficient word a cycle and forms
    k_1 = g_r (c_r + c_i), \quad k_2 = c_r(-g_r - g_i), \quad k_3 = c_i (g_r - g_i),
 
 :math:`\mathrm{re} = k_1 - k_3`, :math:`\mathrm{im} = k_1 + k_2`, which is
-exact. The products are split at bit 9 of the coefficient into two pipeline
-stages. Sixteen terms are accumulated per eigenvector into 39-bit registers.
-The finished projection :math:`p` is truncated and limited,
+exact. Each product is split at bit 9 of the coefficient. The six split
+products are registered, joined into the real and imaginary terms in the next
+stage and accumulated in the stage after that, sixteen terms per eigenvector,
+into 39-bit registers. The finished projection :math:`p` is truncated and
+limited,
 
 ``p' = p >> 13``, limited to :math:`\pm(2^{23}-1)`,
 
 and its real and imaginary parts are squared six bits a cycle, so one 24 by 7
-bit multiplier serves a lane. The squares of the lane's ``E`` eigenvectors
-are added exactly into the 50-bit lane sum.
+bit multiplier serves a lane. The operand and its digit are registered a cycle
+before the multiplier, and the product is registered at the digit's weight.
+The squares of the lane's ``E`` eigenvectors are added exactly into
+the 50-bit lane sum.
 
 The widths never overflow:
 
@@ -392,7 +396,9 @@ flops of a two-entry skid buffer. The stream follows AXI4-Stream:
 * ``map_done`` pulses in the cycle after the transfer of the last word of a
   map.
 * ``map_tvalid`` is low from the first clock edge at which ``rst_n`` is low.
-  The top gates it in the cycle in which the reset arrives.
+  The top also gates it with the synchronized core reset, so it is low in the
+  whole cycle in which that reset is first asserted.
+* ``map_tlast`` and ``map_tuser`` are 0 while ``map_tvalid`` is low.
 
 The imager counts the pixels that have started but whose words have not been
 transferred, and starts a pixel only while fewer than four are outstanding.
@@ -416,16 +422,16 @@ Timing
    * - Phase A (exponent)
      - at most 95
    * - Phase B, live slot
-     - at most 525, of which 400 for its 16 coefficient words
+     - at most 541, of which 416 for its 16 coefficient words
    * - Phase B, slot at or below the floor or missing
      - 17
    * - Fill of the next pixel's phases
-     - 40
+     - 42
    * - Map word after the last read of its pixel
-     - at most 65
+     - at most 67
 
 During phase B the lanes are idle. With 16 live slots at ``LANES = 2`` this is
-about 8,400 cycles a bin, 0.34% of a 160 by 120 map, which lowers the image
+about 8,700 cycles a bin, 0.35% of a 160 by 120 map, which lowers the image
 rate from 27.1 to 27.0 images/s.
 
 

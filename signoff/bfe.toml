@@ -1,4 +1,4 @@
-include = "signoff/bfe.limits.toml"
+include = ["signoff/bfe.limits.toml", "flow/feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -50,6 +50,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"

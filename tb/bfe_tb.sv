@@ -1,0 +1,2672 @@
+// Pomfret-BFE top-level testbench
+module bfe_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bfe_tb_pkg::*;
+
+  // clocks, resets and ports
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+
+  logic spec_valid = 1'b0;
+  logic spec_ready;
+  logic [35:0] spec_data = '0;
+  logic [3:0] spec_bin = '0;
+
+  logic map_tvalid;
+  logic map_tready = 1'b1;
+  logic [31:0] map_tdata;
+  logic map_tlast;
+  logic [4:0] map_tuser;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // design under test
+  bfe_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .spec_valid  (spec_valid),
+    .spec_ready  (spec_ready),
+    .spec_data   (spec_data),
+    .spec_bin    (spec_bin),
+    .map_tvalid  (map_tvalid),
+    .map_tready  (map_tready),
+    .map_tdata   (map_tdata),
+    .map_tlast   (map_tlast),
+    .map_tuser   (map_tuser),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // protocol checks
+  logic judge = 1'b0;
+  int protocol_errors;
+
+  bfe_tb_checks u_checks (
+    .core_clk    (core_clk),
+    .apb_clk     (apb_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_rst_n   (apb_rst_n),
+    .judge       (judge),
+    .spec_ready  (spec_ready),
+    .map_tvalid  (map_tvalid),
+    .map_tready  (map_tready),
+    .map_tdata   (map_tdata),
+    .map_tlast   (map_tlast),
+    .map_tuser   (map_tuser),
+    .apb_psel    (apb_psel),
+    .apb_pwrite  (apb_pwrite),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_out    (scan_out),
+    .error_count (protocol_errors)
+  );
+
+  // Bench state
+
+  // run settings
+  string test_name = "";
+  string case_root = "tests/cases";
+  real core_period = 1.0;
+  real core_drive = 0.2;
+  real apb_period = 10.0;
+  real apb_phase = 3.37;
+  real watchdog_ns = 2.0e6;
+  int errors = 0;
+  longint core_cycle = 0;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  // reference case
+  string case_name = "";
+  logic [31:0] case_counts [0:3];
+  logic [43:0] case_config [0:MAX_CONFIG-1];
+  logic [39:0] case_spectra [0:MAX_SPECTRA-1];
+  logic [31:0] case_eig [0:18*MAX_MAPS-1];
+  logic [31:0] case_map [0:MAX_MAP_WORDS-1];
+  int case_config_count = 0;
+  int case_word_count = 0;
+  int case_bin_count = 0;
+  int case_map_count = 0;
+
+  // snapshots of each bin as start indices into case_spectra
+  int bin_snapshots [NUM_BINS];
+  int snapshot_start [NUM_BINS][MAX_SNAPSHOTS];
+  bit word_starts_snapshot [MAX_SPECTRA];
+  int case_dropped_words = 0;
+
+  // register contents as written
+  logic [31:0] shadow [0:1023];
+
+  // register server
+  logic apb_busy = 1'b0;
+  bit apb_reserved = 1'b0;
+  bit request_pending = 1'b0;
+  int request_op = 0;
+  bit request_write = 1'b0;
+  logic [11:0] request_addr = '0;
+  logic [31:0] request_data = '0;
+  logic [31:0] request_mask = '0;
+  string request_what = "";
+  logic [31:0] response_data = '0;
+  bit response_slverr = 1'b0;
+  bit response_done = 1'b0;
+  real apb_setup_time = 0.0;
+  real apb_end_time = 0.0;
+  real last_reset_time = 0.0;
+  int response_latency = 0;
+  int register_words = 64;
+  int slot_count = 16;
+
+  // spectrum server
+  bit spec_pending = 1'b0;
+  int spec_command = 0;
+  int spec_args [5];
+  bit spec_abort = 1'b0;
+  longint spec_accepted = 0;
+  bit background_enable = 1'b0;
+  int background_sent = 0;
+  int inserted_short_words = 0;
+  int inserted_tag15_words = 0;
+  longint quiet_cycles = 0;
+  int burst_words = 0;
+  bit burst_open = 1'b0;
+  int port_tag = -1;
+  int port_words = 0;
+  longint read_end = 0;
+  longint hold_since = 0;
+
+  // expected maps, in output order
+  int expect_count = 0;
+  logic [3:0] expect_bin [MAX_MAPS];
+  int expect_width [MAX_MAPS];
+  int expect_height [MAX_MAPS];
+  int expect_base [MAX_MAPS];
+  int expect_eig [MAX_MAPS];
+  int expect_relate [MAX_MAPS];
+  int expect_column [MAX_MAPS];
+  int expect_row [MAX_MAPS];
+  int expect_stride [MAX_MAPS];
+  int expect_scale [MAX_MAPS];
+  int expect_offset [MAX_MAPS];
+  int expect_shift_offset [MAX_MAPS];
+  bit expect_differ [MAX_MAPS];
+
+  // observed maps
+  int map_index = 0;
+  int pixel_index = 0;
+  int maps_done = 0;
+  int maps_since_reset = 0;
+  int map_mismatches = 0;
+  int pixels_alike = 0;
+  int seen_count = 0;
+  int seen_base [MAX_MAPS];
+  logic [31:0] seen_words [MAX_MAP_WORDS];
+  longint map_first_cycle [MAX_MAPS];
+  longint map_last_cycle [MAX_MAPS];
+  real map_first_time [MAX_MAPS];
+  real map_last_time [MAX_MAPS];
+  bit map_stalled [MAX_MAPS];
+
+  // map_tready pattern, 0 high, 1 random and 2 low
+  int tready_mode = 0;
+  int tready_percent = 70;
+  logic [31:0] tready_state = 32'h0BAD_BEEF;
+
+  // eigenvalue watcher
+  bit eig_watch_enable = 1'b0;
+  bit eig_watch_running = 1'b0;
+  int eig_events = 0;
+  int eig_mismatches = 0;
+  logic [31:0] eig_info_seen [MAX_MAPS];
+  logic [31:0] eig_value_seen [MAX_MAPS][16];
+  logic [31:0] last_eig_info = '0;
+
+  // expected counters and events
+  int expect_drop_words = 0;
+  int expect_drop_snapshots = 0;
+  logic [31:0] expect_events = '0;
+
+  // step server
+  bit step_pending = 1'b0;
+  int step_command = 0;
+  longint step_args [3];
+  string step_text = "";
+  bit step_result = 1'b0;
+
+  // test selection
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
+
+  // Run settings and reporting
+
+  localparam int PRINT_LIMIT = 20;
+  localparam int APB_TIMEOUT = 400;
+  localparam int EIG_POLL_CYCLES = 20;
+  localparam real APB_DRIVE_NS = 1.0;
+  localparam int APB_LATENCY = 5;
+
+  // Count and print a failure
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= PRINT_LIMIT) begin
+      $display("[%0t] ERROR %s", $realtime, message);
+    end
+  endfunction
+
+  // Print a progress line
+  function automatic void note(input string message);
+    $display("[%0t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Draw a number in [0, range)
+  function automatic int draw(input int range);
+    random_state = random_step(random_state);
+    if (range <= 1) return 0;
+    return int'(random_state % range);
+  endfunction
+
+  // Count core cycles
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Print the verdict as the last line
+  final begin
+    if (errors + protocol_errors != 0) begin
+      $error("%0d bench and %0d protocol checks failed", errors, protocol_errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+  end
+
+  // Clocks and watchdog
+
+  // Start both clocks from the plusargs
+  initial begin
+    real value;
+    if ($value$plusargs("test=%s", test_name) == 0) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("cases=%s", case_root) == 0) begin
+      case_root = "tests/cases";
+    end
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_period = value;
+    end
+    core_drive = core_period / 5.0;
+    if (test_name == "framing" || test_name == "apb_reset" || test_name == "angle_range"
+        || test_name == "bin_order" || test_name == "apb_reset_alone") begin
+      apb_period = 10.03;
+    end
+    if ($value$plusargs("apb_period_ns=%f", value)) begin
+      apb_period = value;
+    end
+    if ($value$plusargs("seed=%d", random_state)) begin
+      random_state = random_step(random_state ^ 32'h9E37_79B9);
+    end
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(apb_phase);
+        forever begin
+          #(apb_period / 2.0);
+          apb_clk = ~apb_clk;
+        end
+      end
+    join_none
+  end
+
+  // Fail a run that hangs
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #1000;
+    end
+    fail($sformatf("watchdog: %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    $finish;
+  end
+
+  // Reference case files
+
+  // Check that a file can be opened for reading
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Read the five files of a case
+  task automatic do_load_case(input string name, output bit loaded);
+    string folder;
+    string names [5];
+    folder = {case_root, "/", name};
+    names[0] = "counts.hex";
+    names[1] = "config.hex";
+    names[2] = "spectra.hex";
+    names[3] = "expect_eig.hex";
+    names[4] = "expect_map.hex";
+    loaded = 1'b0;
+    case_name = name;
+    foreach (names[index]) begin
+      if (!file_exists({folder, "/", names[index]})) begin
+        fail($sformatf("case %s has no %s in %s", name, names[index], folder));
+        return;
+      end
+    end
+    $readmemh({folder, "/counts.hex"}, case_counts);
+    case_config_count = int'(case_counts[0]);
+    case_word_count = int'(case_counts[1]);
+    case_bin_count = int'(case_counts[2]);
+    case_map_count = int'(case_counts[3]);
+    if (case_config_count > MAX_CONFIG || case_word_count > MAX_SPECTRA
+        || case_bin_count > MAX_MAPS || case_map_count > MAX_MAP_WORDS) begin
+      fail($sformatf("case %s is larger than the bench holds (%0d writes, %0d words, %0d bins, %0d map words)",
+                     name, case_config_count, case_word_count, case_bin_count, case_map_count));
+      return;
+    end
+    if (case_config_count > 0) begin
+      $readmemh({folder, "/config.hex"}, case_config, 0, case_config_count - 1);
+    end
+    if (case_word_count > 0) begin
+      $readmemh({folder, "/spectra.hex"}, case_spectra, 0, case_word_count - 1);
+    end
+    if (case_bin_count > 0) begin
+      $readmemh({folder, "/expect_eig.hex"}, case_eig, 0, 18 * case_bin_count - 1);
+    end
+    if (case_map_count > 0) begin
+      $readmemh({folder, "/expect_map.hex"}, case_map, 0, case_map_count - 1);
+    end
+    frame_case_spectra();
+    note($sformatf("case %s: %0d writes, %0d words, %0d bins, %0d map words",
+                   name, case_config_count, case_word_count, case_bin_count, case_map_count));
+    loaded = 1'b1;
+  endtask
+
+  // Split the case words into snapshots by the framing rule
+  function automatic void frame_case_spectra();
+    int previous_tag;
+    int count;
+    int start;
+    int tag;
+    previous_tag = -1;
+    count = 0;
+    start = 0;
+    case_dropped_words = 0;
+    foreach (bin_snapshots[bin]) begin
+      bin_snapshots[bin] = 0;
+    end
+    for (int index = 0; index < case_word_count; index++) begin
+      tag = int'(case_spectra[index][39:36]);
+      word_starts_snapshot[index] = 1'b0;
+      if (tag != previous_tag) begin
+        case_dropped_words += count;
+        count = 0;
+      end
+      previous_tag = tag;
+      if (tag == 15) begin
+        case_dropped_words++;
+        continue;
+      end
+      if (count == 0) begin
+        start = index;
+        word_starts_snapshot[index] = 1'b1;
+      end
+      count++;
+      if (count == 16) begin
+        if (bin_snapshots[tag] < MAX_SNAPSHOTS) begin
+          snapshot_start[tag][bin_snapshots[tag]] = start;
+        end
+        bin_snapshots[tag]++;
+        count = 0;
+      end
+    end
+  endfunction
+
+  // Return an expected eigenvalue line of the case
+  function automatic logic [31:0] case_eig_line(input int bin_order, input int line);
+    return case_eig[18 * bin_order + line];
+  endfunction
+
+  // Register shadow
+
+  // Load the reset values into the shadow
+  function automatic void shadow_reset();
+    for (int index = 0; index < 1024; index++) begin
+      shadow[index] = reset_value(12'(index * 4));
+    end
+  endfunction
+
+  function automatic int shadow_width();
+    return effective_width(shadow[ADDR_MAP_SIZE[11:2]]);
+  endfunction
+
+  function automatic int shadow_height();
+    return effective_height(shadow[ADDR_MAP_SIZE[11:2]]);
+  endfunction
+
+  function automatic int shadow_sweeps();
+    return effective_sweeps(shadow[ADDR_SWEEPS[11:2]]);
+  endfunction
+
+  function automatic int shadow_snapshots();
+    return effective_snapshots(shadow[ADDR_SNAPSHOTS[11:2]]);
+  endfunction
+
+  // Estimate the cycles one bin needs from harvest to the end of its map
+  function automatic longint bin_cycles();
+    return longint'(shadow_sweeps()) * 16000 + longint'(shadow_width() * shadow_height()) * 200 + 20000;
+  endfunction
+
+  // APB master and register checks
+
+  // Requests go to one server process, since the simulator copies a task's body into every call site.
+  localparam int OP_ACCESS = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_EXPECT = 3;
+  localparam int OP_CHECK_ALL = 4;
+
+  // Hand one request to the server and wait for its answer
+  task automatic apb_call(input int op, input bit write, input logic [11:0] addr, input logic [31:0] data,
+                          input logic [31:0] mask, input string what, output logic [31:0] rdata,
+                          output bit slverr, output bit done);
+    while (apb_busy) begin
+      @(posedge apb_clk);
+    end
+    apb_busy = 1'b1;
+    request_op = op;
+    request_write = write;
+    request_addr = addr;
+    request_data = data;
+    request_mask = mask;
+    request_what = what;
+    request_pending = 1'b1;
+    wait (request_pending == 1'b0);
+    rdata = response_data;
+    slverr = response_slverr;
+    done = response_done;
+    apb_busy = 1'b0;
+  endtask
+
+  // Perform one access and return what the bus answered
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    apb_call(OP_ACCESS, write, addr, wdata, '0, "", rdata, slverr, done);
+  endtask
+
+  // Write a register, expecting the response its address calls for
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_call(OP_WRITE, 1'b1, addr, data, '0, "", rdata, slverr, done);
+  endtask
+
+  // Read a register, expecting the response its address calls for
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit slverr;
+    bit done;
+    apb_call(OP_READ, 1'b0, addr, '0, '0, "", data, slverr, done);
+  endtask
+
+  // Read a register and compare the masked value
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_call(OP_EXPECT, 1'b0, addr, expected, mask, what, rdata, slverr, done);
+  endtask
+
+  // Check every register, the counters and status only while the engine is idle
+  task automatic check_all_registers(input string what, input bit engine_idle);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_call(OP_CHECK_ALL, engine_idle, '0, '0, '0, what, rdata, slverr, done);
+  endtask
+
+  // Record a write that took effect
+  function automatic void shadow_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] mask;
+    if (addr[11:2] == ADDR_CTRL[11:2] && data[0] && !shadow[ADDR_CTRL[11:2]][0]) begin
+      hold_since = core_cycle;
+    end
+    mask = write_mask(addr);
+    if (mask != 0) begin
+      shadow[addr[11:2]] = data & mask;
+    end
+  endfunction
+
+  // Return what a register should read, and whether the bench knows it
+  function automatic bit register_expected(input logic [11:0] addr, input bit engine_idle,
+                                           output logic [31:0] value);
+    value = '0;
+    if (!is_mapped(addr)) return 1'b1;
+    if (write_mask(addr) != 0) begin
+      value = shadow[addr[11:2]];
+      return 1'b1;
+    end
+    if (addr == ADDR_ID) begin
+      value = ID_VALUE;
+      return 1'b1;
+    end
+    if (!engine_idle) return 1'b0;
+    if (addr == ADDR_STATUS) begin
+      value = {30'h0, shadow[ADDR_CTRL[11:2]][0], 1'b1};
+    end else if (addr == ADDR_EVENTS) begin
+      value = expect_events | (maps_since_reset > 0 ? 32'h10 : 32'h0);
+    end else if (addr == ADDR_DROPS) begin
+      value = {16'(expect_drop_snapshots), 16'(expect_drop_words)};
+    end else if (addr == ADDR_MAP_COUNT) begin
+      value = 32'(maps_since_reset);
+    end else if (addr == ADDR_EIG_INFO) begin
+      value = last_eig_info;
+    end else if (last_eig_info != 0) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Drive one APB transfer, which an APB reset aborts
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    int waited;
+    response_data = '0;
+    response_slverr = 1'b0;
+    response_done = 1'b0;
+    @(posedge apb_clk);
+    #(APB_DRIVE_NS);
+    if (apb_rst_n) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = wdata;
+      apb_setup_time = $realtime;
+      @(posedge apb_clk or negedge apb_rst_n);
+      response_latency = 1;
+      if (apb_rst_n) begin
+        #(APB_DRIVE_NS);
+      end
+      if (apb_rst_n) begin
+        apb_penable = 1'b1;
+        waited = 0;
+        forever begin
+          @(posedge apb_clk or negedge apb_rst_n);
+          if (!apb_rst_n) begin
+            break;
+          end
+          response_latency++;
+          if (apb_pready === 1'b1) begin
+            response_data = apb_prdata;
+            response_slverr = apb_pslverr;
+            response_done = 1'b1;
+            #(APB_DRIVE_NS);
+            break;
+          end
+          waited++;
+          if (waited >= APB_TIMEOUT) begin
+            fail($sformatf("APB %0s of %03h: PREADY did not come within %0d cycles",
+                           write ? "write" : "read", addr, APB_TIMEOUT));
+            break;
+          end
+        end
+      end
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    apb_end_time = $realtime;
+  endtask
+
+  // Judge a transfer made for a register request
+  function automatic void judge_transfer(input int op, input logic [11:0] addr, input logic [31:0] expected,
+                                         input logic [31:0] mask, input string what);
+    if (!response_done) begin
+      fail($sformatf("%0s of %03h did not complete", op == OP_WRITE ? "write" : "read", addr));
+      return;
+    end
+    if (response_slverr != !is_mapped(addr)) begin
+      fail($sformatf("%0s of %03h gave PSLVERR %0b", op == OP_WRITE ? "write" : "read", addr, response_slverr));
+      return;
+    end
+    if (op == OP_WRITE && !response_slverr) begin
+      shadow_write(addr, expected);
+    end
+    if (response_latency != APB_LATENCY && apb_setup_time > last_reset_time + 300.0
+        && core_period == 1.0 && apb_period == 10.0) begin
+      fail($sformatf("access to %03h took %0d APB cycles, the specification gives %0d", addr, response_latency,
+                     APB_LATENCY));
+    end
+    if (op == OP_EXPECT && (response_data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, addr, response_data,
+                     expected, mask));
+    end
+  endfunction
+
+  // Serve register requests one at a time
+  initial begin
+    logic [31:0] expected;
+    logic [11:0] addr;
+    forever begin
+      wait (request_pending == 1'b1);
+      if (request_op == OP_CHECK_ALL) begin
+        for (int index = 0; index < register_words; index++) begin
+          addr = 12'(index * 4);
+          if (register_expected(addr, request_write, expected)) begin
+            apb_transfer(1'b0, addr, '0);
+            judge_transfer(OP_EXPECT, addr, expected, 32'hFFFF_FFFF, request_what);
+          end
+        end
+      end else begin
+        apb_transfer(request_write, request_addr, request_data);
+        if (request_op != OP_ACCESS) begin
+          judge_transfer(request_op, request_addr, request_data, request_mask, request_what);
+        end
+      end
+      request_pending = 1'b0;
+    end
+  end
+
+  // Apply the configuration writes of the loaded case
+  task automatic do_apply_case_config();
+    for (int index = 0; index < case_config_count; index++) begin
+      reg_write(case_config[index][43:32], case_config[index][31:0]);
+    end
+  endtask
+
+  // Spectrum source
+
+  // commands of the spectrum server
+  localparam int SEND_CASE = 0;
+  localparam int SEND_MADE = 1;
+  localparam int RESEND_BIN = 2;
+  localparam int SEND_BACKGROUND = 3;
+  localparam int SEND_PARTIAL = 4;
+
+  // Count accepted words at the port
+  always @(posedge core_clk) begin
+    if (spec_valid && spec_ready === 1'b1) begin
+      spec_accepted <= spec_accepted + 1;
+    end
+  end
+
+  // Check that spec_ready is high once every complete snapshot has been read, while HOLD keeps harvests away.
+  // A snapshot is read in the 68 cycles after its last word or after the snapshot before it, and spec_ready
+  // rises in the cycle after the last read, so two cycles of margin follow.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      port_tag <= -1;
+      port_words <= 0;
+      read_end <= core_cycle;
+      hold_since <= core_cycle;
+    end else begin
+      if (judge && shadow[ADDR_CTRL[11:2]][0] && core_cycle > hold_since + 2000 && core_cycle > read_end + 3
+          && spec_ready !== 1'b1) begin
+        fail("spec_ready is low although every complete snapshot has been read");
+      end
+      if (spec_valid && spec_ready === 1'b1) begin
+        port_tag <= int'(spec_bin);
+        if (spec_bin == 4'd15) begin
+          port_words <= 0;
+        end else if (int'(spec_bin) != port_tag) begin
+          port_words <= 1;
+        end else if (port_words == 15) begin
+          port_words <= 0;
+          read_end <= (core_cycle + 1 > read_end + 1 ? core_cycle + 1 : read_end + 1) + 67;
+        end else begin
+          port_words <= port_words + 1;
+        end
+      end
+    end
+  end
+
+  // Check that after a quiet port the two empty buffers take 32 words on consecutive edges
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      quiet_cycles <= 0;
+      burst_open <= 1'b0;
+    end else if (spec_valid && spec_ready === 1'b1) begin
+      if (quiet_cycles >= 2000) begin
+        burst_open <= 1'b1;
+        burst_words <= 1;
+      end else if (burst_open) begin
+        burst_words <= burst_words + 1;
+        burst_open <= burst_words + 1 < 32;
+      end
+      quiet_cycles <= 0;
+    end else begin
+      if (judge && burst_open && spec_valid) begin
+        fail($sformatf("spec_ready fell after %0d words although both buffers were empty", burst_words));
+        burst_open <= 1'b0;
+      end
+      quiet_cycles <= quiet_cycles + 1;
+    end
+  end
+
+  // Give the spectrum server a command without waiting for it
+  task automatic spec_post(input int command, input int arg0, input int arg1, input int arg2, input int arg3,
+                           input int arg4);
+    while (spec_pending) begin
+      @(posedge core_clk);
+    end
+    spec_command = command;
+    spec_args[0] = arg0;
+    spec_args[1] = arg1;
+    spec_args[2] = arg2;
+    spec_args[3] = arg3;
+    spec_args[4] = arg4;
+    spec_pending = 1'b1;
+  endtask
+
+  // Wait until the spectrum server is done
+  task automatic spec_wait();
+    wait (spec_pending == 1'b0);
+  endtask
+
+  // Send the loaded case's words and wait
+  task automatic send_case_spectra(input int gap_mode, input bit disturb);
+    spec_post(SEND_CASE, gap_mode, int'(disturb), 0, 0, 0);
+    spec_wait();
+  endtask
+
+  // Send bench-made snapshots and wait
+  task automatic send_made(input int bin, input logic [31:0] key, input int first, input int count,
+                           input int scale);
+    spec_post(SEND_MADE, bin, int'(key), first, count, scale);
+    spec_wait();
+  endtask
+
+  // Send a case bin's snapshots again and wait
+  task automatic resend_case_bin(input int bin, input int period);
+    spec_post(RESEND_BIN, bin, period, 0, 0, 0);
+    spec_wait();
+  endtask
+
+  // Wait for a core edge and move off it, since a drive at the edge itself races the design
+  task automatic core_tick();
+    @(posedge core_clk);
+    #(core_drive);
+  endtask
+
+  // Offer one word until it is taken or the sender is aborted
+  task automatic spec_send(input logic [3:0] bin, input logic [35:0] data);
+    bit taken;
+    spec_valid = 1'b1;
+    spec_bin = bin;
+    spec_data = data;
+    forever begin
+      @(posedge core_clk);
+      taken = (spec_ready === 1'b1);
+      #(core_drive);
+      if (spec_abort || taken) begin
+        break;
+      end
+    end
+  endtask
+
+  // Make one bench-generated spectrum word
+  function automatic logic [35:0] made_word(input logic [31:0] key, input int snapshot, input int mic,
+                                            input int scale);
+    logic [31:0] hash;
+    logic [17:0] real_part;
+    logic [17:0] imag_part;
+    real phase;
+    hash = random_step(key ^ (32'(snapshot) * 32'h9E37_79B9) ^ (32'(mic) * 32'h85EB_CA6B));
+    hash = random_step(hash);
+
+    // give scale -2 the steering vector of pixel (0, 0) in the small setup, at 0.9 of full scale
+    if (scale == -2) begin
+      phase = -2.0 * 3.14159265358979 * 20000.0 * (real'(2000 * (mic % 4) - 3000) * -0.375
+                                                    + real'(2000 * (mic / 4) - 3000) * -0.25) / 16777216.0;
+      real_part = 18'($rtoi($floor(117964.0 * $cos(phase) + 0.5)));
+      imag_part = 18'($rtoi($floor(117964.0 * $sin(phase) + 0.5)));
+      return {real_part, imag_part};
+    end
+
+    // give scale -1 parts of 4600 with random signs, so that the largest diagonal entry is 2583
+    if (scale < 0) begin
+      real_part = hash[0] ? 18'd4600 : -18'sd4600;
+      imag_part = hash[1] ? 18'd4600 : -18'sd4600;
+      return {real_part, imag_part};
+    end
+    real_part = 18'($signed(hash[17:0]) >>> scale);
+    hash = random_step(hash);
+    imag_part = 18'($signed(hash[17:0]) >>> scale);
+    if (real_part == 18'h20000) real_part = 18'h20001;
+    if (imag_part == 18'h20000) imag_part = 18'h20001;
+    return {real_part, imag_part};
+  endfunction
+
+  // Send bench-made snapshots, or keep sending them until told to stop
+  task automatic send_made_words(input int bin, input logic [31:0] key, input int first, input int count,
+                                 input int scale, input bit forever_mode);
+    int snapshot;
+    snapshot = first;
+    while (!spec_abort && (forever_mode ? background_enable : snapshot < first + count)) begin
+      for (int mic = 0; mic < NUM_MICS && !spec_abort; mic++) begin
+        spec_send(4'(bin), made_word(key, snapshot, mic, scale));
+      end
+      snapshot++;
+      if (forever_mode) begin
+        background_sent++;
+      end
+    end
+  endtask
+
+  // Send one case bin's snapshots again, paced when period is nonzero
+  task automatic send_case_bin(input int bin, input int period);
+    longint start_cycle;
+    int pace;
+    int start;
+    for (int snapshot = 0; snapshot < bin_snapshots[bin] && !spec_abort; snapshot++) begin
+      start_cycle = core_cycle;
+      start = snapshot_start[bin][snapshot];
+      for (int mic = 0; mic < NUM_MICS && !spec_abort; mic++) begin
+        spec_send(case_spectra[start + mic][39:36], case_spectra[start + mic][35:0]);
+      end
+      if (period > 0) begin
+        pace = period + draw(11) - 2;
+        spec_valid = 1'b0;
+        while (core_cycle < start_cycle + longint'(pace)) begin
+          core_tick();
+        end
+      end
+    end
+  endtask
+
+  // Send the case words in order, with gaps (1) or paced snapshots (2), and disturbances
+  task automatic send_case_words(input int gap_mode, input bit disturb);
+    int next_tag;
+    int previous_tag;
+    int length;
+    int bad_tag;
+    int snapshots;
+    logic [3:0] tag;
+    longint start_cycle;
+    longint third_end;
+    real period;
+    previous_tag = -1;
+    start_cycle = core_cycle;
+    third_end = 0;
+    snapshots = case_word_count / 16;
+    for (int index = 0; index < case_word_count && !spec_abort; index++) begin
+      next_tag = int'(case_spectra[index][39:36]);
+
+      // insert a cut burst or tag-15 words before some snapshots
+      length = 0;
+      tag = 4'd15;
+      if (disturb && word_starts_snapshot[index] && draw(3) == 0) begin
+        if (draw(2) == 0) begin
+          length = 1 + draw(15);
+          bad_tag = draw(15);
+          while (bad_tag == next_tag || bad_tag == previous_tag) begin
+            bad_tag = (bad_tag + 1) % 15;
+          end
+          tag = 4'(bad_tag);
+          inserted_short_words += length;
+        end else begin
+          length = draw(4) == 0 ? 16 : 1 + draw(3);
+          inserted_tag15_words += length;
+        end
+      end
+      for (int word = 0; word < length && !spec_abort; word++) begin
+        spec_send(tag, made_word(32'hBAD0_0000, index, word, 0));
+      end
+
+      // pace snapshots or leave random gaps
+      if (gap_mode == 2 && word_starts_snapshot[index]) begin
+        spec_valid = 1'b0;
+        while (core_cycle < start_cycle) begin
+          core_tick();
+        end
+        start_cycle = core_cycle + 66 + longint'(draw(11));
+      end else if (gap_mode == 1 && draw(4) == 0) begin
+        spec_valid = 1'b0;
+        repeat (1 + draw(7)) begin
+          core_tick();
+        end
+      end
+
+      spec_send(4'(next_tag), case_spectra[index][35:0]);
+      previous_tag = next_tag;
+      if (index == 47) begin
+        third_end = core_cycle;
+      end
+    end
+
+    // check one snapshot every 68 cycles while snapshots wait and HOLD keeps harvests away
+    if (gap_mode == 0 && !disturb && !spec_abort && case_dropped_words == 0 && snapshots >= 6
+        && shadow[ADDR_CTRL[11:2]][0]) begin
+      period = real'(core_cycle - third_end) / real'(snapshots - 3);
+      if (period > 68.5 || period < 67.5) begin
+        fail($sformatf("waiting snapshots were taken every %0.2f cycles, the specification gives 68", period));
+      end
+    end
+  endtask
+
+  // Serve spectrum commands one at a time
+  initial begin
+    forever begin
+      wait (spec_pending == 1'b1);
+      core_tick();
+      case (spec_command)
+        SEND_CASE: send_case_words(spec_args[0], spec_args[1] != 0);
+        SEND_MADE: send_made_words(spec_args[0], 32'(spec_args[1]), spec_args[2], spec_args[3], spec_args[4], 1'b0);
+        RESEND_BIN: send_case_bin(spec_args[0], spec_args[1]);
+        SEND_BACKGROUND: send_made_words(spec_args[0], 32'h5EED_0000, 0, 0, 0, 1'b1);
+        SEND_PARTIAL: begin
+          for (int word = 0; word < spec_args[2] && !spec_abort; word++) begin
+            spec_send(4'(spec_args[0]), made_word(32'(spec_args[1]), 0, word, 1));
+          end
+          spec_valid = 1'b1;
+          spec_bin = 4'(spec_args[0]);
+          spec_data = made_word(32'(spec_args[1]), 0, spec_args[2], 1);
+        end
+        default: fail($sformatf("unknown spectrum command %0d", spec_command));
+      endcase
+      if (spec_command != SEND_PARTIAL) begin
+        spec_valid = 1'b0;
+      end
+      spec_pending = 1'b0;
+    end
+  end
+
+  // Map output scoreboard
+
+  always @(posedge core_clk) begin
+    if (tready_mode == 1) begin
+      tready_state = random_step(tready_state);
+      map_tready <= (tready_state[9:0] < 10'(tready_percent * 1024 / 100));
+    end else begin
+      map_tready <= (tready_mode == 0);
+    end
+  end
+
+  // Add an expected map, whose base indexes case_map or whose relate names an earlier map that it repeats
+  function automatic void expect_map(input int bin, input int width, input int height, input int base,
+                                     input int eig_order, input int relate);
+    if (expect_count >= MAX_MAPS) begin
+      fail("too many expected maps");
+      return;
+    end
+    expect_bin[expect_count] = 4'(bin);
+    expect_width[expect_count] = width;
+    expect_height[expect_count] = height;
+    expect_base[expect_count] = base;
+    expect_eig[expect_count] = eig_order;
+    expect_relate[expect_count] = relate;
+    expect_column[expect_count] = 0;
+    expect_row[expect_count] = 0;
+    expect_stride[expect_count] = width;
+    expect_scale[expect_count] = 1;
+    expect_offset[expect_count] = 0;
+    expect_shift_offset[expect_count] = 0;
+    expect_differ[expect_count] = 1'b0;
+    expect_count++;
+  endfunction
+
+  // Push the maps of the loaded case in the model's order
+  function automatic void do_expect_case_maps();
+    int width;
+    int height;
+    width = shadow_width();
+    height = shadow_height();
+    for (int order = 0; order < case_bin_count; order++) begin
+      expect_map(int'(case_eig_line(order, 0)), width, height, order * width * height, order, -1);
+    end
+  endfunction
+
+  // Forget the maps that a core reset abandoned
+  function automatic void abandon_maps();
+    map_index = expect_count;
+    eig_events = expect_count;
+    pixel_index = 0;
+    maps_since_reset = 0;
+  endfunction
+
+  // Return the expected word of a pixel, or tell that none is known
+  function automatic bit expected_word(input int map, input int pixel, output logic [31:0] word);
+    int column;
+    int row;
+    int index;
+    column = expect_scale[map] * (pixel % expect_width[map]) + expect_column[map];
+    row = expect_scale[map] * (pixel / expect_width[map]) + expect_row[map];
+    index = row * expect_stride[map] + column;
+    if (expect_base[map] >= 0) begin
+      word = case_map[expect_base[map] + index];
+      return 1'b1;
+    end
+    if (expect_relate[map] >= 0) begin
+      word = map_offset(seen_words[seen_base[expect_relate[map]] + index], expect_offset[map]);
+      return 1'b1;
+    end
+    word = '0;
+    return 1'b0;
+  endfunction
+
+  // Check one accepted map word
+  function automatic void check_map_word(input logic [31:0] data, input logic last, input logic [4:0] user);
+    int width;
+    int pixels;
+    bit first;
+    bit known;
+    logic [31:0] wanted;
+    if (map_index >= expect_count) begin
+      map_mismatches++;
+      if (map_mismatches <= PRINT_LIMIT) begin
+        fail($sformatf("map word %08h (tuser %02h) beyond the %0d expected maps", data, user, expect_count));
+      end
+      return;
+    end
+    width = expect_width[map_index];
+    pixels = width * expect_height[map_index];
+    first = (pixel_index == 0);
+    if (first) begin
+      seen_base[map_index] = seen_count;
+      map_first_cycle[map_index] = core_cycle;
+      map_first_time[map_index] = $realtime;
+      map_stalled[map_index] = 1'b0;
+    end
+    if (user[0] !== first || user[4:1] !== expect_bin[map_index] || last !== (pixel_index % width == width - 1))
+    begin
+      map_mismatches++;
+      if (map_mismatches <= PRINT_LIMIT) begin
+        fail($sformatf("map %0d pixel %0d: tuser %02h tlast %0b, expected bin %0d first %0b last %0b", map_index,
+                       pixel_index, user, last, expect_bin[map_index], first, pixel_index % width == width - 1));
+      end
+    end
+    known = expected_word(map_index, pixel_index, wanted);
+    if (first) begin
+      pixels_alike = 0;
+    end
+    if (expect_differ[map_index]) begin
+      pixels_alike += (data === wanted);
+    end else if (known && data !== wanted) begin
+      map_mismatches++;
+      if (map_mismatches <= PRINT_LIMIT) begin
+        fail($sformatf("map %0d (bin %0d) pixel %0d: %08h, expected %08h", map_index, expect_bin[map_index],
+                       pixel_index, data, wanted));
+      end
+    end
+    if (seen_count < MAX_MAP_WORDS) begin
+      seen_words[seen_count] = data;
+      seen_count++;
+    end
+    pixel_index++;
+    if (pixel_index == pixels && expect_differ[map_index] && pixels_alike == pixels) begin
+      fail($sformatf("map %0d (bin %0d) equals the map of the old settings", map_index, expect_bin[map_index]));
+    end
+    if (pixel_index == pixels) begin
+      map_last_cycle[map_index] = core_cycle;
+      map_last_time[map_index] = $realtime;
+      pixel_index = 0;
+      map_index++;
+      maps_done++;
+      maps_since_reset++;
+    end
+  endfunction
+
+  // Take map words at the port
+  always @(posedge core_clk) begin
+    if (judge && map_tvalid === 1'b1 && map_tready === 1'b1) begin
+      check_map_word(map_tdata, map_tlast, map_tuser);
+    end
+    if (pixel_index != 0 && map_tready !== 1'b1) begin
+      map_stalled[map_index] = 1'b1;
+    end
+  end
+
+  // Wait until a number of maps has finished
+  task automatic do_wait_maps(input int count, input longint limit_cycles);
+    longint deadline;
+    deadline = core_cycle + limit_cycles;
+    while (map_index < count && core_cycle < deadline) begin
+      @(posedge core_clk);
+    end
+    if (map_index < count) begin
+      fail($sformatf("only %0d of %0d maps finished within %0d cycles (map %0d at pixel %0d)", map_index, count,
+                     limit_cycles, map_index, pixel_index));
+    end
+  endtask
+
+  // Wait until the current map has given some of its words
+  task automatic do_wait_pixels(input int map, input int pixels, input longint limit_cycles);
+    longint deadline;
+    deadline = core_cycle + limit_cycles;
+    while ((map_index < map || (map_index == map && pixel_index < pixels)) && core_cycle < deadline) begin
+      @(posedge core_clk);
+    end
+    if (map_index < map || (map_index == map && pixel_index < pixels)) begin
+      fail($sformatf("map %0d did not reach pixel %0d within %0d cycles", map, pixels, limit_cycles));
+    end
+  endtask
+
+  // Eigenvalue watcher
+
+  // Compare the eigenvalues of one finished bin with its expectation
+  function automatic void check_eig_event(input int order, input logic [31:0] info, input logic [31:0] values [16]);
+    logic [31:0] wanted;
+    int relate;
+    eig_info_seen[order] = info;
+    for (int slot = 0; slot < 16; slot++) begin
+      eig_value_seen[order][slot] = values[slot];
+    end
+    if (order >= expect_count) begin
+      fail($sformatf("EIG_DONE for bin %0d beyond the %0d expected bins", info[3:0], expect_count));
+      return;
+    end
+    if (info[16] !== 1'b1 || info[3:0] !== expect_bin[order]) begin
+      fail($sformatf("EIG_INFO %08h after bin %0d, expected bin %0d and valid", info, order, expect_bin[order]));
+    end
+    if (expect_eig[order] >= 0) begin
+      wanted = case_eig_line(expect_eig[order], 1);
+      if (info[13:8] !== wanted[5:0]) begin
+        fail($sformatf("bin %0d shift %0d, expected %0d", info[3:0], $signed(info[13:8]), $signed(wanted)));
+      end
+      for (int slot = 0; slot < 16; slot++) begin
+        wanted = case_eig_line(expect_eig[order], 2 + slot);
+        if (values[slot] !== wanted) begin
+          eig_mismatches++;
+          if (eig_mismatches <= PRINT_LIMIT) begin
+            fail($sformatf("bin %0d EIGENVALUE[%0d] %08h, expected %08h", info[3:0], slot, values[slot], wanted));
+          end
+        end
+      end
+    end else if (expect_relate[order] >= 0) begin
+      relate = expect_relate[order];
+      if ($signed(info[13:8]) != $signed(eig_info_seen[relate][13:8]) + expect_shift_offset[order]) begin
+        fail($sformatf("bin %0d shift %0d, expected %0d", info[3:0], $signed(info[13:8]),
+                       $signed(eig_info_seen[relate][13:8]) + expect_shift_offset[order]));
+      end
+      for (int slot = 0; slot < 16; slot++) begin
+        if (values[slot] !== eig_value_seen[relate][slot]) begin
+          eig_mismatches++;
+          if (eig_mismatches <= PRINT_LIMIT) begin
+            fail($sformatf("bin %0d EIGENVALUE[%0d] %08h differs from bin %0d's %08h", info[3:0], slot,
+                           values[slot], eig_info_seen[relate][3:0], eig_value_seen[relate][slot]));
+          end
+        end
+      end
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      if (values[slot][31:27] != {5{values[slot][27]}}) begin
+        fail($sformatf("EIGENVALUE[%0d] %08h is not sign-extended", slot, values[slot]));
+      end
+    end
+  endfunction
+
+  // Read the eigenvalues after every EIG_DONE event, then clear the event
+  initial begin
+    logic [31:0] events;
+    logic [31:0] info;
+    logic [31:0] info_after;
+    logic [31:0] values [16];
+    logic [31:0] unused;
+    bit slverr;
+    bit done;
+    bit complete;
+    forever begin
+      wait (eig_watch_enable == 1'b1);
+      eig_watch_running = 1'b1;
+      while (eig_watch_enable) begin
+        while (apb_reserved) begin
+          @(posedge apb_clk);
+        end
+        apb_access(1'b0, ADDR_EVENTS, '0, events, slverr, done);
+        if (done && !slverr && events[EVENT_EIG_DONE]) begin
+
+          // read until one pass completes, since an APB reset may abort it
+          complete = 1'b0;
+          while (!complete && eig_watch_enable) begin
+            complete = 1'b1;
+            apb_access(1'b0, ADDR_EIG_INFO, '0, info, slverr, done);
+            complete &= done && !slverr;
+            for (int slot = 0; slot < slot_count; slot++) begin
+              apb_access(1'b0, ADDR_EIGENVALUE + 12'(4 * slot), '0, values[slot], slverr, done);
+              complete &= done && !slverr;
+            end
+            apb_access(1'b0, ADDR_EIG_INFO, '0, info_after, slverr, done);
+            complete &= done && !slverr;
+            apb_access(1'b1, ADDR_EVENTS, 32'(1 << EVENT_EIG_DONE), unused, slverr, done);
+            complete &= done && !slverr;
+          end
+          if (complete) begin
+            if (info_after !== info) begin
+              fail($sformatf("EIG_INFO changed from %08h to %08h while the eigenvalues were read", info,
+                             info_after));
+            end
+            last_eig_info = info;
+            check_eig_event(eig_events, info, values);
+            eig_events++;
+          end
+        end
+        repeat (EIG_POLL_CYCLES) begin
+          @(posedge apb_clk);
+        end
+      end
+      eig_watch_running = 1'b0;
+    end
+  end
+
+  task automatic eig_watch_start();
+    eig_watch_enable = 1'b1;
+  endtask
+
+  task automatic eig_watch_stop();
+    eig_watch_enable = 1'b0;
+    while (eig_watch_running) begin
+      @(posedge apb_clk);
+    end
+  endtask
+
+  // Wait until a number of eigenvalue events has been read
+  task automatic do_wait_eig_events(input int count, input longint limit_cycles);
+    longint deadline;
+    deadline = core_cycle + limit_cycles;
+    while (eig_events < count && core_cycle < deadline) begin
+      @(posedge core_clk);
+    end
+    if (eig_events < count) begin
+      fail($sformatf("only %0d of %0d EIG_DONE events within %0d cycles", eig_events, count, limit_cycles));
+    end
+  endtask
+
+  // Resets and common steps
+
+  // Move the current time away from every clock edge
+  task automatic leave_edges();
+    real core_phase;
+    real apb_phase_now;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      core_phase = $realtime - (core_period / 2.0) * $floor($realtime / (core_period / 2.0));
+      apb_phase_now = ($realtime - apb_phase) - (apb_period / 2.0) * $floor(($realtime - apb_phase) / (apb_period / 2.0));
+      if (core_phase > 0.1 * core_period && core_phase < 0.4 * core_period && apb_phase_now > 0.1
+          && apb_phase_now < apb_period / 2.0 - 0.1) begin
+        break;
+      end
+      #(0.13 * core_period);
+    end
+  endtask
+
+  // Change a reset pin away from the clock edges
+  task automatic set_core_reset(input logic value);
+    leave_edges();
+    core_rst_n = value;
+    last_reset_time = $realtime;
+  endtask
+
+  task automatic set_apb_reset(input logic value);
+    leave_edges();
+    apb_rst_n = value;
+    last_reset_time = $realtime;
+  endtask
+
+  // Assert both resets, then release them apart
+  task automatic do_reset_both();
+    eig_watch_stop();
+    background_enable = 1'b0;
+    spec_abort = 1'b1;
+    #0.21;
+    set_core_reset(1'b0);
+    apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    spec_valid = 1'b0;
+    repeat (3) begin
+      @(posedge core_clk);
+    end
+    judge = 1'b1;
+    repeat (3) begin
+      @(posedge apb_clk);
+    end
+    #1.37;
+    set_apb_reset(1'b1);
+    #2.11;
+    set_core_reset(1'b1);
+    spec_wait();
+    spec_abort = 1'b0;
+    abandon_maps();
+    shadow_reset();
+    expect_drop_words = 0;
+    expect_drop_snapshots = 0;
+    expect_events = '0;
+    last_eig_info = '0;
+    repeat (4) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Check the counters and status once a scenario has ended
+  task automatic do_check_end_state(input string what, input bit expect_idle);
+    logic [31:0] value;
+    int word_drops;
+    int snapshot_drops;
+    word_drops = expect_drop_words > 65535 ? 65535 : expect_drop_words;
+    snapshot_drops = expect_drop_snapshots > 65535 ? 65535 : expect_drop_snapshots;
+    reg_expect(ADDR_DROPS, {16'(snapshot_drops), 16'(word_drops)}, 32'hFFFF_FFFF, what);
+    reg_expect(ADDR_MAP_COUNT, 32'(maps_since_reset), 32'hFFFF_FFFF, what);
+    reg_expect(ADDR_EVENTS, expect_events | (maps_since_reset > 0 ? 32'h10 : 32'h0), 32'hFFFF_FFFF, what);
+    reg_expect(ADDR_EIG_INFO, last_eig_info, 32'hFFFF_FFFF, what);
+    reg_read(ADDR_MAX_PIVOT, value);
+    if (eig_events > 0 && (value[7:0] == 0 || value[7:0] > PIVOT_LIMIT || value[31:8] != 0)) begin
+      fail($sformatf("%s: MAX_PIVOT reads %08h", what, value));
+    end
+    if (expect_idle) begin
+      reg_expect(ADDR_STATUS, {30'h0, shadow[ADDR_CTRL[11:2]][0], 1'b1}, 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  // Run the loaded case from configuration to its last map
+  task automatic do_run_loaded_case(input int gap_mode, input bit disturb);
+    longint limit;
+    do_apply_case_config();
+    do_expect_case_maps();
+    expect_drop_words += case_dropped_words;
+    inserted_short_words = 0;
+    inserted_tag15_words = 0;
+    do_check_case_counts();
+    send_case_spectra(gap_mode, disturb);
+    expect_drop_words += inserted_short_words + inserted_tag15_words;
+    if (inserted_tag15_words > 0) expect_events[EVENT_TAG15] = 1'b1;
+    if (inserted_short_words > 0) expect_events[EVENT_SHORT_BURST] = 1'b1;
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    limit = bin_cycles() * longint'(case_bin_count) + 50000;
+    do_wait_maps(expect_count, limit);
+    do_wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+  endtask
+
+  // Check that the case's bin list agrees with its spectra and registers
+  function automatic void do_check_case_counts();
+    int eligible;
+    int threshold;
+    threshold = shadow_snapshots();
+    eligible = 0;
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      if (bin_snapshots[bin] >= threshold) eligible++;
+      if (bin_snapshots[bin] > SNAP_CAP) begin
+        expect_drop_snapshots += bin_snapshots[bin] - SNAP_CAP;
+        expect_events[EVENT_SNAP_CAP] = 1'b1;
+      end
+    end
+    if (eligible != case_bin_count) begin
+      fail($sformatf("case %s: %0d bins reach SNAPSHOTS = %0d, the case expects %0d", case_name, eligible,
+                     threshold, case_bin_count));
+    end
+    if (case_map_count != case_bin_count * shadow_width() * shadow_height()) begin
+      fail($sformatf("case %s: %0d map words for %0d bins of %0dx%0d", case_name, case_map_count, case_bin_count,
+                     shadow_width(), shadow_height()));
+    end
+    if (case_dropped_words > 0) expect_events[EVENT_TAG15] = 1'b1;
+  endfunction
+
+  // Load a case, failing the run when it is missing
+  task automatic do_open_case(input string default_name, output bit loaded);
+    string name;
+    if ($value$plusargs("case=%s", name) == 0) begin
+      name = default_name;
+    end
+    do_load_case(name, loaded);
+  endtask
+
+  // Common steps
+
+  // Steps also run in one server process, which keeps one copy of each in the generated code.
+  localparam int STEP_RESET = 0;
+  localparam int STEP_LOAD = 1;
+  localparam int STEP_OPEN = 2;
+  localparam int STEP_CONFIG = 3;
+  localparam int STEP_EXPECT_CASE = 4;
+  localparam int STEP_COUNTS = 5;
+  localparam int STEP_WAIT_MAPS = 6;
+  localparam int STEP_WAIT_PIXELS = 7;
+  localparam int STEP_WAIT_EIG = 8;
+  localparam int STEP_END_STATE = 9;
+  localparam int STEP_RUN_CASE = 10;
+
+  // Hand one step to the server and wait for it
+  task automatic step(input int command, input longint arg0, input longint arg1, input longint arg2,
+                      input string text);
+    step_command = command;
+    step_args[0] = arg0;
+    step_args[1] = arg1;
+    step_args[2] = arg2;
+    step_text = text;
+    step_pending = 1'b1;
+    wait (step_pending == 1'b0);
+  endtask
+
+  initial begin
+    bit loaded;
+    forever begin
+      wait (step_pending == 1'b1);
+      case (step_command)
+        STEP_RESET: do_reset_both();
+        STEP_LOAD: begin
+          do_load_case(step_text, loaded);
+          step_result = loaded;
+        end
+        STEP_OPEN: begin
+          do_open_case(step_text, loaded);
+          step_result = loaded;
+        end
+        STEP_CONFIG: do_apply_case_config();
+        STEP_EXPECT_CASE: do_expect_case_maps();
+        STEP_COUNTS: do_check_case_counts();
+        STEP_WAIT_MAPS: do_wait_maps(int'(step_args[0]), step_args[1]);
+        STEP_WAIT_PIXELS: do_wait_pixels(int'(step_args[0]), int'(step_args[1]), step_args[2]);
+        STEP_WAIT_EIG: do_wait_eig_events(int'(step_args[0]), step_args[1]);
+        STEP_END_STATE: do_check_end_state(step_text, step_args[0] != 0);
+        STEP_RUN_CASE: do_run_loaded_case(int'(step_args[0]), step_args[1] != 0);
+        default: fail($sformatf("unknown step %0d", step_command));
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic reset_both();
+    step(STEP_RESET, 0, 0, 0, "");
+  endtask
+
+  task automatic load_case(input string name, output bit loaded);
+    step(STEP_LOAD, 0, 0, 0, name);
+    loaded = step_result;
+  endtask
+
+  task automatic open_case(input string default_name, output bit loaded);
+    step(STEP_OPEN, 0, 0, 0, default_name);
+    loaded = step_result;
+  endtask
+
+  task automatic apply_case_config();
+    step(STEP_CONFIG, 0, 0, 0, "");
+  endtask
+
+  task automatic expect_case_maps();
+    step(STEP_EXPECT_CASE, 0, 0, 0, "");
+  endtask
+
+  task automatic check_case_counts();
+    step(STEP_COUNTS, 0, 0, 0, "");
+  endtask
+
+  task automatic wait_maps(input int count, input longint limit_cycles);
+    step(STEP_WAIT_MAPS, longint'(count), limit_cycles, 0, "");
+  endtask
+
+  task automatic wait_pixels(input int map, input int pixels, input longint limit_cycles);
+    step(STEP_WAIT_PIXELS, longint'(map), longint'(pixels), limit_cycles, "");
+  endtask
+
+  task automatic wait_eig_events(input int count, input longint limit_cycles);
+    step(STEP_WAIT_EIG, longint'(count), limit_cycles, 0, "");
+  endtask
+
+  task automatic check_end_state(input string what, input bit expect_idle);
+    step(STEP_END_STATE, longint'(expect_idle), 0, 0, what);
+  endtask
+
+  task automatic run_loaded_case(input int gap_mode, input bit disturb);
+    step(STEP_RUN_CASE, longint'(gap_mode), longint'(disturb), 0, "");
+  endtask
+
+  // Runs
+
+  // Keep sending full-scale snapshots into one bin
+  task automatic background_start(input int bin);
+    background_enable = 1'b1;
+    background_sent = 0;
+    spec_post(SEND_BACKGROUND, bin, 0, 0, 0, 0);
+  endtask
+
+  task automatic background_stop();
+    background_enable = 1'b0;
+    spec_wait();
+  endtask
+
+  // Return a bin that the loaded case leaves empty, searching down from a start
+  function automatic int unused_bin(input int start, input int other);
+    for (int step = 0; step < NUM_BINS; step++) begin
+      int bin;
+      bin = (start - step + NUM_BINS) % NUM_BINS;
+      if (bin_snapshots[bin] == 0 && bin != other) return bin;
+    end
+    return -1;
+  endfunction
+
+  // Measure the map rate inside the maps, and the power window, of the sustained run
+  task automatic report_workload(input int first_map, input int last_map);
+    real cycles_per_word;
+    longint cycles;
+    int intervals;
+    cycles = 0;
+    intervals = 0;
+    for (int map = first_map; map <= last_map; map++) begin
+      if (map_stalled[map]) begin
+        fail($sformatf("measured map %0d saw map_tready low", map));
+      end
+      cycles += map_last_cycle[map] - map_first_cycle[map];
+      intervals += expect_width[map] * expect_height[map] - 1;
+    end
+    if (intervals < 1) begin
+      fail("the measured maps have fewer than two pixels");
+      return;
+    end
+    cycles_per_word = real'(cycles) / real'(intervals);
+    if (cycles_per_word == real'(longint'(cycles_per_word))) begin
+      $display("FIGURE pixel_bin_cycles %0d", longint'(cycles_per_word));
+    end else begin
+      $display("FIGURE pixel_bin_cycles %0.3f", cycles_per_word);
+    end
+    if (cycles_per_word > real'(PIXEL_CYCLES) + 0.5 || cycles_per_word < real'(PIXEL_CYCLES) - 0.5) begin
+      fail($sformatf("a map word takes %0.2f cycles, the specification gives %0d", cycles_per_word,
+                     PIXEL_CYCLES));
+    end
+
+    // give the second map as the power window, since every lane is busy through it
+    $display("FIGURE workload_start_ns %0d", longint'(map_first_time[first_map + 1]));
+    $display("FIGURE workload_end_ns %0d", longint'(map_last_time[first_map + 1]));
+    note($sformatf("steady imaging from %0.0f ns to %0.0f ns (%0d cycles, %0d maps)", map_first_time[first_map],
+                   map_last_time[last_map], map_last_cycle[last_map] - map_first_cycle[first_map],
+                   last_map - first_map + 1));
+  endtask
+
+  // Image continuously with every lane busy, the eigensolver on the next bin and snapshots arriving
+  task automatic run_workload();
+    bit loaded;
+    int first_bin;
+    int measured;
+    int pixels;
+    int width;
+    int height;
+    logic [31:0] origin;
+    logic [31:0] step;
+    logic [31:0] pivot;
+    watchdog_ns = 1.5e6;
+    reset_both();
+    open_case("sustained", loaded);
+    if (!loaded) return;
+    apply_case_config();
+    expect_case_maps();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    send_case_spectra(0, 1'b0);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    note("imaging started");
+
+    // feed the first bin again once its harvest is over
+    wait_eig_events(1, bin_cycles());
+    first_bin = expect_bin[0];
+    background_start(first_bin);
+    expect_map(first_bin, shadow_width(), shadow_height(), -1, -1, -1);
+
+    // image until the window holds about 40,000 steady cycles
+    pixels = shadow_width() * shadow_height();
+    measured = 2;
+    while (measured < case_bin_count && measured * pixels * PIXEL_CYCLES < 40000) begin
+      measured++;
+    end
+    if (measured > case_bin_count) measured = case_bin_count;
+    wait_maps(measured, bin_cycles() * longint'(measured + 1));
+
+    // move the grid origin by one step, double the step and halve the map a third into the next map
+    if (case_bin_count >= measured + 3) begin
+      width = shadow_width();
+      height = shadow_height();
+      origin = shadow[ADDR_GRID_ORIGIN[11:2]];
+      step = shadow[ADDR_GRID_STEP[11:2]];
+      wait_pixels(measured, pixels / 3, bin_cycles());
+      reg_write(ADDR_GRID_ORIGIN, {origin[31:16] + step[31:16], origin[15:0] + step[15:0]});
+      reg_write(ADDR_GRID_STEP, {step[30:16], 1'b0, step[14:0], 1'b0});
+      reg_write(ADDR_MAP_SIZE, {8'h0, 8'(height / 2), 8'h0, 8'(width / 2)});
+
+      // expect the bins harvested from the next map on to show pixel (2x + 1, 2y + 1) of the old grid
+      for (int order = measured + 2; order < case_bin_count; order++) begin
+        expect_width[order] = width / 2;
+        expect_height[order] = height / 2;
+        expect_column[order] = 1;
+        expect_row[order] = 1;
+        expect_scale[order] = 2;
+      end
+      wait_maps(measured + 3, bin_cycles() * 4);
+      note("grid and size changed in mid-map");
+    end
+    background_stop();
+    eig_watch_stop();
+    if (map_index >= measured) begin
+      report_workload(0, measured - 1);
+    end
+    reg_read(ADDR_MAX_PIVOT, pivot);
+    $display("FIGURE pivot_cycles %0d", pivot[7:0]);
+    if (pivot[7:0] == 0 || pivot[7:0] > PIVOT_LIMIT) begin
+      fail($sformatf("MAX_PIVOT reads %0d cycles", pivot[7:0]));
+    end
+
+    // check the drops while the first bin has not been harvested again
+    if (eig_events <= case_bin_count) begin
+      expect_drop_snapshots += background_sent > SNAP_CAP ? background_sent - SNAP_CAP : 0;
+      reg_expect(ADDR_DROPS, {16'(expect_drop_snapshots), 16'(expect_drop_words)}, 32'hFFFF_FFFF,
+                 "drops after the sustained run");
+    end
+    note($sformatf("%0d maps, %0d background snapshots", maps_done, background_sent));
+  endtask
+
+  // Compare eigenvalues and maps with the model, case after case
+  task automatic run_eig_compare();
+    string names [3];
+    string name;
+    bit loaded;
+    int count;
+    names[0] = "random_hermitian";
+    names[1] = "rank1";
+    names[2] = "one_source_40db";
+    count = 3;
+    watchdog_ns = 3.0e6;
+    if ($value$plusargs("case=%s", name)) begin
+      names[0] = name;
+      count = 1;
+    end
+    for (int index = 0; index < count; index++) begin
+      reset_both();
+      load_case(names[index], loaded);
+      if (!loaded) continue;
+      tready_mode = (index == 0) ? 1 : 0;
+      run_loaded_case(0, 1'b0);
+      check_end_state({"case ", names[index]}, 1'b1);
+      note($sformatf("case %s: %0d maps checked", names[index], maps_since_reset));
+    end
+    tready_mode = 0;
+  endtask
+
+  // Run pivots with a_qq below a_pp, sending words with gaps
+  task automatic run_angle_range();
+    bit loaded;
+    watchdog_ns = 2.0e6;
+    reset_both();
+    open_case("angle_range", loaded);
+    if (!loaded) return;
+    run_loaded_case(1, 1'b0);
+    check_end_state("angle_range", 1'b1);
+  endtask
+
+  // Send snapshots 0 to 7 cycles apart with harvests among them, and repeat the case as a second round
+  task automatic run_snapshot_gaps();
+    bit loaded;
+    int first_bin;
+    int last_word;
+    int bin_count;
+    int bin;
+    int snapshots;
+    watchdog_ns = 3.0e6;
+    reset_both();
+    open_case("random_hermitian", loaded);
+    if (!loaded) return;
+    apply_case_config();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    bin_count = case_bin_count;
+    expect_case_maps();
+    expect_case_maps();
+
+    // start the first harvest while later bins are still arriving
+    first_bin = expect_bin[0];
+    last_word = snapshot_start[first_bin][bin_snapshots[first_bin] - 1] + 15;
+    spec_post(SEND_CASE, 2, 0, 0, 0, 0);
+    while (spec_accepted < longint'(last_word + 1)) begin
+      @(posedge core_clk);
+    end
+    repeat (200) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    spec_wait();
+    note("first harvest started while snapshots arrived");
+
+    // resend each bin after its map starts, and let the next harvest run among those snapshots
+    for (int order = 0; order < bin_count; order++) begin
+      bin = expect_bin[order];
+      snapshots = bin_snapshots[bin];
+      wait_eig_events(order + 1, bin_cycles());
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_pixels(order, 1, bin_cycles() * 2);
+      spec_post(RESEND_BIN, bin, 68, 0, 0, 0);
+      if (bin_count > 1) begin
+        repeat (snapshots * 70 / 3) begin
+          @(posedge core_clk);
+        end
+        reg_write(ADDR_CTRL, 32'h0);
+      end
+      spec_wait();
+      if (bin_count == 1) begin
+        reg_write(ADDR_CTRL, 32'h0);
+      end
+      note($sformatf("bin %0d sent again, %0d snapshots", bin, snapshots));
+    end
+    wait_maps(2 * bin_count, bin_cycles() * longint'(bin_count + 1));
+    wait_eig_events(2 * bin_count, 20000);
+    eig_watch_stop();
+    repeat (2000) begin
+      @(posedge core_clk);
+    end
+    check_end_state("snapshot_gaps", 1'b1);
+  endtask
+
+  // Write a register as the first access after a reset, where an error response must mean no effect
+  task automatic first_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    apb_access(1'b1, addr, data, value, slverr, done);
+    if (!done) begin
+      fail($sformatf("first write of %03h after reset did not complete", addr));
+    end
+    if (slverr) begin
+      note($sformatf("first write of %03h after reset answered PSLVERR", addr));
+      reg_read(addr, value);
+      if (value !== shadow[addr[11:2]]) begin
+        fail($sformatf("write of %03h answered PSLVERR but took effect (%08h)", addr, value));
+      end
+      reg_write(addr, data);
+    end else begin
+      shadow_write(addr, data);
+      reg_expect(addr, data & write_mask(addr), 32'hFFFF_FFFF, "first write after reset");
+    end
+  endtask
+
+  // Cut bursts, send tag 15 and reset the core in mid-burst and mid-map
+  task automatic run_framing();
+    bit loaded;
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    int pixels;
+    watchdog_ns = 3.0e6;
+    reset_both();
+    open_case("random_hermitian", loaded);
+    if (!loaded) return;
+
+    // send the case with disturbances
+    apply_case_config();
+    expect_case_maps();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    inserted_short_words = 0;
+    inserted_tag15_words = 0;
+    send_case_spectra(1, 1'b1);
+    expect_drop_words += inserted_short_words + inserted_tag15_words;
+    if (inserted_tag15_words > 0) expect_events[EVENT_TAG15] = 1'b1;
+    if (inserted_short_words > 0) expect_events[EVENT_SHORT_BURST] = 1'b1;
+    note($sformatf("%0d cut-burst and %0d tag-15 words inserted", inserted_short_words, inserted_tag15_words));
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    reg_expect(ADDR_DROPS, {16'(expect_drop_snapshots), 16'(expect_drop_words)}, 32'hFFFF_FFFF,
+               "drops after the disturbed spectra");
+    reg_expect(ADDR_EVENTS, expect_events, 32'h0000_0007, "events after the disturbed spectra");
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    pixels = shadow_width() * shadow_height();
+    wait_pixels(0, pixels / 3 + 1, bin_cycles());
+    eig_watch_stop();
+
+    // offer words 0 to 7 of bin 3 and reset the core while word 7 waits
+    spec_post(SEND_PARTIAL, 3, 32'h0000_0303, 7, 0, 0);
+    spec_wait();
+    repeat (2) begin
+      @(posedge core_clk);
+    end
+    #0.31;
+    spec_abort = 1'b1;
+    set_core_reset(1'b0);
+    note($sformatf("core reset at word 7 of bin 3, map %0d at pixel %0d", map_index, pixel_index));
+
+    // check that an access during the reset is refused
+    apb_access(1'b0, ADDR_ID, '0, value, slverr, done);
+    if (!done || !slverr) begin
+      fail($sformatf("read during core reset: done %0b PSLVERR %0b", done, slverr));
+    end
+    apb_access(1'b1, ADDR_SNAPSHOTS, 32'd5, value, slverr, done);
+    if (!done || !slverr) begin
+      fail($sformatf("write during core reset: done %0b PSLVERR %0b", done, slverr));
+    end
+    #37.7;
+    spec_valid = 1'b1;
+    spec_bin = case_spectra[0][39:36];
+    spec_data = case_spectra[0][35:0];
+    set_core_reset(1'b1);
+    spec_abort = 1'b0;
+    abandon_maps();
+    shadow_reset();
+    expect_drop_words = 0;
+    expect_drop_snapshots = 0;
+    expect_events = '0;
+    last_eig_info = '0;
+
+    // restart both ports in the first cycle after the reset
+    fork
+      send_case_spectra(0, 1'b0);
+      begin
+        first_write(case_config[0][43:32], case_config[0][31:0]);
+        for (int index = 1; index < case_config_count; index++) begin
+          reg_write(case_config[index][43:32], case_config[index][31:0]);
+        end
+      end
+    join
+    expect_case_maps();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    check_all_registers("registers after the core reset", 1'b1);
+
+    // reset the core at six points in and after the first harvest, which starts within 70 cycles of clearing HOLD
+    for (int trial = 0; trial < 6; trial++) begin
+      reg_write(ADDR_CTRL, 32'h0);
+      repeat (40 + 60 * trial) begin
+        @(posedge core_clk);
+      end
+      set_core_reset(1'b0);
+      #20.3;
+      set_core_reset(1'b1);
+      abandon_maps();
+      shadow_reset();
+      expect_drop_words = 0;
+      expect_drop_snapshots = 0;
+      expect_events = '0;
+      last_eig_info = '0;
+      apply_case_config();
+      send_case_spectra(0, 1'b0);
+    end
+    note("six core resets around the first harvest");
+
+    // run the whole case once more
+    expect_case_maps();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_maps(expect_count, bin_cycles() * longint'(case_bin_count) + 50000);
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    check_end_state("framing after restart", 1'b1);
+  endtask
+
+  // Reset the core at each APB phase around an access
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    bit slverr;
+    bit done;
+    bit first_slverr;
+    bit first_done;
+    bit is_write;
+    real offset;
+    real hold;
+    real reset_time;
+    real release_time;
+    real setup_time;
+    real end_time;
+    int trials;
+    int refused;
+    watchdog_ns = 1.0e6;
+    reset_both();
+    check_all_registers("registers after reset", 1'b1);
+
+    // fill every writable field, then check read-only and unmapped addresses
+    for (int index = 0; index < 64; index++) begin
+      if (write_mask(12'(index * 4)) != 0 && index != (ADDR_CTRL >> 2)) begin
+        reg_write(12'(index * 4), 32'hFFFF_FFFF);
+        reg_write(12'(index * 4), 32'hA5C3_5A3C ^ 32'(index));
+      end
+    end
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_DROPS, 32'hFFFF_FFFF);
+    reg_write(ADDR_EIG_INFO, 32'hFFFF_FFFF);
+    reg_write(ADDR_MAX_PIVOT, 32'hFFFF_FFFF);
+    reg_write(ADDR_MAP_COUNT, 32'hFFFF_FFFF);
+    reg_write(ADDR_EIGENVALUE + 12'h14, 32'hFFFF_FFFF);
+    reg_write(ADDR_EVENTS, 32'hFFFF_FFFF);
+    reg_write(12'h038, 32'hFFFF_FFFF);
+    reg_write(12'h07C, 32'hFFFF_FFFF);
+    reg_write(12'h100, 32'hFFFF_FFFF);
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    reg_write(ADDR_SNAPSHOTS | 12'h3, 32'd77);
+    check_all_registers("registers after the write pattern", 1'b1);
+    reg_expect(ADDR_SNAPSHOTS | 12'h1, 32'd77, 32'hFFFF_FFFF, "read with low address bits");
+
+    // sweep the reset across an access, with short and long resets
+    trials = 29;
+    refused = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      offset = 2.5 * real'(trial) + 0.13;
+      hold = (trial % 3 == 0) ? 3.3 : ((trial % 3 == 1) ? 27.7 : 180.3);
+      is_write = (trial % 2 == 0);
+      written = 32'(200 + trial);
+      shadow_reset();
+      @(posedge apb_clk);
+      fork
+        begin
+          #(offset);
+          set_core_reset(1'b0);
+          reset_time = $realtime;
+          #(hold);
+          set_core_reset(1'b1);
+          release_time = $realtime;
+          apb_access(1'b0, ADDR_SNAPSHOTS, '0, first_data, first_slverr, first_done);
+        end
+        begin
+          @(posedge apb_clk);
+          apb_access(is_write, is_write ? ADDR_SNAPSHOTS : ADDR_ID, written, data, slverr, done);
+          setup_time = apb_setup_time;
+          end_time = apb_end_time;
+        end
+      join
+      refused += slverr;
+
+      // judge the swept access
+      if (!done) begin
+        fail($sformatf("trial %0d: access did not complete", trial));
+      end else if (end_time < reset_time && slverr) begin
+        fail($sformatf("trial %0d: access ended before the reset but answered PSLVERR", trial));
+      end else if (setup_time > reset_time + 2.0 && end_time < release_time && !slverr) begin
+        fail($sformatf("trial %0d: access inside the reset answered without PSLVERR", trial));
+      end else if (!is_write && !slverr && data !== ID_VALUE) begin
+        fail($sformatf("trial %0d: ID read %08h", trial, data));
+      end
+
+      // judge the access made right after the reset
+      if (!first_done || first_slverr) begin
+        fail($sformatf("trial %0d: first access after the reset: done %0b PSLVERR %0b", trial, first_done,
+                       first_slverr));
+      end else if (first_data !== 32'd16 && !(is_write && !slverr && end_time > release_time
+                                               && first_data === written)) begin
+        fail($sformatf("trial %0d: SNAPSHOTS reads %0d after the reset", trial, first_data));
+      end
+      reg_read(ADDR_SNAPSHOTS, value);
+      if (is_write && slverr && value !== 32'd16) begin
+        fail($sformatf("trial %0d: write answered PSLVERR but SNAPSHOTS reads %0d", trial, value));
+      end else if (value !== 32'd16 && value !== written) begin
+        fail($sformatf("trial %0d: SNAPSHOTS reads %0d", trial, value));
+      end
+      if (value === written) begin
+        shadow_write(ADDR_SNAPSHOTS, written);
+      end
+    end
+    note($sformatf("%0d reset trials, %0d accesses refused", trials, refused));
+    if (refused == 0 || refused == trials) begin
+      fail("the sweep never saw both outcomes");
+    end
+
+    // image one bin after all those resets
+    shadow_reset();
+    reg_write(ADDR_SNAPSHOTS, 32'd1);
+    reg_write(ADDR_SWEEPS, 32'd1);
+    reg_write(ADDR_MAP_SIZE, 32'h0002_0002);
+    reg_write(ADDR_WAVENUMBER + 12'd24, 32'd9000);
+    reg_write(ADDR_MIC_POS + 12'd4, 32'h0400_0C00);
+    check_all_registers("registers before the last bin", 1'b1);
+    send_made(6, 32'h0000_0606, 0, 1, 0);
+    expect_map(6, 2, 2, -1, -1, -1);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_maps(expect_count, bin_cycles());
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    repeat (500) begin
+      @(posedge core_clk);
+    end
+    check_end_state("apb_reset", 1'b1);
+  endtask
+
+  // Hold the map port off while two bins run into the snapshot cap
+  task automatic run_backpressure();
+    bit loaded;
+    int first_bin;
+    int second_bin;
+    int spare_bin;
+    int width;
+    int height;
+    int pixels;
+    int order_list [NUM_BINS];
+    int order_count;
+    int first_related;
+    int start;
+    int bin;
+    int case_order;
+    longint stall_start;
+    int words_before;
+    watchdog_ns = 3.0e6;
+    reset_both();
+    open_case("one_source_40db", loaded);
+    if (!loaded) return;
+    apply_case_config();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    width = shadow_width();
+    height = shadow_height();
+    pixels = width * height;
+    first_bin = int'(case_eig_line(0, 0));
+    second_bin = case_bin_count > 1 ? int'(case_eig_line(1, 0)) : first_bin;
+    spare_bin = unused_bin(14, -1);
+    if (spare_bin < 0) begin
+      fail("the case leaves no bin free");
+      return;
+    end
+    reg_write(ADDR_WAVENUMBER + 12'(4 * spare_bin), shadow[10'(ADDR_WAVENUMBER[11:2] + 10'(first_bin))]);
+    for (int order = 0; order < case_bin_count && order < 2; order++) begin
+      expect_map(int'(case_eig_line(order, 0)), width, height, order * pixels, order, -1);
+    end
+    send_case_spectra(0, 1'b0);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    tready_mode = 1;
+    reg_write(ADDR_CTRL, 32'h0);
+
+    // hold map_tready low once the first row is out
+    wait_pixels(0, width, bin_cycles());
+    tready_mode = 2;
+    stall_start = core_cycle;
+    words_before = seen_count;
+    wait_eig_events(1, 20000);
+    if (case_bin_count < 2) begin
+      reg_write(ADDR_CTRL, 32'h1);
+    end
+    note("map_tready low, sending 2053 snapshots");
+
+    // send the same full-scale snapshots to the first bin (1030) and the spare bin (1023)
+    send_made(first_bin, 32'hCAFE_0000, 0, SNAP_CAP + 7, 0);
+    send_made(spare_bin, 32'hCAFE_0000, 0, SNAP_CAP, 0);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    expect_drop_snapshots += 7;
+    expect_events[EVENT_SNAP_CAP] = 1'b1;
+    reg_expect(ADDR_DROPS, {16'(expect_drop_snapshots), 16'(expect_drop_words)}, 32'hFFFF_FFFF,
+               "drops at the cap");
+    reg_expect(ADDR_EVENTS, expect_events, 32'h0000_0007, "events at the cap");
+    if (seen_count != words_before) begin
+      fail("map words were taken while map_tready was low");
+    end
+    note($sformatf("stall of %0d cycles", core_cycle - stall_start));
+
+    // expect the rest in cyclic order from the bin after the last harvested one
+    order_count = 0;
+    start = (case_bin_count > 1 ? second_bin : first_bin) + 1;
+    for (int step = 0; step < NUM_BINS; step++) begin
+      bin = (start + step) % NUM_BINS;
+      if (bin == first_bin || bin == spare_bin) begin
+        order_list[order_count] = bin;
+        order_count++;
+      end else begin
+        for (int order = 2; order < case_bin_count; order++) begin
+          if (int'(case_eig_line(order, 0)) == bin) begin
+            order_list[order_count] = bin;
+            order_count++;
+          end
+        end
+      end
+    end
+    first_related = -1;
+    for (int index = 0; index < order_count; index++) begin
+      bin = order_list[index];
+      case_order = -1;
+      for (int order = 2; order < case_bin_count; order++) begin
+        if (int'(case_eig_line(order, 0)) == bin) case_order = order;
+      end
+      if (case_order >= 0) begin
+        expect_map(bin, width, height, case_order * pixels, case_order, -1);
+      end else if (first_related < 0) begin
+        first_related = expect_count;
+        expect_map(bin, width, height, -1, -1, -1);
+      end else begin
+        expect_map(bin, width, height, -1, -1, first_related);
+      end
+    end
+    if (case_bin_count < 2) begin
+      reg_write(ADDR_CTRL, 32'h0);
+    end
+    tready_mode = 1;
+    wait_maps(expect_count, bin_cycles() * longint'(expect_count) + 50000);
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    tready_mode = 0;
+    repeat (2000) begin
+      @(posedge core_clk);
+    end
+    check_end_state("backpressure", 1'b1);
+  endtask
+
+  // Check that NU, grid and map size written in mid-map take effect at the next bin
+  task automatic run_config_mid_bin();
+    bit loaded;
+    int width;
+    int height;
+    int pixels;
+    int first_bin;
+    logic [31:0] origin;
+    logic [31:0] step;
+    logic [31:0] nu;
+    logic [15:0] u0;
+    logic [15:0] v0;
+    watchdog_ns = 3.0e6;
+    reset_both();
+    open_case("nu_mid_bin", loaded);
+    if (!loaded) return;
+    apply_case_config();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    width = shadow_width();
+    height = shadow_height();
+    pixels = width * height;
+    if (width < 4 || height < 4) begin
+      fail("the case's map is too small to shrink");
+      return;
+    end
+    for (int order = 0; order < case_bin_count && order < 2; order++) begin
+      expect_map(int'(case_eig_line(order, 0)), width, height, order * pixels, order, -1);
+    end
+    send_case_spectra(0, 1'b0);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+
+    // change NU, the grid and the size a third into the first map
+    origin = shadow[ADDR_GRID_ORIGIN[11:2]];
+    step = shadow[ADDR_GRID_STEP[11:2]];
+    nu = shadow[ADDR_NU[11:2]];
+    wait_pixels(0, pixels / 3, bin_cycles());
+    u0 = origin[15:0] + step[15:0];
+    v0 = origin[31:16] + step[31:16];
+    reg_write(ADDR_NU, nu + 32'd2);
+    reg_write(ADDR_GRID_ORIGIN, {v0, u0});
+    reg_write(ADDR_GRID_STEP, {step[30:16], 1'b0, step[14:0], 1'b0});
+    reg_write(ADDR_MAP_SIZE, {8'h0, 8'(height / 2), 8'h0, 8'(width / 2)});
+    note($sformatf("NU, grid and size written at pixel %0d of map 0", pixel_index));
+
+    // expect the next bin to show pixel (2x + 1, 2y + 1) of the old grid, with words that NU has changed
+    for (int order = 2; order < case_bin_count; order++) begin
+      expect_map(int'(case_eig_line(order, 0)), width / 2, height / 2, order * pixels, order, -1);
+      expect_column[expect_count - 1] = 1;
+      expect_row[expect_count - 1] = 1;
+      expect_scale[expect_count - 1] = 2;
+      expect_stride[expect_count - 1] = width;
+      expect_differ[expect_count - 1] = 1'b1;
+    end
+
+    // restore NU once that bin has started, then image the first bin again with the new grid
+    wait_pixels(1, 1, bin_cycles());
+    reg_write(ADDR_NU, nu);
+    first_bin = int'(case_eig_line(0, 0));
+    reg_write(ADDR_CTRL, 32'h1);
+    resend_case_bin(first_bin, 0);
+    reg_write(ADDR_CTRL, 32'h0);
+    expect_map(first_bin, width / 2, height / 2, 0, 0, -1);
+    expect_column[expect_count - 1] = 1;
+    expect_row[expect_count - 1] = 1;
+    expect_scale[expect_count - 1] = 2;
+    expect_stride[expect_count - 1] = width;
+    wait_maps(expect_count, bin_cycles() * longint'(expect_count) + 50000);
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    repeat (2000) begin
+      @(posedge core_clk);
+    end
+    check_end_state("config_mid_bin", 1'b1);
+  endtask
+
+  // Set up a small map and a microphone grid for bench-made snapshots
+  task automatic small_setup();
+    reg_write(ADDR_SWEEPS, 32'd1);
+    reg_write(ADDR_NU, 32'd2);
+    reg_write(ADDR_MAP_SIZE, 32'h0002_0003);
+    reg_write(ADDR_GRID_ORIGIN, {16'hE000, 16'hD000});
+    reg_write(ADDR_GRID_STEP, {16'h3000, 16'h2000});
+    for (int mic = 0; mic < NUM_MICS; mic++) begin
+      reg_write(ADDR_MIC_POS + 12'(4 * mic), {16'(2000 * (mic / 4) - 3000), 16'(2000 * (mic % 4) - 3000)});
+    end
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      reg_write(ADDR_WAVENUMBER + 12'(4 * bin), 32'd20000);
+    end
+  endtask
+
+  // Check that SNAPSHOTS = 0 acts as 1 and that a bin at the cap of 1023 still starts
+  task automatic run_snapshot_limits();
+    logic [31:0] status;
+    int first_single;
+    watchdog_ns = 1.5e6;
+    reset_both();
+    small_setup();
+    reg_write(ADDR_SNAPSHOTS, 32'd0);
+    reg_expect(ADDR_SNAPSHOTS, 32'd0, 32'hFFFF_FFFF, "SNAPSHOTS written 0");
+
+    // send a small snapshot once to bin 2 and twice to bin 6, and a full-scale one three times to bin 4 and six to bin 9
+    send_made(2, 32'h0000_0222, 0, 1, -1);
+    for (int copy = 0; copy < 2; copy++) begin
+      send_made(6, 32'h0000_0222, 0, 1, -1);
+    end
+    for (int copy = 0; copy < 3; copy++) begin
+      send_made(4, 32'h0000_0444, 0, 1, 0);
+    end
+    for (int copy = 0; copy < 6; copy++) begin
+      send_made(9, 32'h0000_0444, 0, 1, 0);
+    end
+    send_made(13, 32'h0000_0DDD, 0, 1, -2);
+
+    // expect a doubled matrix to keep its eigenvalues, lower its shift by 1 and raise its words by 65536
+    first_single = expect_count;
+    expect_map(2, 3, 2, -1, -1, -1);
+    expect_map(4, 3, 2, -1, -1, -1);
+    expect_map(6, 3, 2, -1, -1, first_single);
+    expect_offset[expect_count - 1] = 65536;
+    expect_shift_offset[expect_count - 1] = -1;
+    expect_map(9, 3, 2, -1, -1, first_single + 1);
+    expect_offset[expect_count - 1] = 65536;
+    expect_shift_offset[expect_count - 1] = -1;
+    expect_map(13, 3, 2, -1, -1, -1);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_maps(5, bin_cycles() * 5);
+    wait_eig_events(5, 20000);
+    repeat (20000) begin
+      @(posedge core_clk);
+    end
+    if (maps_done != 5 || eig_events != 5) begin
+      fail($sformatf("SNAPSHOTS = 0 imaged %0d bins, expected 5", maps_done));
+    end
+    reg_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "idle with HOLD clear");
+    note("SNAPSHOTS = 0 imaged the five filled bins");
+
+    // check that the source of bin 13, aimed at pixel (0, 0), is the peak of its map
+    for (int pixel = 1; pixel < 6; pixel++) begin
+      if ($signed(seen_words[seen_base[first_single + 4] + pixel]) > $signed(seen_words[seen_base[first_single + 4]]))
+      begin
+        fail($sformatf("pixel %0d of bin 13 lies above the source pixel (%08h > %08h)", pixel,
+                       seen_words[seen_base[first_single + 4] + pixel], seen_words[seen_base[first_single + 4]]));
+      end
+    end
+
+    // check that the 10-bit field keeps 2000 as 976, and that 1022 snapshots do not start a bin at 1023
+    reg_write(ADDR_SNAPSHOTS, 32'd2000);
+    reg_expect(ADDR_SNAPSHOTS, 32'd976, 32'hFFFF_FFFF, "SNAPSHOTS written 2000");
+    reg_write(ADDR_SNAPSHOTS, 32'd1023);
+    send_made(11, 32'h0000_0BBB, 0, SNAP_CAP - 1, 2);
+    repeat (3000) begin
+      @(posedge core_clk);
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || maps_done != 5 || eig_events != 5) begin
+      fail($sformatf("1022 snapshots started bin 11 (STATUS %08h)", status));
+    end
+
+    // fill the bin to the cap with a 1023rd snapshot, which must start it
+    expect_map(11, 3, 2, -1, -1, -1);
+    send_made(11, 32'h0000_0BBB, SNAP_CAP - 1, 1, 2);
+    wait_maps(6, bin_cycles());
+    wait_eig_events(6, 20000);
+    note("the 1023rd snapshot started bin 11");
+
+    // check that imaging goes on at a lower threshold
+    send_made(11, 32'h0000_0CCC, 0, 2, 0);
+    repeat (1000) begin
+      @(posedge core_clk);
+    end
+    if (maps_done != 6) begin
+      fail("two snapshots started a bin with SNAPSHOTS = 1023");
+    end
+    expect_map(11, 3, 2, -1, -1, -1);
+    reg_write(ADDR_SNAPSHOTS, 32'd2);
+    wait_maps(7, bin_cycles());
+    wait_eig_events(7, 20000);
+    eig_watch_stop();
+    repeat (1000) begin
+      @(posedge core_clk);
+    end
+    check_end_state("snapshot_limits", 1'b1);
+  endtask
+
+  // Check the cyclic bin search over a sparse set, and HOLD stopping new bins
+  task automatic run_bin_order();
+    bit loaded;
+    logic [31:0] status;
+    int width;
+    int height;
+    int pixels;
+    int started;
+    int low_bin;
+    int middle_bin;
+    int high_bin;
+    int low_order;
+    int middle_order;
+    int high_order;
+    longint deadline;
+    watchdog_ns = 3.0e6;
+    reset_both();
+    open_case("sparse_bins", loaded);
+    if (!loaded) return;
+    apply_case_config();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    expect_case_maps();
+    width = shadow_width();
+    height = shadow_height();
+    pixels = width * height;
+    send_case_spectra(0, 1'b0);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+
+    // set HOLD in mid-map, so that only the bins already started finish
+    wait_pixels(0, pixels / 2, bin_cycles());
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "busy with HOLD set");
+    started = case_bin_count < 2 ? case_bin_count : 2;
+    wait_maps(started, bin_cycles() * 2);
+    deadline = core_cycle + 50000;
+    status = '0;
+    while (status[0] !== 1'b1 && core_cycle < deadline) begin
+      reg_read(ADDR_STATUS, status);
+    end
+    if (status !== 32'h3) begin
+      fail($sformatf("STATUS %08h after the started bins, expected IDLE and HOLD_ACTIVE", status));
+    end
+    repeat (30000) begin
+      @(posedge core_clk);
+    end
+    if (maps_done != started || eig_events != started) begin
+      fail($sformatf("%0d maps and %0d solves under HOLD, expected %0d", maps_done, eig_events, started));
+    end
+    reg_expect(ADDR_STATUS, 32'h3, 32'hFFFF_FFFF, "held");
+    note($sformatf("HOLD stopped new bins after %0d", started));
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_maps(case_bin_count, bin_cycles() * longint'(case_bin_count) + 50000);
+
+    // refill the middle bin, then the low and high ones while it solves
+    if (case_bin_count >= 3) begin
+      low_order = 0;
+      middle_order = 1;
+      high_order = case_bin_count - 1;
+      low_bin = int'(case_eig_line(low_order, 0));
+      middle_bin = int'(case_eig_line(middle_order, 0));
+      high_bin = int'(case_eig_line(high_order, 0));
+      expect_map(middle_bin, width, height, middle_order * pixels, middle_order, -1);
+      expect_map(high_bin, width, height, high_order * pixels, high_order, -1);
+      expect_map(low_bin, width, height, low_order * pixels, low_order, -1);
+      expect_map(middle_bin, width, height, middle_order * pixels, middle_order, -1);
+      expect_map(high_bin, width, height, high_order * pixels, high_order, -1);
+      reg_write(ADDR_CTRL, 32'h1);
+      resend_case_bin(middle_bin, 0);
+      reg_write(ADDR_CTRL, 32'h0);
+      resend_case_bin(low_bin, 0);
+      resend_case_bin(high_bin, 0);
+      note("the search must take the high bin before the low one");
+
+      // refill the high and middle bins once the high one is harvested, so both wait behind the low one
+      wait_pixels(case_bin_count, 1, bin_cycles());
+      resend_case_bin(high_bin, 0);
+      resend_case_bin(middle_bin, 0);
+      wait_maps(expect_count, bin_cycles() * 6);
+    end else begin
+      fail("the sparse case has fewer than three bins, so the search order goes unchecked");
+    end
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    repeat (2000) begin
+      @(posedge core_clk);
+    end
+    check_end_state("bin_order", 1'b1);
+  endtask
+
+  // Reset the APB side alone while imaging and snapshots go on
+  task automatic run_apb_reset_alone();
+    bit loaded;
+    int first_bin;
+    int spare_bin;
+    int pixels;
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    real offset;
+    watchdog_ns = 3.0e6;
+    reset_both();
+    open_case("random_hermitian", loaded);
+    if (!loaded) return;
+    apply_case_config();
+    expect_case_maps();
+    check_case_counts();
+    expect_drop_words += case_dropped_words;
+    send_case_spectra(0, 1'b0);
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_eig_events(1, bin_cycles());
+    first_bin = expect_bin[0];
+    spare_bin = unused_bin(14, first_bin);
+    background_start(first_bin);
+    expect_map(first_bin, shadow_width(), shadow_height(), -1, -1, -1);
+    pixels = shadow_width() * shadow_height();
+    wait_pixels(0, pixels / 4, bin_cycles());
+
+    // reset the APB side at several points of a write
+    for (int trial = 0; trial < 6; trial++) begin
+      offset = 6.1 * real'(trial) + 0.7;
+      apb_reserved = 1'b1;
+      fork
+        begin
+          @(posedge apb_clk);
+          #(offset);
+          set_apb_reset(1'b0);
+          #(10.0 * real'(2 + trial % 3) + 1.9);
+          set_apb_reset(1'b1);
+        end
+        begin
+          apb_access(1'b1, ADDR_WAVENUMBER + 12'(4 * spare_bin), 32'(3000 + trial), value, slverr, done);
+        end
+      join
+
+      // write and read back in the first cycle after the reset
+      first_write(ADDR_WAVENUMBER + 12'(4 * spare_bin), 32'(5000 + trial));
+      apb_reserved = 1'b0;
+      repeat (40) begin
+        @(posedge apb_clk);
+      end
+    end
+    note($sformatf("six APB resets during map %0d", map_index));
+    check_all_registers("registers after the APB resets", 1'b0);
+    wait_maps(case_bin_count, bin_cycles() * longint'(case_bin_count) + 50000);
+    background_stop();
+    wait_eig_events(case_bin_count, 20000);
+    eig_watch_stop();
+    if (eig_events <= case_bin_count) begin
+      expect_drop_snapshots += background_sent > SNAP_CAP ? background_sent - SNAP_CAP : 0;
+      reg_expect(ADDR_DROPS, {16'(expect_drop_snapshots), 16'(expect_drop_words)}, 32'hFFFF_FFFF,
+                 "drops after the APB resets");
+    end
+  endtask
+
+  // Check that the half-amplitude bin's map lies 131072 below the full one
+  task automatic run_half_amplitude();
+    bit loaded;
+    watchdog_ns = 2.0e6;
+    reset_both();
+    open_case("half_amplitude", loaded);
+    if (!loaded) return;
+    run_loaded_case(0, 1'b0);
+    check_end_state("half_amplitude", 1'b1);
+    if (case_bin_count != 2) begin
+      fail("the half_amplitude case does not hold two bins");
+      return;
+    end
+    check_half_level(expect_count - 2, expect_count - 1);
+  endtask
+
+  // Compare the half-amplitude bin with the full one in words, shift and eigenvalues
+  function automatic void check_half_level(input int full, input int half);
+    int pixels;
+    int differing;
+    logic [31:0] wanted;
+    pixels = expect_width[full] * expect_height[full];
+    differing = 0;
+    for (int pixel = 0; pixel < pixels; pixel++) begin
+      wanted = map_offset(seen_words[seen_base[full] + pixel], -131072);
+      if (seen_words[seen_base[half] + pixel] !== wanted) begin
+        differing++;
+      end
+    end
+    if (differing != 0) begin
+      fail($sformatf("%0d words of bin %0d are not 131072 below bin %0d", differing, expect_bin[half],
+                     expect_bin[full]));
+    end
+    if ($signed(eig_info_seen[half][13:8]) != $signed(eig_info_seen[full][13:8]) + 2) begin
+      fail($sformatf("shift %0d of bin %0d is not 2 above %0d", $signed(eig_info_seen[half][13:8]),
+                     expect_bin[half], $signed(eig_info_seen[full][13:8])));
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      if (eig_value_seen[half][slot] !== eig_value_seen[full][slot]) begin
+        fail($sformatf("EIGENVALUE[%0d] of the two bins differ", slot));
+      end
+    end
+    note($sformatf("bin %0d lies 131072 below bin %0d in all %0d words", expect_bin[half], expect_bin[full],
+                   pixels));
+  endfunction
+
+  // Start the selected test and end the run
+  initial begin
+    #0.01;
+    shadow_reset();
+    note($sformatf("core period %0.3f ns, APB period %0.3f ns", core_period, apb_period));
+    if (!(test_name inside {"workload", "eig_compare", "angle_range", "snapshot_gaps", "framing", "apb_reset",
+                            "backpressure", "config_mid_bin", "snapshot_limits", "bin_order", "apb_reset_alone",
+                            "half_amplitude"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      run_done = 1'b1;
+    end
+    run_go = 1'b1;
+    wait (run_done == 1'b1);
+    eig_watch_enable = 1'b0;
+    $display("FIGURE cycles %0d", core_cycle);
+    note($sformatf("finished after %0d core cycles with %0d errors", core_cycle, errors + protocol_errors));
+    $finish;
+  end
+
+  // Run each test from its own process, which keeps the generated code in smaller pieces
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "eig_compare") begin
+      run_eig_compare();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "angle_range") begin
+      run_angle_range();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "snapshot_gaps") begin
+      run_snapshot_gaps();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "framing") begin
+      run_framing();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "apb_reset") begin
+      run_apb_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "config_mid_bin") begin
+      run_config_mid_bin();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "snapshot_limits") begin
+      run_snapshot_limits();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "bin_order") begin
+      run_bin_order();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "apb_reset_alone") begin
+      run_apb_reset_alone();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "half_amplitude") begin
+      run_half_amplitude();
+      run_done = 1'b1;
+    end
+  end
+
+endmodule
