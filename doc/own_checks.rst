@@ -1,0 +1,155 @@
+Own checks
+==========
+
+The sign-off command judges function, timing, layout and power, but it does not trace the scan chains, simulate
+the block from an unknown state, count cells by threshold flavour or scale the IR drop to the hand-off load. Four
+short scripts of the project cover these targets. Each prints its progress as it runs and exits non-zero on a
+miss, and also when it cannot run (a missing netlist, report or tool, a crash or a time-out). Each is also seen to
+fail on a bad input, and those demonstrations are kept as make targets that pass only when the check fails for the
+expected reason.
+
+Running the checks
+------------------
+
+Run the checks from the repository root through make. ``make check-own`` runs every check and every fault
+demonstration, goes on past a failure, and lists the targets that failed at the end. Outputs and logs go to
+``build/checks``. Builds and simulations use four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Check
+     - Fault demonstration
+     - Target
+   * - ``check-scan``
+     - ``check-scan-fault``
+     - Every scan chain shifts at its reported length and inversion
+   * - ``check-reset-x``
+     - ``check-reset-x-fault``
+     - No control output is unknown after both resets
+   * - ``check-slvt``
+     - ``check-slvt-fault``
+     - SLVT cells are at most 32% of the cells
+   * - ``check-ir``
+     - ``check-ir-fault``
+     - Static IR drop is within 3% per rail at 1.25 times the workload's power
+
+The inputs are make variables, which you can set on the command line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Variable
+     - Default
+   * - ``LAYOUT_NETLIST``
+     - ``build/flow/6_final.v`` once the flow has written it, else ``build/flow/3_place.v``
+   * - ``SCAN_CHAIN_REPORT``
+     - ``build/flow/reports/scan_chains.txt``
+   * - ``RESET_X_NETLISTS``
+     - The synthesized netlist. The RTL is always simulated.
+   * - ``SLVT_NETLISTS``
+     - The layout netlist and the synthesized netlist
+   * - ``SIGNOFF_REPORT``
+     - ``build/signoff/bfe/report.json``
+   * - ``CELL_LIBERTY``
+     - The flow's slow-corner cell libraries, without the macros
+   * - ``MACRO_MODELS``
+     - The macro models in ``tb/models``
+
+Cell models
+-----------
+
+The platform's Verilog models cover the RVT cells alone, so the simulations take their cell models from the same
+Liberty files that the flow reads. ``scripts/liberty_models.py`` writes a behavioural module for each cell into the
+check's build folder at run time: an assignment for each combinational output, a flip-flop or latch for each state
+group, and a latch on the inverted clock for each integrated clock gate, whose Liberty description is a state table
+that generic readers leave out. Cells that a netlist uses without any pin, such as taps and fill, get an empty
+module. A cell of the netlist without a model stops the check. The macros use the project's own models.
+
+Scan shift
+----------
+
+``scripts/check_scan.sh`` simulates the layout netlist in shift mode with ``tests/scan_shift_tb.sv``, built as a
+two-state model through the simulator's Verilator front end. Before it builds, it reads the chain report, requires
+all 16 chains to be listed once with a known clock, and requires the netlist to hold as many scan flops as the
+chains together, so that no flop is left off a chain.
+
+``scan_en`` and ``test_mode`` are held at 1, both clocks run at 100 MHz, and ``apb_clk`` lags ``core_clk`` by 3 ns.
+Each chain shifts on its own clock. For a chain of n flops the testbench shifts in n ones, n zeros, a single one
+among n zeros, a single zero among n ones, and then random bits, 6 times the longest chain in all. Each bit leaving
+``scan_out`` is compared with the bit that entered n cycles earlier, inverted when n is odd, because every scan flop
+of the kit has only an inverting output and the chain takes it from flop to flop. The walking one also measures the
+chain: for a failing chain the testbench prints the number of cycles after which the one left and whether it was
+inverted.
+
+The check does not cover capture (functional data into the scan flops with ``scan_en`` low), shift timing or the
+hold repair of the shift paths, which the sign-off command times in its shift mode, and it does not prove that a
+chain runs through the flops that the report names at its ends.
+
+Four-state reset
+----------------
+
+``scripts/check_reset_x.sh`` runs ``tests/reset_x_tb.sv`` in the four-state simulator on the RTL and on each netlist
+of ``RESET_X_NETLISTS``. Every flop and memory starts unknown. Both reset pins are low from time 0 with both clocks
+running in functional mode (``core_clk`` at 1 GHz, ``apb_clk`` at 100 MHz and 0.37 ns off its grid). ``core_rst_n``
+rises after 16 ``core_clk`` cycles and ``apb_rst_n`` after 4 ``apb_clk`` cycles. The testbench then makes five APB
+accesses (an ID read in the first cycles after the APB reset, a write, two reads and a read of an unmapped address)
+while 48 spectrum words are offered to bin 0 with ``map_tready`` high, and it stops after 3,000 ``core_clk`` cycles.
+
+Because the logic of each domain is reset at the third rising edge of its clock after the pin falls, the control
+outputs are judged in the middle of every cycle from that edge on: ``spec_ready``, ``map_tvalid``, ``map_tlast``,
+``map_tuser`` and ``scan_out`` in each ``core_clk`` cycle, and ``apb_pready`` and ``apb_pslverr`` in each
+``apb_clk`` cycle. ``apb_prdata`` is judged in every ``apb_clk`` cycle from the one in which the first read
+completes. A value is unknown when any bit is X or Z. The testbench prints the first three unknown cycles of each
+output and a line per output with the number of unknown cycles, and it fails when no read completes.
+
+The check does not cover ``map_tdata``, which is data, a reset of one domain alone, or a reset in mid-traffic,
+which the top-level testbench covers.
+
+SLVT share
+----------
+
+``scripts/vt_share.py`` counts the instances of each netlist by the flavour suffix of their cell (``_L``, ``_R``,
+``_SL``) and prints the counts and shares of LVT, RVT and SLVT. Taps, fill and decap cells are left out of the
+count, and so are the macros, which have no flavour. A netlist fails when SLVT cells exceed ``SLVT_MAX_PCT`` (32%)
+of the counted cells, and also when it is missing or holds no cell of a known flavour. The share is one of cells,
+not of area or leakage.
+
+IR drop at the hand-off load
+----------------------------
+
+The sign-off command's ``ir`` check gives the static drop of each supply net at the workload's power, at the slow
+corner, fed from the bumps of the block. Its items ``drop/VDD`` and ``drop/VSS`` in ``report.json`` hold the drop
+of each rail in percent of the supply, and the figure ``ir_drop_pct`` holds the worst of them. Static drop is linear
+in the load current, so the drop at 1.25 times the power is 1.25 times the reported drop. ``scripts/ir_handoff.py``
+reads the report, requires every rail to hold a figure and the worst rail to equal ``ir_drop_pct``, prints each
+rail at 1 and 1.25 times the power, and fails when a scaled figure exceeds 3%. It writes the table and the figures'
+source (the report, its layout input, the workload's power and the check's notes) to
+``build/checks/ir/ir_handoff.txt`` for the hand-off report.
+
+A missing report, a run that left ``ir`` out, and a rail without a figure all fail. The script does not rerun the
+analysis, so its result is only as current as the last full sign-off run, and it does not judge current density.
+
+Fault demonstrations
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Bad input and expected failure
+   * - ``check-scan-fault``
+     - ``tests/cases/scan_fault/move_scan_in.py`` copies the layout netlist and feeds the middle flop of chain 3
+       from its predecessor's scan input, which takes one flop out of the chain. The check must fail on chain 3
+       alone.
+   * - ``check-reset-x-fault``
+     - ``+release_early`` raises both reset pins before the first clock edge, so no flop is reset. The RTL run
+       must fail with ``spec_ready`` unknown.
+   * - ``check-slvt-fault``
+     - ``tests/cases/slvt_over/netlist.v`` has two SLVT cells among five. The check must fail at 40%.
+   * - ``check-ir-fault``
+     - ``tests/cases/ir_over/report.json`` has a rail at 2.6%, which is 3.25% at 1.25 times the power, and
+       ``tests/cases/ir_missing/report.json`` has a rail without a figure. The script must fail on both.
