@@ -73,7 +73,10 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # through which the raw reset would reach every register it resets and fail the reset crossing check.
 unset_path_exceptions -from [get_ports {core_rst_n apb_rst_n}]
 
-puts "synth: synthesizing"
+# Aim at 93% of the period with the 5% OCV derate that placement and sign-off apply, because
+# the estimate otherwise spends all of the cycle and the placed design loses the difference.
+set_layout_estimate -figures {derate 0.05 aim 0.93}
+puts "synth: synthesizing, derate 0.05, aim 0.93"
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/bfe_top.synth.v
