@@ -69,9 +69,10 @@ module accumulator
   logic [127:0]                 bank_rdata [NUM_BANKS];
 
   // product pipeline
-  logic [3:0][35:0]             operand;
+  logic [3:0][35:0]             operand_real;
+  logic [3:0][35:0]             operand_imag;
   logic signed [26:0]           partial [2][8];
-  logic signed [22:0]           term [4];
+  logic signed [31:0]           term [4];
   logic                         restart_read;
   logic                         restart_data;
   logic [127:0]                 read_data;
@@ -336,12 +337,17 @@ module accumulator
     end
   end
 
-  // select the operands of the next word
+  // Select the operands of the next word, one copy for the real and one for the imaginary
+  // partial products, so that each register drives half the multipliers.
   always_ff @(posedge clk) begin
-    operand[0] <= snap_data[row0];
-    operand[1] <= snap_data[column0];
-    operand[2] <= snap_data[row1];
-    operand[3] <= snap_data[column1];
+    operand_real[0] <= snap_data[row0];
+    operand_real[1] <= snap_data[column0];
+    operand_real[2] <= snap_data[row1];
+    operand_real[3] <= snap_data[column1];
+    operand_imag[0] <= snap_data[row0];
+    operand_imag[1] <= snap_data[column0];
+    operand_imag[2] <= snap_data[row1];
+    operand_imag[3] <= snap_data[column1];
   end
 
   // form partial products
@@ -355,16 +361,26 @@ module accumulator
       logic signed [9:0]  column_real_low;
       logic signed [8:0]  column_imag_high;
       logic signed [9:0]  column_imag_low;
-      row_real = operand[2 * entry][35:18];
-      row_imag = operand[2 * entry][17:0];
-      column_real_high = operand[2 * entry + 1][35:27];
-      column_real_low = {1'b0, operand[2 * entry + 1][26:18]};
-      column_imag_high = operand[2 * entry + 1][17:9];
-      column_imag_low = {1'b0, operand[2 * entry + 1][8:0]};
+
+      // real parts from the first copy
+      row_real = operand_real[2 * entry][35:18];
+      row_imag = operand_real[2 * entry][17:0];
+      column_real_high = operand_real[2 * entry + 1][35:27];
+      column_real_low = {1'b0, operand_real[2 * entry + 1][26:18]};
+      column_imag_high = operand_real[2 * entry + 1][17:9];
+      column_imag_low = {1'b0, operand_real[2 * entry + 1][8:0]};
       partial[entry][0] <= row_real * column_real_high;
       partial[entry][1] <= row_real * column_real_low;
       partial[entry][2] <= row_imag * column_imag_high;
       partial[entry][3] <= row_imag * column_imag_low;
+
+      // imaginary parts from the second copy
+      row_real = operand_imag[2 * entry][35:18];
+      row_imag = operand_imag[2 * entry][17:0];
+      column_real_high = operand_imag[2 * entry + 1][35:27];
+      column_real_low = {1'b0, operand_imag[2 * entry + 1][26:18]};
+      column_imag_high = operand_imag[2 * entry + 1][17:9];
+      column_imag_low = {1'b0, operand_imag[2 * entry + 1][8:0]};
       partial[entry][4] <= row_imag * column_real_high;
       partial[entry][5] <= row_imag * column_real_low;
       partial[entry][6] <= row_real * column_imag_high;
@@ -383,8 +399,8 @@ module accumulator
                + 37'(partial[entry][1]) + 37'(partial[entry][3]) + TERM_HALF;
       imag_sum = ((37'(partial[entry][4]) - 37'(partial[entry][6])) <<< 9)
                + 37'(partial[entry][5]) - 37'(partial[entry][7]) + TERM_HALF;
-      term[2 * entry] <= real_sum[TERM_SHIFT +: 23];
-      term[2 * entry + 1] <= imag_sum[TERM_SHIFT +: 23];
+      term[2 * entry] <= 32'($signed(real_sum[TERM_SHIFT +: 23]));
+      term[2 * entry + 1] <= 32'($signed(imag_sum[TERM_SHIFT +: 23]));
     end
   end
 
@@ -401,10 +417,11 @@ module accumulator
     end
   end
 
-  // add the terms
+  // Add the terms. Each term is held sign-extended to 32 bits, so that no register of it
+  // drives more than one bit of the add.
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      bank_wdata[127 - 32 * part -: 32] <= read_data[127 - 32 * part -: 32] + 32'(term[part]);
+      bank_wdata[127 - 32 * part -: 32] <= read_data[127 - 32 * part -: 32] + term[part];
     end
   end
 

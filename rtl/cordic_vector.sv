@@ -64,6 +64,11 @@ module cordic_vector (
 
   logic [2:0] state;
   logic [PAIRS-1:0] pair_hot;
+  logic [PAIRS-1:0] pair_next;
+  logic [PAIRS-1:0] hot_x0;
+  logic [PAIRS-1:0] hot_y0;
+  logic [PAIRS-1:0] hot_x1;
+  logic [PAIRS-1:0] hot_y1;
   logic signed [27:0] held_re;
   logic signed [27:0] held_im;
   logic signed [27:0] held_pp;
@@ -74,11 +79,37 @@ module cordic_vector (
   logic [WIDTH-1:0] y;
   logic [ANGLE_W-1:0] z;
 
+  // step the pair of micro-rotations
+  always_comb begin
+    case (state)
+      SCALE, PREPARE: pair_next = 9'd1;
+      PHASE, ANGLE: pair_next = {pair_hot[PAIRS-2:0], 1'b0};
+      default: pair_next = pair_hot;
+    endcase
+  end
+
+  // Keep a copy of the pair for each shifter, because a single register would drive every
+  // select input of the four shifters at the start of the micro-rotation loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_hot <= '0;
+      hot_x0 <= '0;
+      hot_y0 <= '0;
+      hot_x1 <= '0;
+      hot_y1 <= '0;
+    end else begin
+      pair_hot <= pair_next;
+      hot_x0 <= pair_next;
+      hot_y0 <= pair_next;
+      hot_x1 <= pair_next;
+      hot_y1 <= pair_next;
+    end
+  end
+
   // sequence the passes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      pair_hot <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -91,20 +122,16 @@ module cordic_vector (
         end
         SCALE: begin
           state <= PHASE;
-          pair_hot <= 9'd1;
         end
         PHASE: begin
-          pair_hot <= {pair_hot[PAIRS-2:0], 1'b0};
           if (pair_hot[PAIRS-1]) begin
             state <= PREPARE;
           end
         end
         PREPARE: begin
           state <= ANGLE;
-          pair_hot <= 9'd1;
         end
         ANGLE: begin
-          pair_hot <= {pair_hot[PAIRS-2:0], 1'b0};
           if (pair_hot[PAIRS-1]) begin
             state <= FINAL;
           end
@@ -116,8 +143,17 @@ module cordic_vector (
     end
   end
 
-  assign phase_done = state == PREPARE;
-  assign angle_done = state == FINAL;
+  // Register the pass ends from the step that enters them, so that the rotation unit loads
+  // its start angle from a register rather than through the decode of the state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_done <= 1'b0;
+      angle_done <= 1'b0;
+    end else begin
+      phase_done <= state == PHASE && pair_hot[PAIRS-1];
+      angle_done <= state == ANGLE && pair_hot[PAIRS-1];
+    end
+  end
   assign angle = z;
   assign pivot_zero = held_re == '0 && held_im == '0;
 
@@ -235,11 +271,15 @@ module cordic_vector (
     round_y0 = 1'b0;
     round_x0 = 1'b0;
     for (int k = 0; k < PAIRS; k++) begin
-      if (pair_hot[k]) begin
+      if (hot_y0[k]) begin
         shifted_y0 |= WIDTH'($signed(y) >>> (2 * k));
-        shifted_x0 |= WIDTH'($signed(x) >>> (2 * k));
         if (k > 0) begin
           round_y0 |= y[2 * k - 1];
+        end
+      end
+      if (hot_x0[k]) begin
+        shifted_x0 |= WIDTH'($signed(x) >>> (2 * k));
+        if (k > 0) begin
           round_x0 |= x[2 * k - 1];
         end
       end
@@ -259,22 +299,26 @@ module cordic_vector (
     end
   end
 
-  // micro-rotation 2k
-  logic up0;
+  // micro-rotation 2k, its direction from a copy of the sign of y for each of x, y and z
+  logic y_negative_x;
+  logic y_negative_y;
+  logic y_negative_z;
   logic [WIDTH-1:0] x1;
   logic [WIDTH-1:0] y1;
   logic [ANGLE_W-1:0] z1;
 
   always_comb begin
-    up0 = !y[WIDTH-1];
-    if (up0) begin
+    if (!y_negative_x) begin
       x1 = x + shifted_y0 + WIDTH'(round_y0);
-      y1 = y + ~shifted_x0 + WIDTH'(!round_x0);
     end else begin
       x1 = x + ~shifted_y0 + WIDTH'(!round_y0);
+    end
+    if (!y_negative_y) begin
+      y1 = y + ~shifted_x0 + WIDTH'(!round_x0);
+    end else begin
       y1 = y + shifted_x0 + WIDTH'(round_x0);
     end
-    z1 = (up0 != negate) ? z + atan0 : z - atan0;
+    z1 = (!y_negative_z != negate) ? z + atan0 : z - atan0;
   end
 
   // micro-rotation 2k + 1
@@ -293,10 +337,12 @@ module cordic_vector (
     round_y1 = 1'b0;
     round_x1 = 1'b0;
     for (int k = 0; k < PAIRS; k++) begin
-      if (pair_hot[k]) begin
+      if (hot_y1[k]) begin
         shifted_y1 |= WIDTH'($signed(y1) >>> (2 * k + 1));
-        shifted_x1 |= WIDTH'($signed(x1) >>> (2 * k + 1));
         round_y1 |= y1[2 * k];
+      end
+      if (hot_x1[k]) begin
+        shifted_x1 |= WIDTH'($signed(x1) >>> (2 * k + 1));
         round_x1 |= x1[2 * k];
       end
     end
@@ -312,22 +358,37 @@ module cordic_vector (
   end
 
   // load, iterate, reload for the angle pass
+  logic [WIDTH-1:0] y_next;
+
+  always_comb begin
+    case (state)
+      SCALE: y_next = wide_im[29:12];
+      PHASE, ANGLE: y_next = y2;
+      PREPARE: y_next = WIDTH'(angle_y);
+      default: y_next = y;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    y <= y_next;
+    y_negative_x <= y_next[WIDTH-1];
+    y_negative_y <= y_next[WIDTH-1];
+    y_negative_z <= y_next[WIDTH-1];
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       SCALE: begin
         x <= wide_re[29:12];
-        y <= wide_im[29:12];
         z <= pq_negative ? 20'h80000 : 20'h00000;
         negate <= 1'b0;
       end
       PHASE, ANGLE: begin
         x <= x2;
-        y <= y2;
         z <= z2;
       end
       PREPARE: begin
         x <= WIDTH'(angle_x);
-        y <= WIDTH'(angle_y);
         z <= '0;
         negate <= spread_negative;
       end

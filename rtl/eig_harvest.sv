@@ -183,17 +183,29 @@ module eig_harvest (
     end
   end
 
-  // select one entry of the word
+  // Select one entry of the word and scale it into the working format. The shift holds
+  // still through the second pass, so the scaling sits a stage ahead of the negation.
   logic [3:0] select_row;
   logic [3:0] select_column;
-  logic signed [31:0] select_re;
-  logic signed [31:0] select_im;
+  logic signed [31:0] raw_re;
+  logic signed [31:0] raw_im;
+  logic signed [61:0] wide_re;
+  logic signed [61:0] wide_im;
+  logic signed [27:0] select_re;
+  logic signed [27:0] select_im;
+
+  always_comb begin
+    raw_re = word_half ? word[63:32] : word[127:96];
+    raw_im = word_half ? word[31:0] : word[95:64];
+    wide_re = 62'(raw_re) <<< shift_offset;
+    wide_im = 62'(raw_im) <<< shift_offset;
+  end
 
   always_ff @(posedge clk) begin
     if (select_load) begin
       {select_row, select_column} <= word_half ? position_second : position_first;
-      select_re <= word_half ? word[63:32] : word[127:96];
-      select_im <= word_half ? word[31:0] : word[95:64];
+      select_re <= wide_re[37:10];
+      select_im <= wide_im[37:10];
     end
   end
 
@@ -210,29 +222,20 @@ module eig_harvest (
   assign entry_load = select_valid && entry_free;
   assign select_free = !select_valid || entry_load;
 
-  // scale it into the working format, with the conjugate's imaginary part
-  logic signed [61:0] wide_re;
-  logic signed [61:0] wide_im;
-  logic signed [27:0] scaled_im;
+  // take the entry with the conjugate's imaginary part
   logic [3:0] entry_row;
   logic [3:0] entry_column;
   logic signed [27:0] entry_re;
   logic signed [27:0] entry_im;
   logic signed [27:0] entry_im_negative;
 
-  always_comb begin
-    wide_re = 62'(select_re) <<< shift_offset;
-    wide_im = 62'(select_im) <<< shift_offset;
-    scaled_im = wide_im[37:10];
-  end
-
   always_ff @(posedge clk) begin
     if (entry_load) begin
       entry_row <= select_row;
       entry_column <= select_column;
-      entry_re <= wide_re[37:10];
-      entry_im <= select_row == select_column ? 28'sd0 : scaled_im;
-      entry_im_negative <= -scaled_im;
+      entry_re <= select_re;
+      entry_im <= select_row == select_column ? 28'sd0 : select_im;
+      entry_im_negative <= -select_im;
     end
   end
 

@@ -25,7 +25,7 @@ module imager #(
   localparam int EIGS = (16 + LANES - 1) / LANES;
   localparam int PASS = 16 * EIGS;
   localparam int CREDITS = 4;
-  localparam int PHASOR_LATENCY = 4;
+  localparam int PHASOR_LATENCY = 5;
 
   logic        armed;
   logic        scale_start;

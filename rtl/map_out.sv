@@ -49,6 +49,10 @@ module map_out #(
   logic [5:0]  leading;
   logic [51:0] work;
   logic signed [31:0] log_value;
+  logic [4:0]  step_ahead;
+  logic [24:0] step_hot;
+  logic [23:0] step_constant;
+  logic [26:0] work_shifted;
   logic [27:0] trial;
   logic signed [6:0] level;
   logic signed [31:0] rounded;
@@ -127,8 +131,26 @@ module map_out #(
     endcase
   endfunction
 
+  // Register the constant and a one-hot shift of each logarithm step a cycle ahead, so that
+  // the step counter drives no part of the datapath. The logarithm enters at step 1.
+  assign step_ahead = state == LOGARITHM ? step + 5'd1 : 5'd1;
+
+  always_ff @(posedge clk) begin
+    step_constant <= log_table(step_ahead);
+    step_hot <= 25'(1) << step_ahead;
+  end
+
+  always_comb begin
+    work_shifted = '0;
+    for (int k = 1; k < 25; k++) begin
+      if (step_hot[k]) begin
+        work_shifted |= work[51:25] >> k;
+      end
+    end
+  end
+
   // form the map word
-  assign trial = {1'b0, work[51:25]} + ({1'b0, work[51:25]} >> step);
+  assign trial = {1'b0, work[51:25]} + {1'b0, work_shifted};
   assign level = 7'($signed({1'b0, leading})) + 7'($signed({2'b00, exponent, 1'b0})) - 7'sd40;
   assign rounded = 32'((40'($signed(work[39:0])) + 40'sd128) >>> 8);
   assign shifted = rounded - (32'(shift) <<< 16);
@@ -157,7 +179,7 @@ module map_out #(
       LOGARITHM: begin
         if (!trial[27]) begin
           work[51:25] <= trial[26:0];
-          log_value <= log_value - 32'(log_table(step));
+          log_value <= log_value - 32'(step_constant);
         end
       end
       OFFSET: begin
@@ -275,8 +297,10 @@ module map_out #(
     end
   end
 
+  // Clear the sideband while no word is offered, since the entry registers have no reset
+  // and a display that samples tlast or tuser outside a transfer would see unknown values.
   assign map_tdata = out_entry.word;
-  assign map_tlast = out_entry.last;
-  assign map_tuser = {out_entry.bin, out_entry.first};
+  assign map_tlast = out_entry.last & map_tvalid;
+  assign map_tuser = {out_entry.bin, out_entry.first} & {5{map_tvalid}};
 
 endmodule

@@ -31,10 +31,10 @@ module proj_lane (
 
   logic signed [27:0] common_low;
   logic signed [26:0] common_high;
-  logic signed [27:0] part_re_low;
-  logic signed [27:0] part_re_high;
-  logic signed [27:0] part_im_low;
-  logic signed [27:0] part_im_high;
+  logic signed [27:0] diff_low;
+  logic signed [27:0] diff_high;
+  logic signed [27:0] sum_low;
+  logic signed [27:0] sum_high;
 
   logic signed [38:0] proj_re_acc;
   logic signed [38:0] proj_im_acc;
@@ -45,10 +45,14 @@ module proj_lane (
   logic signed [23:0] proj_im;
   logic signed [23:0] square_operand;
   logic signed [6:0]  square_digit;
-  logic signed [30:0] square_part;
-  logic [1:0]  part_place;
+  logic signed [23:0] square_operand_held;
+  logic signed [6:0]  square_digit_held;
+  logic [1:0]  square_place;
+  logic signed [49:0] square_part;
   logic [2:0]  square_step;
   logic        squaring;
+  logic        square_held;
+  logic        square_held_last;
   logic        square_add;
   logic        square_final;
   logic        square_last;
@@ -59,8 +63,11 @@ module proj_lane (
   logic first_stage2;
   logic last_stage2;
   logic final_stage2;
+  logic first_stage3;
   logic last_stage3;
   logic final_stage3;
+  logic last_stage4;
+  logic final_stage4;
   logic sum_clear;
 
   rf_128x64 u_memory (
@@ -84,23 +91,25 @@ module proj_lane (
     steer_diff <= phasor[18:0];
   end
 
-  // form conj(g) w from three products, split at bit 9 of the coefficient
-  assign common_low = steer_re * $signed({1'b0, coef_sum[8:0]});
-  assign common_high = steer_re * $signed(coef_sum[18:9]);
-
+  // form the six products of conj(g) w, split at bit 9 of the coefficient
   always_ff @(posedge clk) begin
-    part_re_low <= common_low - steer_diff * $signed({1'b0, coef_im[8:0]});
-    part_re_high <= 28'(common_high) - steer_diff * $signed(coef_im[17:9]);
-    part_im_low <= common_low + steer_sum * $signed({1'b0, coef_re[8:0]});
-    part_im_high <= 28'(common_high) + steer_sum * $signed(coef_re[17:9]);
+    common_low <= steer_re * $signed({1'b0, coef_sum[8:0]});
+    common_high <= steer_re * $signed(coef_sum[18:9]);
+    diff_low <= steer_diff * $signed({1'b0, coef_im[8:0]});
+    diff_high <= steer_diff * $signed(coef_im[17:9]);
+    sum_low <= steer_sum * $signed({1'b0, coef_re[8:0]});
+    sum_high <= steer_sum * $signed(coef_re[17:9]);
+  end
+
+  // join the products into the terms of re and im
+  always_ff @(posedge clk) begin
+    term_re <= 39'(common_low) - 39'(diff_low) + ((39'(common_high) - 39'(diff_high)) <<< 9);
+    term_im <= 39'(common_low) + 39'(sum_low) + ((39'(common_high) + 39'(sum_high)) <<< 9);
   end
 
   // accumulate the projection over the microphones
-  assign term_re = 39'(part_re_low) + (39'(part_re_high) <<< 9);
-  assign term_im = 39'(part_im_low) + (39'(part_im_high) <<< 9);
-
   always_ff @(posedge clk) begin
-    if (first_stage2) begin
+    if (first_stage3) begin
       proj_re_acc <= term_re;
       proj_im_acc <= term_im;
     end else begin
@@ -123,7 +132,7 @@ module proj_lane (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (last_stage3) begin
+    if (last_stage4) begin
       proj_re <= limit_projection(proj_re_acc);
       proj_im <= limit_projection(proj_im_acc);
     end
@@ -141,18 +150,25 @@ module proj_lane (
     endcase
   end
 
+  // hold the operand and digit a cycle ahead
   always_ff @(posedge clk) begin
-    square_part <= square_operand * square_digit;
-    part_place <= square_step[1:0];
+    square_operand_held <= square_operand;
+    square_digit_held <= square_digit;
+    square_place <= square_step[1:0];
+  end
+
+  // multiply and place the part at its digit
+  always_ff @(posedge clk) begin
+    square_part <= 50'(square_operand_held * square_digit_held) <<< (6 * square_place);
   end
 
   // add the parts into the lane sum
   always_ff @(posedge clk) begin
     if (square_add) begin
       if (sum_clear) begin
-        lane_sum <= 50'(square_part) <<< (6 * part_place);
+        lane_sum <= square_part;
       end else begin
-        lane_sum <= lane_sum + (50'(square_part) <<< (6 * part_place));
+        lane_sum <= lane_sum + square_part;
       end
     end
   end
@@ -166,11 +182,16 @@ module proj_lane (
       first_stage2 <= 1'b0;
       last_stage2 <= 1'b0;
       final_stage2 <= 1'b0;
+      first_stage3 <= 1'b0;
       last_stage3 <= 1'b0;
       final_stage3 <= 1'b0;
+      last_stage4 <= 1'b0;
+      final_stage4 <= 1'b0;
       squaring <= 1'b0;
       square_step <= '0;
       square_final <= 1'b0;
+      square_held <= 1'b0;
+      square_held_last <= 1'b0;
       square_add <= 1'b0;
       square_last <= 1'b0;
       sum_clear <= 1'b1;
@@ -182,20 +203,25 @@ module proj_lane (
       first_stage2 <= first_stage1;
       last_stage2 <= last_stage1;
       final_stage2 <= final_stage1;
+      first_stage3 <= first_stage2;
       last_stage3 <= last_stage2;
       final_stage3 <= final_stage2;
-      if (last_stage3) begin
+      last_stage4 <= last_stage3;
+      final_stage4 <= final_stage3;
+      if (last_stage4) begin
         squaring <= 1'b1;
         square_step <= '0;
-        square_final <= final_stage3;
+        square_final <= final_stage4;
       end else if (squaring) begin
         square_step <= square_step + 3'd1;
         if (square_step == 3'd7) begin
           squaring <= 1'b0;
         end
       end
-      square_add <= squaring;
-      square_last <= squaring && square_step == 3'd7 && square_final;
+      square_held <= squaring;
+      square_held_last <= squaring && square_step == 3'd7 && square_final;
+      square_add <= square_held;
+      square_last <= square_held_last;
       if (square_add) begin
         sum_clear <= 1'b0;
       end

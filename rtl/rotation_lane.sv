@@ -27,16 +27,27 @@ module rotation_lane (
   localparam logic [1:0] BLOCK_DIAG_Q = 2'd2;
   localparam logic [1:0] BLOCK_REMAINDER = 2'd3;
 
-  // hold the pivot's coefficients
-  logic signed [17:0] coef_c;
-  logic signed [17:0] coef_wr;
-  logic signed [17:0] coef_wi;
+  // Hold the pivot's coefficients, one copy for each product, because each coefficient
+  // register drives the digit recoding of a whole 28-bit multiplier.
+  logic signed [17:0] next_coef_c;
+  logic signed [17:0] next_coef_wr;
+  logic signed [17:0] next_coef_wi;
+  logic signed [17:0] factor [6];
+
+  always_comb begin
+    next_coef_c = coefficient_identity ? 18'sd65536 : cos_theta;
+    next_coef_wr = coefficient_identity ? 18'sd0 : w_re;
+    next_coef_wi = coefficient_identity ? 18'sd0 : w_im;
+  end
 
   always_ff @(posedge clk) begin
     if (coefficient_load) begin
-      coef_c <= coefficient_identity ? 18'sd65536 : cos_theta;
-      coef_wr <= coefficient_identity ? 18'sd0 : w_re;
-      coef_wi <= coefficient_identity ? 18'sd0 : w_im;
+      factor[0] <= next_coef_c;
+      factor[1] <= next_coef_wr;
+      factor[2] <= next_coef_wi;
+      factor[3] <= next_coef_c;
+      factor[4] <= next_coef_wr;
+      factor[5] <= next_coef_wi;
     end
   end
 
@@ -106,18 +117,18 @@ module rotation_lane (
     endcase
   end
 
-  logic signed [27:0] c_re;
-  logic signed [27:0] c_im;
-  logic signed [27:0] w_op_re;
-  logic signed [27:0] w_op_im;
+  // hold the operands, one copy for each product
+  logic signed [27:0] operand [6];
   logic [2:0] column_q_stage;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      c_re <= next_c_re;
-      c_im <= next_c_im;
-      w_op_re <= next_w_re;
-      w_op_im <= next_w_im;
+      operand[0] <= next_c_re;
+      operand[1] <= next_w_re;
+      operand[2] <= next_w_im;
+      operand[3] <= next_c_im;
+      operand[4] <= next_w_im;
+      operand[5] <= next_w_re;
     end
     column_q_stage <= {column_q_stage[1:0], column_q};
   end
@@ -125,23 +136,6 @@ module rotation_lane (
   // multiply, first stage: 28 x 9 halves of each 28 x 18 product
   logic signed [36:0] part_hi [6];
   logic signed [36:0] part_lo [6];
-  logic signed [27:0] operand [6];
-  logic signed [17:0] factor [6];
-
-  always_comb begin
-    operand[0] = c_re;
-    factor[0] = coef_c;
-    operand[1] = w_op_re;
-    factor[1] = coef_wr;
-    operand[2] = w_op_im;
-    factor[2] = coef_wi;
-    operand[3] = c_im;
-    factor[3] = coef_c;
-    operand[4] = w_op_im;
-    factor[4] = coef_wr;
-    operand[5] = w_op_re;
-    factor[5] = coef_wi;
-  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin

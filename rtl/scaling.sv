@@ -23,7 +23,7 @@ module scaling #(
   localparam int SLOTS = LANES * EIGS;
   localparam int FLOOR = 16;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     MAXIMUM,
     LOAD,
@@ -38,6 +38,7 @@ module scaling #(
     SHIFT,
     FETCH,
     MULTIPLY,
+    ROUND,
     WRITE,
     FINISH
   } state_t;
@@ -58,6 +59,9 @@ module scaling #(
   logic [26:0] engine_x;
   logic signed [25:0] engine_z;
   logic [4:0]  leading;
+  logic [4:0]  step_ahead;
+  logic [24:0] step_hot;
+  logic [26:0] engine_shifted;
   logic [27:0] engine_trial;
   logic [23:0] engine_constant;
 
@@ -78,6 +82,8 @@ module scaling #(
   logic signed [28:0] sum_im;
   logic signed [17:0] coef_re;
   logic signed [17:0] coef_im;
+  logic signed [17:0] coef_re_held;
+  logic signed [17:0] coef_im_held;
 
   function automatic logic [23:0] log_table(input logic [4:0] index);
     case (index)
@@ -125,9 +131,26 @@ module scaling #(
   assign value = eig_values[28*slot[3:0] +: 28];
   assign slot_live = slot < 5'd16 && value > 28'(FLOOR);
 
+  // Register the constant and a one-hot shift of each step a cycle ahead, so that the step
+  // counter drives no part of the datapath. Both engines enter at step 1 and count up.
+  assign step_ahead = (state == LOGARITHM || state == EXPONENTIAL) ? step + 5'd1 : 5'd1;
+
+  always_ff @(posedge clk) begin
+    engine_constant <= log_table(step_ahead);
+    step_hot <= 25'(1) << step_ahead;
+  end
+
   // shift and add datapath of log2 and exp2
-  assign engine_constant = log_table(step);
-  assign engine_trial = {1'b0, engine_x} + ({1'b0, engine_x} >> step);
+  always_comb begin
+    engine_shifted = '0;
+    for (int k = 1; k < 25; k++) begin
+      if (step_hot[k]) begin
+        engine_shifted |= engine_x >> k;
+      end
+    end
+  end
+
+  assign engine_trial = {1'b0, engine_x} + {1'b0, engine_shifted};
 
   // divide by 2 nu and split off the exponent
   assign divisor = {1'b0, nu, 1'b0};
@@ -209,6 +232,10 @@ module scaling #(
         product_re <= sum_re >>> 1;
         product_im <= sum_im >>> 1;
         factor_bits <= factor_bits >> 1;
+      end
+      ROUND: begin
+        coef_re_held <= coef_re;
+        coef_im_held <= coef_im;
       end
       default: begin
       end
@@ -324,8 +351,11 @@ module scaling #(
         MULTIPLY: begin
           step <= step + 5'd1;
           if (step == 5'd20) begin
-            state <= WRITE;
+            state <= ROUND;
           end
+        end
+        ROUND: begin
+          state <= WRITE;
         end
         WRITE: begin
           write_enable <= LANES'(1) << lane;
@@ -367,7 +397,7 @@ module scaling #(
     end else if (state == WRITE) begin
       vec_rd_addr <= {slot[3:0], mic + 4'd1};
       write_address <= {local_slot, mic};
-      write_data <= zero_slot ? 55'd0 : {19'(coef_re) + 19'(coef_im), coef_re, coef_im};
+      write_data <= zero_slot ? 55'd0 : {19'(coef_re_held) + 19'(coef_im_held), coef_re_held, coef_im_held};
     end
   end
 

@@ -22,7 +22,7 @@ module steering (
   localparam logic [1:0] KIND_FIRST = 2'd1;
   localparam logic [1:0] KIND_SECOND = 2'd2;
   localparam logic [1:0] KIND_WAVE = 2'd3;
-  localparam int LAST_STEP = 35;
+  localparam int LAST_STEP = 36;
 
   logic        fill_active;
   logic        filling;
@@ -42,6 +42,8 @@ module steering (
   logic [38:0] part_low;
   logic [29:0] part_high;
   logic [1:0]  part_kind;
+  logic [38:0] part_sum;
+  logic [1:0]  sum_kind;
   logic [38:0] product;
   logic [1:0]  product_kind;
   logic [38:0] wave_u;
@@ -68,6 +70,15 @@ module steering (
   logic signed [16:0] table_delta;
   logic [18:0] table_cos;
   logic [18:0] table_sin;
+
+  logic [2:0]  split_octant;
+  logic [18:0] split_cos;
+  logic [18:0] split_sin;
+  logic signed [24:0] cos_low;
+  logic signed [21:0] cos_high;
+  logic signed [24:0] sin_low;
+  logic signed [21:0] sin_high;
+  logic [8:0]  split_square;
 
   logic [2:0]  turn_octant;
   logic [18:0] turn_cos;
@@ -153,15 +164,20 @@ module steering (
     end
   end
 
-  // select the multiplier operands
-  assign coordinate = 5'(step - 6'd4);
+  // Select the multiplier operands. The wavenumber products take steps 0 and 1 and are kept
+  // four steps later, so the microphones start at step 5, x on odd and y on even steps.
+  assign coordinate = 5'(step - 6'd5);
   assign mic_coordinate = mic_pos[16*coordinate +: 16];
 
   always_ff @(posedge clk) begin
-    if (step[0]) begin
-      operand_b <= (step == 6'd1) ? 39'(grid_v) : wave_v;
+    if (step == 6'd0) begin
+      operand_b <= 39'(grid_u);
+    end else if (step == 6'd1) begin
+      operand_b <= 39'(grid_v);
+    end else if (step[0]) begin
+      operand_b <= wave_u;
     end else begin
-      operand_b <= (step == 6'd0) ? 39'(grid_u) : wave_u;
+      operand_b <= wave_v;
     end
     if (step <= 6'd1) begin
       operand_a <= $signed({1'b0, wavenumber});
@@ -174,37 +190,40 @@ module steering (
     if (!rst_n) begin
       operand_kind <= KIND_NONE;
       part_kind <= KIND_NONE;
+      sum_kind <= KIND_NONE;
       product_kind <= KIND_NONE;
     end else begin
-      if (!filling || step == 6'd2 || step == 6'd3) begin
+      if (!filling || (step >= 6'd2 && step <= 6'd4)) begin
         operand_kind <= KIND_NONE;
       end else if (step <= 6'd1) begin
         operand_kind <= KIND_WAVE;
       end else if (step[0]) begin
-        operand_kind <= KIND_SECOND;
-      end else begin
         operand_kind <= KIND_FIRST;
+      end else begin
+        operand_kind <= KIND_SECOND;
       end
       part_kind <= operand_kind;
-      product_kind <= part_kind;
+      sum_kind <= part_kind;
+      product_kind <= sum_kind;
     end
   end
 
-  // multiply modulo 2^39 in two stages
+  // multiply modulo 2^39 in three stages
   always_ff @(posedge clk) begin
     part_low <= 39'($signed({1'b0, operand_a[8:0]}) * $signed(operand_b));
     part_high <= 30'($signed(operand_a[16:9]) * $signed(operand_b));
-    if (part_kind == KIND_SECOND) begin
-      product <= product + part_low + {part_high, 9'd0};
+    part_sum <= part_low + {part_high, 9'd0};
+    if (sum_kind == KIND_SECOND) begin
+      product <= product + part_sum;
     end else begin
-      product <= part_low + {part_high, 9'd0};
+      product <= part_sum;
     end
   end
 
   // keep k*u and k*v of the pixel
   always_ff @(posedge clk) begin
     if (product_kind == KIND_WAVE) begin
-      if (step == 6'd3) begin
+      if (step == 6'd4) begin
         wave_u <= product;
       end else begin
         wave_v <= product;
@@ -314,19 +333,32 @@ module steering (
     {table_cos, table_sin} <= sine_table(position[16:12]);
   end
 
-  // turn by the remaining angle
+  // multiply by the remaining angle, split at bit 9 of it
   assign small_delta = 10'(table_delta >>> 7);
-  assign cos_product = $signed({1'b0, table_cos[18:5]}) * table_delta;
-  assign sin_product = $signed({1'b0, table_sin[18:5]}) * table_delta;
   assign delta_square = small_delta * small_delta;
 
   always_ff @(posedge clk) begin
-    turn_octant <= table_octant;
-    turn_cos <= table_cos;
-    turn_sin <= table_sin;
+    split_octant <= table_octant;
+    split_cos <= table_cos;
+    split_sin <= table_sin;
+    cos_low <= $signed({1'b0, table_cos[18:5]}) * $signed({1'b0, table_delta[8:0]});
+    cos_high <= $signed({1'b0, table_cos[18:5]}) * $signed(table_delta[16:9]);
+    sin_low <= $signed({1'b0, table_sin[18:5]}) * $signed({1'b0, table_delta[8:0]});
+    sin_high <= $signed({1'b0, table_sin[18:5]}) * $signed(table_delta[16:9]);
+    split_square <= 9'(delta_square >>> 9);
+  end
+
+  // turn by the remaining angle
+  assign cos_product = (32'(cos_high) <<< 9) + 32'(cos_low);
+  assign sin_product = (32'(sin_high) <<< 9) + 32'(sin_low);
+
+  always_ff @(posedge clk) begin
+    turn_octant <= split_octant;
+    turn_cos <= split_cos;
+    turn_sin <= split_sin;
     cos_turn <= 14'(cos_product >>> 17);
     sin_turn <= 14'(sin_product >>> 17);
-    half_square <= 9'(delta_square >>> 9);
+    half_square <= split_square;
   end
 
   assign cos_drop_product = turn_cos[18:9] * half_square;
