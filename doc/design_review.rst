@@ -153,3 +153,21 @@ The changes made while the specification was written were reviewed in the same w
        harvest, solve or map is in progress, and settings are changed only while held and idle.
      - Every case is loaded under HOLD. Run ``bin_order`` sets HOLD in mid-map and checks that only the bins
        already started finish.
+   * - C6
+     - The accumulator floored each term, which lowers every entry by half an LSB a snapshot. The bias forms a
+       rank-1 matrix along the all-ones direction, so a bin of 256 snapshots came out with an eigenvalue of about
+       -64 working LSBs, and one source at 40 dB imaged at nu = 3 was 0.43 dB off the floating-point map.
+     - medium
+     - Each term is rounded to nearest (2^13 is added before the shift). The largest term stays 2^21, so the cap
+       of 1,023 snapshots is unchanged.
+     - ``check_float.py``, whose worst map error fell to 0.10 dB. Run ``eig_compare`` against the regenerated
+       cases.
+   * - C7
+     - The plan wrote the pivot block back as diag(a_pp', a_qq') with a zero off-diagonal. With 18-bit rotation
+       coefficients the rotated block keeps a small remainder, and zeroing it moved the noise eigenvalues of the
+       one-source and rank-1 cases by 290 to 365 LSBs, against 8 when the remainder is kept.
+     - medium
+     - The off-diagonal of the pivot block is written back as computed. This costs one more lane operation, and a
+       pivot takes 105 cycles of the 112 allowed.
+     - ``check_eigen.py --zero-remainder`` shows the loss, ``wordlength.py`` shows it at every width. Run
+       ``workload`` reports pivot_cycles.
