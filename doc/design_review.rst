@@ -169,5 +169,5 @@ The changes made while the specification was written were reviewed in the same w
      - medium
      - The off-diagonal of the pivot block is written back as computed. This costs one more lane operation, and a
        pivot takes 105 cycles of the 112 allowed.
-     - ``check_eigen.py --zero-remainder`` shows the loss, ``wordlength.py`` shows it at every width. Run
-       ``workload`` reports pivot_cycles.
+     - ``check_eigen.py --zero-remainder`` shows the loss, ``wordlength.py`` shows it at every width, and the run
+       ``workload`` prints pivot_cycles.
