@@ -22,7 +22,8 @@ module and the plusargs:
    tests/run_bench.sh --sim
 
 The script takes the design files from ``design.json`` and the testbench files from ``tb/bfe_tb.f``, and writes its
-logs into ``build/bench``. The build takes about 16 s on four threads and the twelve runs about 12 s together.
+logs into ``build/bench``, or into the folder that the variable ``BENCH_BUILD`` names. The build takes about 13 s on
+four threads and the twelve runs about 12 to 15 s together.
 
 Each run reads these plusargs:
 
@@ -48,7 +49,9 @@ Each run reads these plusargs:
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as the last line of its own output, and a failing run reports
 its failures through ``$error``. Each failure is printed on a line of its own, with its time and the word
 ``ERROR``. A watchdog fails a run that has not finished within its time limit, and every wait inside a run has its
-own limit.
+own limit. A run's limit is about 2.5 times the cycles that it takes, and a run also ends at once when four APB
+transfers have timed out, since every later step needs the register port. Both keep a broken design from holding
+up the sign-off's mutant runs.
 
 Clocks and resets
 -----------------
@@ -61,7 +64,8 @@ a tenth of a period away from any edge of either clock, so that no result depend
 events the simulator takes first.
 
 Each run starts by asserting both resets for three ``apb_clk`` cycles and releasing ``apb_rst_n`` and then
-``core_rst_n`` between clock edges. No output is judged before the first reset has taken effect.
+``core_rst_n`` between clock edges. No output is judged before the first reset has taken effect. Every later reset
+also stays low for at least three cycles of its own clock, as the interface requires.
 
 Checks on every run
 -------------------
@@ -79,6 +83,14 @@ Checks on every run
        after the accumulator can have read every complete snapshot, counting 68 cycles a snapshot from the cycle
        after its last word or after the snapshot before it. While a case's words are sent under HOLD, the
        snapshots after the third are taken one every 68 cycles.
+   * - Spectrum input, every cycle under HOLD
+     - A model of the two snapshot buffers predicts ``spec_ready`` at every edge. A snapshot's 68 reads start in
+       the cycle after its last word or after the last read of the snapshot before it, and its buffer is free from
+       the cycle after its last read. ``spec_ready`` must be low exactly while both buffers hold a snapshot. The
+       model starts empty at the end of a core reset, or once HOLD has been set for 2,000 cycles and the port has
+       been quiet for 1,000. It stops while CTRL is being written, while HOLD may be clear, from the third edge
+       after a core reset rises, and once any bin has received more than 1,023 snapshots since the reset, since a
+       snapshot dropped at the cap frees its buffer at once. Each run prints the number of cycles so checked.
    * - Map output
      - ``map_tvalid`` is low over the same edges. Once ``map_tvalid`` is high without ``map_tready``, it stays high
        and ``map_tdata``, ``map_tlast`` and ``map_tuser`` hold until the transfer, unless ``core_rst_n`` falls.
@@ -86,17 +98,23 @@ Checks on every run
        in ``map_tuser[4:1]``, its place in its map and its map in the sequence. No word may come beyond the
        expected maps.
    * - APB
-     - ``apb_pready`` comes within 400 cycles, is never high in the setup phase, outside an access or in two
-       cycles in a row. ``apb_pslverr`` is high only with ``apb_pready`` and exactly when the address is unmapped
-       or the core is in reset. ``apb_prdata`` is 0 in the last cycle of a write and of an error. From the third
-       ``apb_clk`` edge of an APB reset to the third edge after it, ``apb_pready`` and ``apb_pslverr`` are low and
-       ``apb_prdata`` is 0. At the rated clocks an access takes 5 ``apb_clk`` cycles.
+     - ``apb_pready`` comes within 400 cycles, is never high in the setup phase (``apb_psel`` high and
+       ``apb_penable`` low), outside an access or in two cycles in a row. ``apb_pslverr`` is high only with
+       ``apb_pready`` and exactly when the address is unmapped or the core is in reset. ``apb_prdata`` is 0 in the
+       last cycle of a write and of an error. From the third ``apb_clk`` edge of an APB reset to the third edge
+       after it, ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is 0. At the rated clocks an access
+       takes 5 ``apb_clk`` cycles, and 6 when its setup phase directly follows the cycle in which the previous
+       access completed.
+   * - Test mode
+     - While ``test_mode`` is 1 the resets act from their pins. ``spec_ready`` and ``map_tvalid`` are then low at
+       every edge at which ``core_rst_n`` is low and at the first edge after it rises, and the APB outputs are low
+       from the second edge of an APB reset to the first edge after it.
    * - Unknown values
      - From 8 cycles after a reset, ``spec_ready``, ``map_tvalid``, ``apb_pready`` and ``apb_pslverr`` are never
        unknown, nor the map word while ``map_tvalid`` is high, nor ``apb_prdata`` in a read's last cycle. This
        check acts only in the four-state simulator.
    * - Scan
-     - ``scan_out`` stays 0, with ``scan_en`` and ``test_mode`` held at 0.
+     - ``scan_out`` stays 0. ``scan_en`` is held at 0, and ``test_mode`` is 0 except in one part of ``apb_reset``.
 
 Reference cases
 ---------------
@@ -114,12 +132,14 @@ STATUS with the values that the scenario gives, and checks that MAX_PIVOT lies b
 
 Some runs also use snapshots that the testbench makes itself. It then checks a relation between bins instead of a
 value: two bins that receive the same snapshots under the same settings must give the same eigenvalues and the
-same map words.
+same map words. A bin of zero samples must give shift 0, sixteen zero eigenvalues and 0x8000_0000 in every map
+word, because all its eigenvalues lie at the floor.
 
 Runs
 ----
 
-The cycles are ``core_clk`` cycles of simulated time, and the seconds are those of the Verilator run alone.
+The cycles are ``core_clk`` cycles of simulated time. The seconds are the Verilator wall time of each run in the
+bench check of the mutant run named under Mutant score, on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -141,58 +161,66 @@ The cycles are ``core_clk`` cycles of simulated time, and the seconds are those 
        every lane is busy. The fifth map keeps the old grid although the next bin's solve ends during it, and the
        sixth holds the model's pixel (2x + 1, 2y + 1). DROPS.SNAPSHOTS counts the snapshots beyond 1023.
      - throughput, pivot, power, R8
-     - 154,000, 0.9
+     - 156,000, 1.3
    * - ``eig_compare``
      - Cases ``random_hermitian``, ``rank1`` and ``one_source_40db``, each after a reset of both domains, the
        first with ``map_tready`` high in 70% of cycles
      - Eigenvalues, shifts and maps against the model, counters and status at the end
      - R1, R4, R7
-     - 277,000, 1.2
+     - 278,000, 1.5
    * - ``angle_range``
      - Case ``angle_range``, with gaps of 1 to 7 cycles before a quarter of the words
      - As ``eig_compare``
      - R2
-     - 78,000, 0.3
+     - 78,000, 0.4
    * - ``snapshot_gaps``
      - Case ``random_hermitian`` twice. Snapshots are paced 66 to 76 cycles apart, so that the accumulator sees
        gaps of 0 to 7 cycles. HOLD is cleared while later snapshots still arrive, and each bin is sent again once
        its map starts, with HOLD cleared a third of the way through so that the next harvest runs among those
        snapshots.
      - Both rounds against the model, since a bin sent again equals its first round. The RTL's assertion fails any
-       bank that sees two accesses in a cycle.
+       bank that sees two accesses in a cycle. Under HOLD some paced snapshots end in the cycle in which the
+       accumulator issues the last read of the snapshot before, and ``spec_ready`` must then stay high.
      - R3
-     - 247,000, 1.1
+     - 248,000, 1.3
    * - ``framing``
      - Case ``random_hermitian`` with a cut burst of 1 to 15 words of another bin, or 1 to 3 (sometimes 16) words
-       tagged 15, before a third of the snapshots. A third of the way into the first map it offers words 0 to 7
-       of bin 3 and asserts ``core_rst_n`` while word 7 waits. During the reset it reads ID and writes SNAPSHOTS.
-       In the first cycle after the reset it offers word 0 of the case and starts the first configuration write.
-       Once the case is loaded again it clears HOLD and resets the core 40 to 340 cycles later, in and after the
-       first harvest, six times with the case loaded again each time, and then runs the case to the end.
-     - DROPS.WORDS and EVENTS before the reset. Both accesses in the reset answer PSLVERR. The first write after the
-       reset either answers PSLVERR with no effect or takes effect. Every register at its reset value or as
-       written. The whole case after the last reset against the model.
+       tagged 15, before a third of the snapshots, then 65,600 words tagged 15 in a row. A third of the way into
+       the first map it offers words 0 to 7 of bin 3 and asserts ``core_rst_n`` while word 7 waits. During the
+       reset it reads ID and writes SNAPSHOTS. In the first cycle after the reset it offers word 0 of the case and
+       starts the first configuration write. Once the case is loaded again it clears HOLD and resets the core 40
+       to 340 cycles later, in and after the first harvest, six times with the case loaded again each time, and
+       then runs the case to the end.
+     - DROPS.WORDS and EVENTS before the reset, and DROPS.WORDS held at 0xFFFF after the run of tag-15 words.
+       Both accesses in the reset answer PSLVERR. The first write after the reset either answers PSLVERR with no
+       effect or takes effect. Every register at its reset value or as written. The whole case after the last
+       reset against the model.
      - R5, core reset alone
-     - 216,000, 0.9
+     - 283,000, 1.5
    * - ``apb_reset``
      - Every register written with ones and a pattern, writes to read-only and unmapped addresses and with address
        bits 1:0 set. Then 29 trials, each asserting ``core_rst_n`` 0.1 to 70 ns after an ``apb_clk`` edge for
        3.3, 27.7 or 180 ns, around a write of SNAPSHOTS or a read of ID that starts 10 ns after the edge. Each
-       release is followed by a read in its first ``apb_clk`` cycle. Last, one bin of one snapshot is imaged.
+       release is followed by a read in its first ``apb_clk`` cycle. Then, with ``test_mode`` at 1, a core reset
+       of three cycles and an APB reset of three cycles, the latter followed by a read of ID in the first
+       ``apb_clk`` cycle after it. Last, with ``test_mode`` at 0 again, one bin of one snapshot is imaged.
      - The register map (field masks, read-only, unmapped, RW1C). Each access completes. One that ended before the
        reset answers PSLVERR = 0, and one made inside the reset answers PSLVERR = 1. A write that answered PSLVERR
        left SNAPSHOTS at 16. The first read after a release answers without PSLVERR. The sweep must see both
-       answers.
-     - R6, C2
+       answers. In test mode ``spec_ready`` is low at the first edge after the core reset rises and high at the
+       second, and the read after the APB reset returns ID without PSLVERR.
+     - R6, C2, test mode
      - 40,000, 0.2
    * - ``backpressure``
-     - Case ``random_hermitian`` with ``map_tready`` high in 70% of cycles. After the first row of the first map,
+     - Case ``one_source_40db`` with ``map_tready`` high in 70% of cycles. After the first row of the first map,
        ``map_tready`` is held low while 1,030 full-scale snapshots go to the first bin and the same first 1,023 to
-       a bin that the case leaves empty, given the same wavenumber.
+       a bin that the case leaves empty, given the same wavenumber. The remaining maps see ``map_tready`` high in
+       70% of cycles with low stretches of 100 to 480 cycles, which outlast a pixel, so that the second entry of
+       the map port's buffer takes words of every kind.
      - No map word moves during the stall. DROPS.SNAPSHOTS = 7 and SNAP_CAP. Afterwards the case's maps against the
        model, and the two capped bins equal to each other in eigenvalues and maps, in cyclic order.
      - R7
-     - 406,000, 1.8
+     - 407,000, 2.4
    * - ``config_mid_bin``
      - Case ``nu_mid_bin`` (bins 0, 1, 2). A third into the first map it writes NU + 2, moves GRID_ORIGIN by one
        step, doubles GRID_STEP and halves MAP_SIZE. Once the third bin has started it writes NU back and sends bin
@@ -201,42 +229,47 @@ The cycles are ``core_clk`` cycles of simulated time, and the seconds are those 
        maps whose pixel (x, y) is the model's pixel (2x + 1, 2y + 1). Bin 0 again matches the model word for word,
        and the third bin must differ from it in some word, since NU changed.
      - R8
-     - 178,000, 0.8
+     - 178,000, 1.1
    * - ``snapshot_limits``
-     - Made snapshots, one sweep, 3 x 2 maps. SNAPSHOTS = 0 with a small snapshot once in bin 2 and twice in bin
-       6, whose largest diagonal entry is then 2,583 and 5,166, and a full-scale snapshot three times in bin 4 and
-       six times in bin 9. Bin 13 gets one snapshot along the steering vector of pixel (0, 0). Then SNAPSHOTS written with 2000 and with 1023, and 1022 snapshots in bin 11, then a 1023rd, then
-       two more with SNAPSHOTS = 2.
+     - Made snapshots, one sweep, 3 x 2 maps. MIC_POS and WAVENUMBER are written and MIC_POS read back in one
+       burst of transfers, each setup phase in the cycle after the previous transfer completed. SNAPSHOTS = 0
+       with a small snapshot once in bin 2 and twice in bin 6, whose largest diagonal entry is then 2,583 and
+       5,166, and a full-scale snapshot three times in bin 4 and six times in bin 9. Bin 13 gets one snapshot along
+       the steering vector of pixel (0, 0). Then SNAPSHOTS written with 2000 and with 1023, and 1022 snapshots in
+       bin 11, then a 1023rd, then two more with SNAPSHOTS = 2. Last, under HOLD, the same two snapshots go to
+       bins 12 and 5 and two zero snapshots to bin 3.
      - SNAPSHOTS reads 0 and 976 as written. The four bins are imaged and no other bin starts. A bin with twice
        the snapshots has the same eigenvalues, a shift lower by 1 and every map word 65,536 higher. Pixel (0, 0)
-       is the peak of the map of bin 13. 1022
-       snapshots do not start bin 11 and the 1023rd does. Imaging goes on afterwards.
-     - C3
-     - 208,000, 0.9
+       is the peak of the map of bin 13. 1022 snapshots do not start bin 11 and the 1023rd does. Imaging goes on
+       afterwards. The search from bin 11 takes bins 12, 3 and 5 in that order, bin 5 equals bin 12, and bin 3
+       gives the empty map. Every chained transfer takes 6 ``apb_clk`` cycles once 300 ns have passed since the
+       reset.
+     - C3, C4
+     - 259,000, 1.6
    * - ``bin_order``
      - Case ``sparse_bins`` (bins 2, 9, 12, with 7 snapshots in bin 5). HOLD is set in the middle of the first
-       map and cleared 30,000 cycles after the block is idle. Then bin 9 is sent again under HOLD and, while it
+       map and cleared 5,000 cycles after the block is idle. Then bin 9 is sent again under HOLD and, while it
        solves, bins 2 and 12. Bins 12 and 9 are sent once more after the second harvest of bin 12.
      - STATUS is 0 while busy, and 0x3 once the two bins that had started have finished, with no other bin started.
        Every map against the model in the cyclic order 2, 9, 12, 9, 12, 2, 9, 12, with bin 5 never taken.
      - C4, C5
-     - 417,000, 2.1
+     - 394,000, 2.0
    * - ``apb_reset_alone``
      - Case ``random_hermitian``, with full-scale snapshots arriving in the first bin once it is solved. During the
-       first map ``apb_rst_n`` is asserted six times at different points of a write, and a write and read-back
-       follow in the first ``apb_clk`` cycle after each release.
+       first map ``apb_rst_n`` is asserted six times, for 31.9 to 51.9 ns, at different points of a write, and a
+       write and read-back follow in the first ``apb_clk`` cycle after each release.
      - The first access after each APB reset works. Registers keep their values. The maps and eigenvalues against
        the model.
      - R6, APB reset alone
-     - 126,000, 0.7
+     - 126,000, 0.8
    * - ``half_amplitude``
      - Case ``half_amplitude``
      - Against the model, and bin 4 against bin 3: every map word 131,072 lower, shift larger by 2, eigenvalues
        equal
      - C1
-     - 98,000, 0.4
+     - 98,000, 0.5
 
-All twelve runs take about 2.4 million cycles and 12 s in Verilator. The same runs pass in the four-state
+All twelve runs take about 2.5 million cycles and 14.5 s in Verilator. The same runs pass in the four-state
 simulator.
 
 Known misses
@@ -247,12 +280,102 @@ Known misses
 * The overlap of a harvest with arriving snapshots in ``snapshot_gaps`` is arranged by timing. The testbench cannot
   see bank accesses and relies on the RTL's assertion.
 * The snapshot cap is checked with made snapshots, bin against bin, not against the model.
-* Effective SNAPSHOTS values between 2 and 1022 other than those of the cases are not exercised, nor are DROPS
-  saturating at 0xFFFF and MAP_COUNT wrapping.
-* The access latency of 5 ``apb_clk`` cycles is checked only at the rated clocks, that is in the runs with a
-  10 ns ``apb_clk``.
+* Effective SNAPSHOTS values between 2 and 1022 other than those of the cases are not exercised, nor are
+  DROPS.SNAPSHOTS saturating at 0xFFFF (65,536 snapshots, about 4.5 million cycles) and MAP_COUNT wrapping.
+* The access latencies of 5 and 6 ``apb_clk`` cycles are checked only at the rated clocks, that is in the runs with
+  a 10 ns ``apb_clk``.
+* ``spec_ready`` is predicted in every cycle only under HOLD, since the start of a harvest depends on the
+  eigensolver, which the ports do not show. With HOLD clear it is checked only around resets and after a quiet
+  port.
 * The sustained case's maps are 16 x 8, so the imager's coefficient phase of about 8,400 cycles takes a third of
   the time between maps. The power window is therefore one map, about 16,400 cycles.
 * ``LANES`` other than 2, scan shift, writes to MIC_POS during a map, and a bin that finishes while the eigenvalues
-  are read are not run.
+  are read are not run. Test mode is entered only for two resets.
 * Unknown values are looked for only in the four-state simulator.
+
+Mutant score
+------------
+
+The sign-off command draws 30 mutants over all modules and 20 in control logic, and the testbench must catch 26 and
+14 of them. The run ``signoff run signoff/bfe.toml --only lock,design,bench,mutants -j 4 --out build/verif/mut4``
+(report ``build/verif/mut4/report.json``, list ``build/verif/mut4/mutants/mutants.csv``) gives 27 of 30 (90%, 4 more
+proved equivalent and replaced) and 17 of 20 in control logic (85%, 2 more proved equivalent). The survivors are
+below. None of them changes a port in any cycle for inputs that the interface allows, so no test can catch them, and
+each is left as drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``eig_harvest``: ``!word_valid`` stuck at 1 in the condition that ends the harvest (all)
+     - The harvest would end early only if the last word of pass 1 reached an empty select stage. The accumulator
+       keeps up to four words read ahead and offers the next word in the cycle in which the eigensolver takes
+       the previous one, so in pass 1 the select stage never empties before the last word has passed it. The
+       eigensolver's unit testbench, which leaves gaps in pass 1, covers this condition.
+   * - ``proj_lane``: the upper limit of the projection never taken (all)
+     - The limit acts at ``|p|`` of 2^36. Coefficients of a unit-norm eigenvector are at most 2^17 and phasors at
+       most 2^16 in each part, so ``|p|`` stays below about 2^35 (imager section, Projection lanes). The Jacobi
+       rotations keep every eigenvector's norm within 1% of 1, so the limit cannot act at the ports. The imager's
+       unit testbench drives eigenvector elements up to 2.0 to reach it.
+   * - ``cordic_vector``: bit 2 of the bit length 43 inverted in the angle pass scaling (all)
+     - That length arises only when ``G |a_qq - a_pp|`` reaches 2^42, that is ``|a_qq - a_pp|`` of 4.08 x 10^7
+       working LSBs. Every diagonal entry lies between the smallest and the largest eigenvalue, and the trace
+       bounds the largest by 16 d < 2^25 = 3.36 x 10^7 (specification, Main sizes and margins).
+   * - ``imager``: ``!all_started`` stuck at 1 in the start of a pixel (control)
+     - After the last pixel of a map has started, the steering generator fills no further phase bank, so
+       ``next_ready`` stays 0 until the next map starts, and that cannot happen while pixels are issued. No
+       further pixel can start.
+   * - ``eig_harvest``: reset of the flag that ends the harvest lost (control)
+     - The flag is cleared in every cycle in which the harvest does not end, so it is 0 from the second edge of a
+       core reset on. Every reset lasts at least three cycles, and the sequencer that reads the flag is in
+       reset over those edges.
+   * - ``accumulator``: ``!collision`` stuck at 1 in the start of a snapshot (control)
+     - This removes the bank interlock. With a read-to-write latency of 3 and reads in word order, a read never
+       meets a write of its bank (front end section, Bank interlock), so the interlock never acts.
+
+The every-cycle model of ``spec_ready`` catches a mutant of ``spec_input`` that drops ``spec_ready`` for one cycle
+when a snapshot ends in the cycle in which the other buffer is released (``snapshot_gaps``). The last part of
+``snapshot_limits`` catches a mutant of the bin search that treats bin 5 as later than bins 8 to 13. The low
+stretches of ``backpressure`` catch a mutant of the map port that loses ``map_tlast`` of a word held in the second
+buffer entry; it was found with another draw (``--seed 2``).
+
+Coverage
+--------
+
+The run ``signoff run signoff/bfe.toml --only coverage -j 4 --out build/verif/cov2`` (report
+``build/verif/cov2/report.json``, misses in ``build/verif/cov2/coverage/uncovered.txt``) gives 99.4% (2,013 of
+2,026) of the RTL's lines and 98.7% (990 of 1,003) of its branches, against 90% required. No input at the rated
+clocks reaches the points that remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Why it is not reached
+   * - ``apb_bridge``, PENDING while the acknowledge is still high
+     - An access whose setup phase follows a completed one waits in PENDING for one ``apb_clk`` cycle. The
+       acknowledge has fallen within four ``core_clk`` cycles of the request, long before the next ``apb_clk``
+       edge, so PENDING never lasts two cycles unless ``core_clk`` is slower than about a quarter of ``apb_clk``.
+   * - ``apb_responder``, WAIT_LOW while the request is high
+     - An APB reset of at least three ``apb_clk`` cycles clears the request at its third edge, before the pin
+       rises, and the responder leaves reset at least two ``core_clk`` edges after the pin rises, when the
+       synchronized request is already low.
+   * - ``apb_responder``, ``map_out``, ``scaling`` and ``eig_seq``, the default item of a state ``case``
+     - No state register takes a code outside its list.
+   * - ``cordic_rotate`` and ``cordic_vector``, the default item of the arctangent table
+     - The table is indexed only by micro-rotations 0 to 17.
+   * - ``eig_schedule``, the default item
+     - The pivot index runs from 0 to 119.
+   * - ``cordic_vector``, the magnitude shift limited at 31
+     - The bit length of the scaled spread is at most 45 and the input shift at most 15, so the shift never
+       exceeds 28.
+   * - ``eig_seq``, no sweep
+     - The register file gives SWEEPS as max(v, 1).
+   * - ``eig_seq``, the pivot step counter held at 127
+     - A pivot ends at step 105 as soon as its write queues, of three entries at most, are empty, so the counter
+       never reaches 127.
+   * - ``eigensolver``, the wavenumber of bin 15
+     - The accumulator never harvests bin 15, because words tagged 15 are dropped.

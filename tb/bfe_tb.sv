@@ -75,6 +75,7 @@ module bfe_tb;
     .core_rst_n  (core_rst_n),
     .apb_rst_n   (apb_rst_n),
     .judge       (judge),
+    .test_mode   (test_mode),
     .spec_ready  (spec_ready),
     .map_tvalid  (map_tvalid),
     .map_tready  (map_tready),
@@ -82,6 +83,7 @@ module bfe_tb;
     .map_tlast   (map_tlast),
     .map_tuser   (map_tuser),
     .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
@@ -142,6 +144,10 @@ module bfe_tb;
   real apb_end_time = 0.0;
   real last_reset_time = 0.0;
   int response_latency = 0;
+  bit response_chained = 1'b0;
+  int apb_timeouts = 0;
+  bit apb_keep_select = 1'b0;
+  bit apb_chained = 1'b0;
   int register_words = 64;
   int slot_count = 16;
 
@@ -163,6 +169,20 @@ module bfe_tb;
   longint read_end = 0;
   longint hold_since = 0;
 
+  // exact model of spec_ready while HOLD keeps harvests away
+  longint ready_release [2];
+  int ready_pending = 0;
+  longint ready_last_release = 0;
+  bit ready_anchored = 1'b0;
+  bit hold_known = 1'b1;
+  bit ctrl_in_flight = 1'b0;
+  longint ready_hold_edges = 0;
+  longint ready_quiet_edges = 0;
+  longint ready_high_edges = 0;
+  int ready_snapshots [NUM_BINS];
+  bit ready_cap_risk = 1'b0;
+  longint ready_checked = 0;
+
   // expected maps, in output order
   int expect_count = 0;
   logic [3:0] expect_bin [MAX_MAPS];
@@ -178,6 +198,7 @@ module bfe_tb;
   int expect_offset [MAX_MAPS];
   int expect_shift_offset [MAX_MAPS];
   bit expect_differ [MAX_MAPS];
+  bit expect_empty [MAX_MAPS];
 
   // observed maps
   int map_index = 0;
@@ -195,10 +216,11 @@ module bfe_tb;
   real map_last_time [MAX_MAPS];
   bit map_stalled [MAX_MAPS];
 
-  // map_tready pattern, 0 high, 1 random and 2 low
+  // map_tready pattern, 0 high, 1 random, 2 low and 3 random with long low stretches
   int tready_mode = 0;
   int tready_percent = 70;
   logic [31:0] tready_state = 32'h0BAD_BEEF;
+  int tready_low_left = 0;
 
   // eigenvalue watcher
   bit eig_watch_enable = 1'b0;
@@ -232,6 +254,7 @@ module bfe_tb;
   localparam int EIG_POLL_CYCLES = 20;
   localparam real APB_DRIVE_NS = 1.0;
   localparam int APB_LATENCY = 5;
+  localparam int APB_TIMEOUT_LIMIT = 4;
 
   // Count and print a failure
   function automatic void fail(input string message);
@@ -244,6 +267,11 @@ module bfe_tb;
   // Print a progress line
   function automatic void note(input string message);
     $display("[%0t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Give a run's time limit from its cycles, in ns of a core clock no faster than the rated one
+  function automatic real run_limit(input real cycles);
+    return cycles * (core_period > 1.0 ? core_period : 1.0);
   endfunction
 
   // Draw a number in [0, range)
@@ -551,7 +579,8 @@ module bfe_tb;
     end else if (addr == ADDR_EVENTS) begin
       value = expect_events | (maps_since_reset > 0 ? 32'h10 : 32'h0);
     end else if (addr == ADDR_DROPS) begin
-      value = {16'(expect_drop_snapshots), 16'(expect_drop_words)};
+      value = {16'(expect_drop_snapshots > 65535 ? 65535 : expect_drop_snapshots),
+               16'(expect_drop_words > 65535 ? 65535 : expect_drop_words)};
     end else if (addr == ADDR_MAP_COUNT) begin
       value = 32'(maps_since_reset);
     end else if (addr == ADDR_EIG_INFO) begin
@@ -565,11 +594,23 @@ module bfe_tb;
   // Drive one APB transfer, which an APB reset aborts
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
     int waited;
+    bit ctrl_write;
     response_data = '0;
     response_slverr = 1'b0;
     response_done = 1'b0;
-    @(posedge apb_clk);
-    #(APB_DRIVE_NS);
+    response_chained = apb_chained;
+
+    // start in the cycle after the last one of a kept transfer, else after the next edge
+    if (apb_chained) begin
+      apb_chained = 1'b0;
+    end else begin
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+    end
+    ctrl_write = write && addr[11:2] == ADDR_CTRL[11:2];
+    if (ctrl_write) begin
+      ctrl_in_flight = 1'b1;
+    end
     if (apb_rst_n) begin
       apb_psel = 1'b1;
       apb_penable = 1'b0;
@@ -602,14 +643,37 @@ module bfe_tb;
           if (waited >= APB_TIMEOUT) begin
             fail($sformatf("APB %0s of %03h: PREADY did not come within %0d cycles",
                            write ? "write" : "read", addr, APB_TIMEOUT));
+            apb_timeouts++;
+
+            // end the run once the register port has stopped answering, since every later step needs it
+            if (apb_timeouts >= APB_TIMEOUT_LIMIT) begin
+              fail($sformatf("%0d APB transfers timed out, ending the run", apb_timeouts));
+              $finish;
+            end
             break;
           end
         end
       end
-      apb_psel = 1'b0;
+
+      // keep PSEL high when the next transfer follows at once
       apb_penable = 1'b0;
+      if (apb_keep_select && response_done && apb_rst_n) begin
+        apb_chained = 1'b1;
+      end else begin
+        apb_psel = 1'b0;
+      end
     end
     apb_end_time = $realtime;
+
+    // follow HOLD for the spec_ready model, which an abandoned write leaves unknown
+    if (ctrl_write) begin
+      if (response_done && !response_slverr) begin
+        hold_known = wdata[0];
+      end else if (!response_done) begin
+        hold_known = 1'b0;
+      end
+      ctrl_in_flight = 1'b0;
+    end
   endtask
 
   // Judge a transfer made for a register request
@@ -626,10 +690,10 @@ module bfe_tb;
     if (op == OP_WRITE && !response_slverr) begin
       shadow_write(addr, expected);
     end
-    if (response_latency != APB_LATENCY && apb_setup_time > last_reset_time + 300.0
+    if (response_latency != APB_LATENCY + int'(response_chained) && apb_setup_time > last_reset_time + 300.0
         && core_period == 1.0 && apb_period == 10.0) begin
       fail($sformatf("access to %03h took %0d APB cycles, the specification gives %0d", addr, response_latency,
-                     APB_LATENCY));
+                     APB_LATENCY + int'(response_chained)));
     end
     if (op == OP_EXPECT && (response_data & mask) !== (expected & mask)) begin
       fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, addr, response_data,
@@ -676,6 +740,7 @@ module bfe_tb;
   localparam int RESEND_BIN = 2;
   localparam int SEND_BACKGROUND = 3;
   localparam int SEND_PARTIAL = 4;
+  localparam int SEND_TAG15 = 5;
 
   // Count accepted words at the port
   always @(posedge core_clk) begin
@@ -710,6 +775,82 @@ module bfe_tb;
         end else begin
           port_words <= port_words + 1;
         end
+      end
+    end
+  end
+
+  // Check spec_ready in every cycle against the two snapshot buffers while HOLD keeps harvests away.
+  // A snapshot's reads are issued in the 68 cycles that start in the cycle after its last word or after
+  // the last read of the snapshot before, and its buffer is free from the cycle after its last read.
+  // The model starts empty at a core reset, or once HOLD has been set for 2,000 cycles and the port has
+  // been quiet for 1,000, and it stops when CTRL is written or a bin may reach the snapshot cap.
+  always @(posedge core_clk) begin
+    bit complete;
+    bit exact;
+    longint start;
+    if (!core_rst_n) begin
+      ready_pending = 0;
+      ready_last_release = 0;
+      ready_anchored = !ctrl_in_flight;
+      hold_known = !ctrl_in_flight;
+      ready_cap_risk = 1'b0;
+      foreach (ready_snapshots[bin]) begin
+        ready_snapshots[bin] = 0;
+      end
+      ready_high_edges = 0;
+      ready_hold_edges = 0;
+      ready_quiet_edges = 0;
+    end else begin
+      ready_high_edges++;
+
+      // free the buffers whose last read was issued before this edge
+      while (ready_pending > 0 && ready_release[0] < core_cycle) begin
+        ready_release[0] = ready_release[1];
+        ready_pending--;
+      end
+
+      // compare the port with the model
+      exact = judge && ready_anchored && hold_known && !ctrl_in_flight && !ready_cap_risk && ready_high_edges > 3;
+      if (exact) begin
+        ready_checked++;
+        if (spec_ready !== (ready_pending < 2)) begin
+          fail($sformatf("spec_ready is %0b with %0d complete snapshots waiting, the buffers give %0b", spec_ready,
+                         ready_pending, ready_pending < 2));
+        end
+      end
+
+      // follow HOLD and the quiet time of the port
+      if (!hold_known || ctrl_in_flight) begin
+        ready_hold_edges = 0;
+        ready_anchored = 1'b0;
+      end else begin
+        ready_hold_edges++;
+      end
+      complete = 1'b0;
+      if (spec_valid && spec_ready === 1'b1) begin
+        ready_quiet_edges = 0;
+        complete = spec_bin != 4'd15 && int'(spec_bin) == port_tag && port_words == 15;
+      end else begin
+        ready_quiet_edges++;
+      end
+
+      // schedule the reads of a complete snapshot
+      if (complete) begin
+        start = core_cycle + 1 > ready_last_release + 1 ? core_cycle + 1 : ready_last_release + 1;
+        ready_last_release = start + 67;
+        if (ready_pending < 2) begin
+          ready_release[ready_pending] = ready_last_release;
+          ready_pending++;
+        end
+        ready_snapshots[spec_bin]++;
+        if (ready_snapshots[spec_bin] > SNAP_CAP) begin
+          ready_cap_risk = 1'b1;
+        end
+      end
+      if (!ready_anchored && ready_hold_edges >= 2000 && ready_quiet_edges >= 1000) begin
+        ready_anchored = 1'b1;
+        ready_pending = 0;
+        ready_last_release = 0;
       end
     end
   end
@@ -807,6 +948,11 @@ module bfe_tb;
     real phase;
     hash = random_step(key ^ (32'(snapshot) * 32'h9E37_79B9) ^ (32'(mic) * 32'h85EB_CA6B));
     hash = random_step(hash);
+
+    // give scale -3 zero samples
+    if (scale == -3) begin
+      return '0;
+    end
 
     // give scale -2 the steering vector of pixel (0, 0) in the small setup, at 0.9 of full scale
     if (scale == -2) begin
@@ -948,6 +1094,11 @@ module bfe_tb;
         SEND_MADE: send_made_words(spec_args[0], 32'(spec_args[1]), spec_args[2], spec_args[3], spec_args[4], 1'b0);
         RESEND_BIN: send_case_bin(spec_args[0], spec_args[1]);
         SEND_BACKGROUND: send_made_words(spec_args[0], 32'h5EED_0000, 0, 0, 0, 1'b1);
+        SEND_TAG15: begin
+          for (int word = 0; word < spec_args[0] && !spec_abort; word++) begin
+            spec_send(4'd15, made_word(32'h0F0F_0000, word / 16, word % 16, 0));
+          end
+        end
         SEND_PARTIAL: begin
           for (int word = 0; word < spec_args[2] && !spec_abort; word++) begin
             spec_send(4'(spec_args[0]), made_word(32'(spec_args[1]), 0, word, 1));
@@ -967,11 +1118,22 @@ module bfe_tb;
 
   // Map output scoreboard
 
+  // A low stretch of 100 to 480 cycles outlasts a pixel, so the map port's second buffer entry takes a word, and
+  // over many stretches that word is every kind of pixel (first, last of a row, last of a map).
   always @(posedge core_clk) begin
-    if (tready_mode == 1) begin
+    if (tready_mode == 1 || tready_mode == 3) begin
       tready_state = random_step(tready_state);
-      map_tready <= (tready_state[9:0] < 10'(tready_percent * 1024 / 100));
+      if (tready_mode == 3 && tready_low_left == 0 && tready_state[31:24] == 8'd0) begin
+        tready_low_left = 100 + int'(tready_state[23:16]) + int'(tready_state[15:10]) * 2;
+      end
+      if (tready_low_left > 0) begin
+        tready_low_left--;
+        map_tready <= 1'b0;
+      end else begin
+        map_tready <= (tready_state[9:0] < 10'(tready_percent * 1024 / 100));
+      end
     end else begin
+      tready_low_left = 0;
       map_tready <= (tready_mode == 0);
     end
   end
@@ -996,6 +1158,7 @@ module bfe_tb;
     expect_offset[expect_count] = 0;
     expect_shift_offset[expect_count] = 0;
     expect_differ[expect_count] = 1'b0;
+    expect_empty[expect_count] = 1'b0;
     expect_count++;
   endfunction
 
@@ -1026,6 +1189,10 @@ module bfe_tb;
     column = expect_scale[map] * (pixel % expect_width[map]) + expect_column[map];
     row = expect_scale[map] * (pixel / expect_width[map]) + expect_row[map];
     index = row * expect_stride[map] + column;
+    if (expect_empty[map]) begin
+      word = 32'h8000_0000;
+      return 1'b1;
+    end
     if (expect_base[map] >= 0) begin
       word = case_map[expect_base[map] + index];
       return 1'b1;
@@ -1152,7 +1319,16 @@ module bfe_tb;
     if (info[16] !== 1'b1 || info[3:0] !== expect_bin[order]) begin
       fail($sformatf("EIG_INFO %08h after bin %0d, expected bin %0d and valid", info, order, expect_bin[order]));
     end
-    if (expect_eig[order] >= 0) begin
+    if (expect_empty[order]) begin
+      if (info[13:8] !== 6'd0) begin
+        fail($sformatf("bin %0d of zero samples has shift %0d, expected 0", info[3:0], $signed(info[13:8])));
+      end
+      for (int slot = 0; slot < 16; slot++) begin
+        if (values[slot] !== 32'h0) begin
+          fail($sformatf("bin %0d of zero samples has EIGENVALUE[%0d] %08h", info[3:0], slot, values[slot]));
+        end
+      end
+    end else if (expect_eig[order] >= 0) begin
       wanted = case_eig_line(expect_eig[order], 1);
       if (info[13:8] !== wanted[5:0]) begin
         fail($sformatf("bin %0d shift %0d, expected %0d", info[3:0], $signed(info[13:8]), $signed(wanted)));
@@ -1580,7 +1756,7 @@ module bfe_tb;
     logic [31:0] origin;
     logic [31:0] step;
     logic [31:0] pivot;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = run_limit(4.0e5);
     reset_both();
     open_case("sustained", loaded);
     if (!loaded) return;
@@ -1663,7 +1839,7 @@ module bfe_tb;
     names[1] = "rank1";
     names[2] = "one_source_40db";
     count = 3;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = run_limit(7.0e5);
     if ($value$plusargs("case=%s", name)) begin
       names[0] = name;
       count = 1;
@@ -1683,7 +1859,7 @@ module bfe_tb;
   // Run pivots with a_qq below a_pp, sending words with gaps
   task automatic run_angle_range();
     bit loaded;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = run_limit(2.5e5);
     reset_both();
     open_case("angle_range", loaded);
     if (!loaded) return;
@@ -1699,7 +1875,7 @@ module bfe_tb;
     int bin_count;
     int bin;
     int snapshots;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = run_limit(6.5e5);
     reset_both();
     open_case("random_hermitian", loaded);
     if (!loaded) return;
@@ -1783,7 +1959,7 @@ module bfe_tb;
     bit slverr;
     bit done;
     int pixels;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = run_limit(7.0e5);
     reset_both();
     open_case("random_hermitian", loaded);
     if (!loaded) return;
@@ -1806,6 +1982,19 @@ module bfe_tb;
     reg_expect(ADDR_DROPS, {16'(expect_drop_snapshots), 16'(expect_drop_words)}, 32'hFFFF_FFFF,
                "drops after the disturbed spectra");
     reg_expect(ADDR_EVENTS, expect_events, 32'h0000_0007, "events after the disturbed spectra");
+
+    // send enough words tagged 15 to carry DROPS.WORDS past its limit, where it must stay
+    spec_post(SEND_TAG15, 65600, 0, 0, 0, 0);
+    spec_wait();
+    expect_drop_words += 65600;
+    expect_events[EVENT_TAG15] = 1'b1;
+    repeat (10) begin
+      @(posedge core_clk);
+    end
+    reg_expect(ADDR_DROPS, {16'(expect_drop_snapshots), 16'hFFFF}, 32'hFFFF_FFFF, "DROPS.WORDS saturated");
+    reg_expect(ADDR_EVENTS, expect_events, 32'h0000_0007, "events after the tag-15 words");
+    note("DROPS.WORDS held at 0xFFFF after 65,600 more words tagged 15");
+
     eig_watch_start();
     reg_write(ADDR_CTRL, 32'h0);
     pixels = shadow_width() * shadow_height();
@@ -1917,7 +2106,7 @@ module bfe_tb;
     real end_time;
     int trials;
     int refused;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = run_limit(1.5e5);
     reset_both();
     check_all_registers("registers after reset", 1'b1);
 
@@ -2007,6 +2196,9 @@ module bfe_tb;
       fail("the sweep never saw both outcomes");
     end
 
+    // take both resets straight from their pins in test mode
+    test_mode_resets();
+
     // image one bin after all those resets
     shadow_reset();
     reg_write(ADDR_SNAPSHOTS, 32'd1);
@@ -2031,6 +2223,50 @@ module bfe_tb;
     check_end_state("apb_reset", 1'b1);
   endtask
 
+  // Reset each domain in test mode, where the logic takes its reset from the pin, and access it at once
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    bit ready_at [2];
+    test_mode = 1'b1;
+    repeat (4) begin
+      @(posedge core_clk);
+    end
+
+    // expect spec_ready low at the first edge after the release and high at the second
+    set_core_reset(1'b0);
+    repeat (3) begin
+      @(posedge core_clk);
+    end
+    set_core_reset(1'b1);
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      @(posedge core_clk);
+      ready_at[edge_index] = spec_ready;
+    end
+    if (ready_at[0] !== 1'b0 || ready_at[1] !== 1'b1) begin
+      fail($sformatf("test mode: spec_ready is %0b and %0b at the first two edges after the core reset",
+                     ready_at[0], ready_at[1]));
+    end
+    shadow_reset();
+
+    // read in the first APB cycle after an APB reset
+    set_apb_reset(1'b0);
+    repeat (3) begin
+      @(posedge apb_clk);
+    end
+    set_apb_reset(1'b1);
+    apb_access(1'b0, ADDR_ID, '0, value, slverr, done);
+    if (!done || slverr || value !== ID_VALUE) begin
+      fail($sformatf("test mode: read after the APB reset gave done %0b PSLVERR %0b ID %08h", done, slverr, value));
+    end
+    test_mode = 1'b0;
+    repeat (4) begin
+      @(posedge apb_clk);
+    end
+    note("test mode took both resets from their pins");
+  endtask
+
   // Hold the map port off while two bins run into the snapshot cap
   task automatic run_backpressure();
     bit loaded;
@@ -2048,7 +2284,7 @@ module bfe_tb;
     int case_order;
     longint stall_start;
     int words_before;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = run_limit(1.0e6);
     reset_both();
     open_case("one_source_40db", loaded);
     if (!loaded) return;
@@ -2140,7 +2376,7 @@ module bfe_tb;
     if (case_bin_count < 2) begin
       reg_write(ADDR_CTRL, 32'h0);
     end
-    tready_mode = 1;
+    tready_mode = 3;
     wait_maps(expect_count, bin_cycles() * longint'(expect_count) + 50000);
     wait_eig_events(expect_count, 20000);
     eig_watch_stop();
@@ -2163,7 +2399,7 @@ module bfe_tb;
     logic [31:0] nu;
     logic [15:0] u0;
     logic [15:0] v0;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = run_limit(4.5e5);
     reset_both();
     open_case("nu_mid_bin", loaded);
     if (!loaded) return;
@@ -2232,25 +2468,37 @@ module bfe_tb;
   endtask
 
   // Set up a small map and a microphone grid for bench-made snapshots
+  // The positions and wavenumbers are written as one burst of transfers, each setup phase in the cycle
+  // after the previous transfer completed, and read back the same way.
   task automatic small_setup();
     reg_write(ADDR_SWEEPS, 32'd1);
     reg_write(ADDR_NU, 32'd2);
     reg_write(ADDR_MAP_SIZE, 32'h0002_0003);
     reg_write(ADDR_GRID_ORIGIN, {16'hE000, 16'hD000});
     reg_write(ADDR_GRID_STEP, {16'h3000, 16'h2000});
+    apb_reserved = 1'b1;
+    apb_keep_select = 1'b1;
     for (int mic = 0; mic < NUM_MICS; mic++) begin
       reg_write(ADDR_MIC_POS + 12'(4 * mic), {16'(2000 * (mic / 4) - 3000), 16'(2000 * (mic % 4) - 3000)});
     end
     for (int bin = 0; bin < NUM_BINS; bin++) begin
       reg_write(ADDR_WAVENUMBER + 12'(4 * bin), 32'd20000);
     end
+    for (int mic = 0; mic < NUM_MICS; mic++) begin
+      reg_expect(ADDR_MIC_POS + 12'(4 * mic), shadow[ADDR_MIC_POS[11:2] + 10'(mic)], 32'hFFFF_FFFF,
+                 "MIC_POS read in a burst");
+    end
+    apb_keep_select = 1'b0;
+    reg_expect(ADDR_WAVENUMBER + 12'd56, 32'd20000, 32'hFFFF_FFFF, "last WAVENUMBER of the burst");
+    apb_reserved = 1'b0;
   endtask
 
   // Check that SNAPSHOTS = 0 acts as 1 and that a bin at the cap of 1023 still starts
   task automatic run_snapshot_limits();
     logic [31:0] status;
     int first_single;
-    watchdog_ns = 1.5e6;
+    int first_pair;
+    watchdog_ns = run_limit(6.5e5);
     reset_both();
     small_setup();
     reg_write(ADDR_SNAPSHOTS, 32'd0);
@@ -2337,6 +2585,21 @@ module bfe_tb;
     reg_write(ADDR_SNAPSHOTS, 32'd2);
     wait_maps(7, bin_cycles());
     wait_eig_events(7, 20000);
+
+    // fill bins 12 and 5 alike and bin 3 with zeros under HOLD, so that the search from bin 11 takes 12, 3, 5
+    reg_write(ADDR_CTRL, 32'h1);
+    send_made(12, 32'h0000_0C5C, 0, 2, 0);
+    send_made(5, 32'h0000_0C5C, 0, 2, 0);
+    send_made(3, 32'h0000_0333, 0, 2, -3);
+    first_pair = expect_count;
+    expect_map(12, 3, 2, -1, -1, -1);
+    expect_map(3, 3, 2, -1, -1, -1);
+    expect_empty[expect_count - 1] = 1'b1;
+    expect_map(5, 3, 2, -1, -1, first_pair);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_maps(10, bin_cycles() * 3);
+    wait_eig_events(10, 20000);
+    note("bins 12, 3 and 5 followed bin 11, and the zero bin gave an empty map");
     eig_watch_stop();
     repeat (1000) begin
       @(posedge core_clk);
@@ -2359,7 +2622,7 @@ module bfe_tb;
     int middle_order;
     int high_order;
     longint deadline;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = run_limit(1.0e6);
     reset_both();
     open_case("sparse_bins", loaded);
     if (!loaded) return;
@@ -2391,7 +2654,9 @@ module bfe_tb;
     if (status !== 32'h3) begin
       fail($sformatf("STATUS %08h after the started bins, expected IDLE and HOLD_ACTIVE", status));
     end
-    repeat (30000) begin
+
+    // wait long enough for a wrongly started bin to be in its solve, where STATUS shows it busy
+    repeat (5000) begin
       @(posedge core_clk);
     end
     if (maps_done != started || eig_events != started) begin
@@ -2448,7 +2713,7 @@ module bfe_tb;
     bit slverr;
     bit done;
     real offset;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = run_limit(3.5e5);
     reset_both();
     open_case("random_hermitian", loaded);
     if (!loaded) return;
@@ -2479,7 +2744,7 @@ module bfe_tb;
           @(posedge apb_clk);
           #(offset);
           set_apb_reset(1'b0);
-          #(10.0 * real'(2 + trial % 3) + 1.9);
+          #(10.0 * real'(3 + trial % 3) + 1.9);
           set_apb_reset(1'b1);
         end
         begin
@@ -2510,7 +2775,7 @@ module bfe_tb;
   // Check that the half-amplitude bin's map lies 131072 below the full one
   task automatic run_half_amplitude();
     bit loaded;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = run_limit(3.0e5);
     reset_both();
     open_case("half_amplitude", loaded);
     if (!loaded) return;
@@ -2567,6 +2832,7 @@ module bfe_tb;
     run_go = 1'b1;
     wait (run_done == 1'b1);
     eig_watch_enable = 1'b0;
+    note($sformatf("spec_ready matched the buffer model in %0d cycles", ready_checked));
     $display("FIGURE cycles %0d", core_cycle);
     note($sformatf("finished after %0d core cycles with %0d errors", core_cycle, errors + protocol_errors));
     $finish;

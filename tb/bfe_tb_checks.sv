@@ -5,6 +5,7 @@ module bfe_tb_checks (
   input  logic        core_rst_n,
   input  logic        apb_rst_n,
   input  logic        judge,
+  input  logic        test_mode,
 
   input  logic        spec_ready,
 
@@ -15,6 +16,7 @@ module bfe_tb_checks (
   input  logic [4:0]  map_tuser,
 
   input  logic        apb_psel,
+  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [31:0] apb_prdata,
   input  logic        apb_pready,
@@ -99,10 +101,13 @@ module bfe_tb_checks (
     end
   end
 
-  // Check the core ports from the third edge of a core reset to the third edge after it
+  // Check the core ports from the third edge of a core reset to the third edge after it, and in test mode,
+  // where the reset comes from its pin, from the fall of the pin to the first edge after it rises
   always @(posedge core_clk) begin
-    if (judge && ((!core_rst_n && core_low_edges >= 3)
-                  || (core_rst_n && core_high_edges <= 2 && (core_low_edges >= 3 || core_last_low >= 3)))) begin
+    if (judge && ((!test_mode && !core_rst_n && core_low_edges >= 3)
+                  || (!test_mode && core_rst_n && core_high_edges <= 2 && (core_low_edges >= 3 || core_last_low >= 3))
+                  || (test_mode && !core_rst_n)
+                  || (test_mode && core_rst_n && core_high_edges == 0 && core_low_edges >= 1))) begin
       if (spec_ready !== 1'b0) begin
         protocol_error("spec_ready is not low during core reset");
       end
@@ -143,10 +148,13 @@ module bfe_tb_checks (
     end
   end
 
-  // Check the APB outputs from the third edge of an APB reset to the third edge after it
+  // Check the APB outputs from the third edge of an APB reset to the third edge after it, and in test mode
+  // from the second edge of the reset to the first edge after it
   always @(posedge apb_clk) begin
-    if (judge && ((!apb_rst_n && apb_low_edges >= 3)
-                  || (apb_rst_n && apb_high_edges <= 2 && (apb_low_edges >= 3 || apb_last_low >= 3)))) begin
+    if (judge && ((!test_mode && !apb_rst_n && apb_low_edges >= 3)
+                  || (!test_mode && apb_rst_n && apb_high_edges <= 2 && (apb_low_edges >= 3 || apb_last_low >= 3))
+                  || (test_mode && !apb_rst_n && apb_low_edges >= 1)
+                  || (test_mode && apb_rst_n && apb_high_edges == 0 && apb_low_edges >= 1))) begin
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0) begin
         protocol_error($sformatf("APB outputs %0b/%0b/%08h during APB reset", apb_pready, apb_pslverr,
                                  apb_prdata));
@@ -165,7 +173,7 @@ module bfe_tb_checks (
       if (apb_pready === 1'b1 && !apb_psel) begin
         protocol_error("PREADY is high without an access");
       end
-      if (apb_pready === 1'b1 && apb_psel && psel_edges == 0) begin
+      if (apb_pready === 1'b1 && apb_psel && (psel_edges == 0 || !apb_penable)) begin
         protocol_error("PREADY is high in the setup phase");
       end
       if (apb_pready === 1'b1 && pready_before) begin
