@@ -48,6 +48,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has the ports but no chains"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are 32-bit words, so the byte offset is not decoded; the slave starts a transfer on apb_psel and raises apb_pready no earlier than four apb_clk cycles later, inside the access phase, so apb_penable carries nothing it needs"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
