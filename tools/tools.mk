@@ -8,6 +8,7 @@
 #   EQUIV_CMD      equivalence of a placed netlist with the RTL; add the netlist
 #   PNR_EXE        the place-and-route executable, as OPENROAD_EXE of the layout flow
 #   PNR_THREADS    threads for place and route
+#   PNR_CTS_OPTIONS  the place-and-route tool's own options of its clock tree builder
 #   SIGNOFF_CMD    the sign-off command
 
 THREADS ?= 8
@@ -22,5 +23,9 @@ EQUIV_CMD := tools/eqcheck.sh
 
 PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS := $(THREADS)
+
+# The tree builder's own bounds, in ps: skew within the port registers' window
+# and a slew at the slow corner that keeps the typical one under the kit's 60 ps
+export PNR_CTS_OPTIONS := -max_skew 25 -max_slew 50
 
 SIGNOFF_CMD := signoff
