@@ -17,12 +17,19 @@ FLOW_VARS := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/config.mk)
 FLOW_SETTINGS := $(foreach name,$(FLOW_VARS),$(name)=$($(name)))
 
 RTL_FILES := $(wildcard rtl/*.sv)
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOORPLAN_DEF := $(RESULTS_DIR)/2_1_floorplan.def
 PDN_ODB := $(RESULTS_DIR)/2_2_pdn.odb
 PLACED_ODB := $(RESULTS_DIR)/3_place.odb
 PLACED_DEF := $(RESULTS_DIR)/3_place.def
+CTS_ODB := $(RESULTS_DIR)/4_cts.odb
+ROUTED_ODB := $(RESULTS_DIR)/5_route.odb
+FINAL_ODB := $(RESULTS_DIR)/6_final.odb
+FINAL_DEF := $(RESULTS_DIR)/6_final.def
+FINAL_GDS := $(RESULTS_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fault early picture bench model FORCE
+.PHONY: all synth floorplan place cts route finish gds signoff check-floorplan check-floorplan-fault early picture \
+  bench model FORCE
 .DELETE_ON_ERROR:
 
 all: check-floorplan
@@ -37,12 +44,12 @@ endef
 
 # Run one stage script, keep its log and show its progress lines
 define run_stage
-	$(PNR_EXE) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log | { grep -E '^(Floorplan|Power grid|Scan|Placement|Timing)|ERROR|^Error' || true; }
+	$(PNR_EXE) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log | { grep -E '^(Floorplan|Power grid|Scan|Placement|Clock tree|Routing|Finish|Timing)|ERROR|^Error' || true; }
 endef
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) $(wildcard tools/synth.tcl) $(TOOLS_MK))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl) $(TOOLS_MK))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(SYNTH_CMD)
@@ -51,7 +58,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan, taps, pins and the M7 reservation
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) $(wildcard constraints/*.sdc) flow/config.mk flow/load.tcl flow/floorplan.tcl flow/pins.tcl)
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl flow/pins.tcl)
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
@@ -63,7 +70,7 @@ $(BUMP_FILE): $(FLOORPLAN_DEF) scripts/make_bumps.tcl
 
 # power grid
 $(STAMPS)/pdn.sha: $(FLOORPLAN_DEF) $(BUMP_FILE) FORCE
-	$(call stamp,$(RESULTS_DIR)/2_1_floorplan.odb $(BUMP_FILE) flow/config.mk flow/load.tcl flow/pdn.tcl)
+	$(call stamp,$(RESULTS_DIR)/2_1_floorplan.odb $(BUMP_FILE) $(SDC_FILES) flow/config.mk flow/load.tcl flow/pdn.tcl)
 
 $(PDN_ODB): $(STAMPS)/pdn.sha
 	$(call run_stage,flow/pdn.tcl,2_2_pdn)
@@ -72,12 +79,53 @@ floorplan: $(PDN_ODB)
 
 # scan, placement and repair
 $(STAMPS)/place.sha: $(PDN_ODB) FORCE
-	$(call stamp,$(PDN_ODB) $(SDC_FILE) $(wildcard constraints/*.sdc) flow/config.mk flow/load.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl)
+	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl)
 
 $(PLACED_ODB): $(STAMPS)/place.sha
 	$(call run_stage,flow/place.tcl,3_place)
 
 place: $(PLACED_ODB)
+
+# clock trees, memory clocks and repair at both corners
+$(STAMPS)/cts.sha: $(PLACED_ODB) FORCE
+	$(call stamp,$(PLACED_ODB) $(SDC_FILES) $(TOOLS_MK) flow/config.mk flow/corners.tcl flow/report.tcl flow/cts.tcl)
+
+$(CTS_ODB): $(STAMPS)/cts.sha
+	$(call run_stage,flow/cts.tcl,4_cts)
+
+cts: $(CTS_ODB)
+
+# global route, repair, decoupling cells and detailed route
+$(STAMPS)/route.sha: $(CTS_ODB) FORCE
+	$(call stamp,$(CTS_ODB) $(BUMP_FILE) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/route.tcl)
+
+$(ROUTED_ODB): $(STAMPS)/route.sha
+	$(call run_stage,flow/route.tcl,5_route)
+
+route: $(ROUTED_ODB)
+
+# fill, final database, DEF and netlist, and timing on extracted wires
+$(STAMPS)/finish.sha: $(ROUTED_ODB) FORCE
+	$(call stamp,$(ROUTED_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/finish.tcl)
+
+$(FINAL_DEF): $(STAMPS)/finish.sha
+	$(call run_stage,flow/finish.tcl,6_final)
+
+finish: $(FINAL_DEF)
+
+# GDS merged from the final DEF and the cells' layouts
+$(STAMPS)/gds.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/config.mk flow/gds.py)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+	  2>&1 | tee $(LOGS)/6_gds.log | { grep -E '^GDS|ERROR|^Error' || true; }
+
+gds: $(FINAL_GDS)
+
+# whole sign-off of both modes at every corner, on a layout rebuilt from the sources
+signoff: $(FINAL_GDS)
+	$(SIGNOFF_CMD) run signoff/bfe.toml
 
 # floorplan and scan targets
 check-floorplan: $(PLACED_ODB)
@@ -107,3 +155,6 @@ model:
 	bash model/run_models.sh
 
 FORCE:
+
+include ci.mk
+include signoff/checks.mk

@@ -20,6 +20,15 @@ export SLOW_LIB_FILES = $(foreach vt,R L SL,\
                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(foreach vt,R L SL,\
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # constraints
 export SDC_FILE = constraints/func.sdc
@@ -72,7 +81,37 @@ export FEED_POINT_FILE = flow/feed_points.toml
 export SCAN_CHAINS = 16
 export SCAN_FLOP_PATTERN = DFFHQN* DFFHQx*
 export SYNC_FIRST_STAGE_PATTERN = *first_stage*
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.62
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *_SL
+
+# clock tree
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MEMORY_CLOCK_PINS = clk rclk wclk
+export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export MEMORY_GATE_CELL = ICGx3_ASAP7_75t_L
+export MEMORY_CLOCK_LEAD = 15
+export MEMORY_CLOCK_REACH = 80
+export MEMORY_CLOCK_BUFFER_DELAY = 55
+export MEMORY_CLOCK_GATE_DELAY = 80
+export MEMORY_CLOCK_TOLERANCE = 15
+export MEMORY_CLOCK_ROUNDS = 5
+export MEMORY_CLOCK_WIRE_DELAY = 0.2
+
+# timing repair, in ps
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
+# routing and decoupling; each cell's capacitance in fF is estimated from its gate width
+export SUPPLY_VOLTAGE = 0.63
+export DECAP_TARGET = 6000
+export DECAP_CELLS = DECAPx10_ASAP7_75t_R 1.62 DECAPx6_ASAP7_75t_R 0.972 DECAPx4_ASAP7_75t_R 0.648 \
+                     DECAPx2_ASAP7_75t_R 0.324 DECAPx1_ASAP7_75t_R 0.162
+export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS merge; the memories ship no layout
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fake.*

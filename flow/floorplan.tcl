@@ -102,10 +102,13 @@ set accumulator_east $x
 lassign [master_size $matrix_banks $dbu] matrix_width matrix_height
 set west_column_x $accumulator_east
 set east_column_x [snap_up [expr {$west_column_x + $matrix_width + $::env(EIG_CHANNEL)}] $x_grid]
+# Leave one M4 pitch pair between stacked banks, because the lowest pin of the upper bank lies
+# 48 nm above the lower bank's M4 obstruction, where M4 needs 72 nm beside wide metal.
+set stack_gap 0.192
 set index 0
 foreach inst $matrix_banks {
   set row [expr {$index / 2}]
-  set y [snap_down [expr {$core_top - ($row + 1) * $matrix_height}] $y_grid]
+  set y [snap_down [expr {$core_top - ($row + 1) * $matrix_height - $row * $stack_gap}] $y_grid]
   if {$index % 2 == 0} {
     place_bank $inst $west_column_x $y MY
   } else {

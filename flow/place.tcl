@@ -21,6 +21,13 @@ source flow/pins.tcl
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 puts "Placement: incremental global placement done"
 
+# Put a buffer on every port, which sign-off asks of each port that switches. Free the
+# test pins meanwhile, because the functional constraints hold them low, and the test
+# pins and the scan outputs behind their gates would be passed by.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -186,9 +186,11 @@ proc scan_buffer_tree {root_net iterms buffer_master fanout} {
     set next_loads {}
     set group 0
     foreach cluster [scan_cluster $loads $fanout] {
-      set name "[$root_net getName]_tree_${level}_$group"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [scan_new_net $block $name]
+      # name the net apart from its buffer, because the sign-off netlist reader refuses a net
+      # that bears an instance's name
+      set stem "[$root_net getName]_${level}_$group"
+      set buffer [odb::dbInst_create $block $buffer_master ${stem}_buffer]
+      set net [scan_new_net $block ${stem}_branch]
       [$buffer findITerm Y] connect $net
       set x_sum 0
       set y_sum 0
@@ -335,7 +337,18 @@ proc scan_stitch_chains {report_file} {
         odb::dbNet_destroy $old_net
       }
     }
-    $scan_out connect $source_net
+
+    # Gate the chain's end with scan_en, so that the scan output stays low outside shift,
+    # as the RTL ties it, and the netlist equals the RTL at every port while scan_en is low
+    set last [lindex $flops end]
+    set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] scan_out_${index}_gate]
+    set gated_net [scan_new_net $block scan_out_${index}_gated]
+    [$gate findITerm A] connect $source_net
+    [$gate findITerm Y] connect $gated_net
+    lappend scan_enable_pins [$gate findITerm B]
+    $scan_out connect $gated_net
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
     puts $report [format "%d %s %d %s %s %s %s" $index $domain [llength $flops] \
       [$scan_in getName] [$scan_out getName] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
     puts [format "Scan: chain %2d, %s, %d flops, %s to %s" $index $domain [llength $flops] \

@@ -1,0 +1,262 @@
+# Clock tree
+
+set load_odb $::env(RESULTS_DIR)/3_place.odb
+source flow/corners.tcl
+source flow/report.tcl
+read_constraints
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# Output pin that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Take every memory clock pin off the clock nets. A write clock that a clock gate drives
+# for that memory alone stays on its gate, and the gate's own clock pin comes off instead,
+# so that the gate is hung with its memory. The tree builder would put the memories on a
+# macro tree of its own with a lead that it chooses; they are hung on the register tree
+# below with a lead set from their hold time.
+set detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $::env(MEMORY_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
+          && [llength [$net getITerms]] == 2} {
+      set gate [$driver getInst]
+      set gate_clock [$gate findITerm CLK]
+      lappend detached [list gate $gate_clock $iterm]
+      $gate_clock disconnect
+    } else {
+      lappend detached [list pin $iterm $iterm]
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock tree: [llength $detached] memory clock pins taken off the clock nets"
+
+# Size the write gates for their memory's clock pin, which loads 25 fF
+foreach entry $detached {
+  lassign $entry kind pin
+  if {$kind eq "gate"} {
+    [$pin getInst] swapMaster [$db findMaster $::env(MEMORY_GATE_CELL)]
+  }
+}
+
+# Estimate clock wires as on M5, where the tree's trunks run, rather than by the
+# platform's average of all layers
+set_wire_rc -clock -layer M5
+
+# build the trees of core_clk and apb_clk
+set tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : {}}]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  {*}$tool_options
+set ::clock_tree_built 1
+puts "Clock tree: built"
+estimate_parasitics -placement
+
+# Late arrival of a rising clock edge at a pin, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+proc pin_location {iterm dbu} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# List the points where the core clock's tree can be tapped: the input and the output of
+# each of its buffers but the memories' own, with their arrival and place
+proc collect_taps {block dbu skipped} {
+  set taps {}
+  set nets [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] \
+              || [$inst getName] in $skipped} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        lappend taps [list $net [clock_arrival [$inst getName]/A slow] {*}[pin_location $iterm $dbu]]
+        lappend taps [list [$output getNet] [clock_arrival [$inst getName]/Y slow] {*}[pin_location $output $dbu]]
+        lappend next [$output getNet]
+      }
+    }
+    set nets $next
+  }
+  return $taps
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc place_beside_pin {inst memory_pin dbu} {
+  set box [[$memory_pin getInst] getBBox]
+  lassign [pin_location $memory_pin $dbu] pin_x pin_y
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  if {abs($pin_x - double([$box xMin]) / $dbu) < abs($pin_x - double([$box xMax]) / $dbu)} {
+    set x [expr {double([$box xMin]) / $dbu - $::env(MACRO_HALO) - $width - 0.5}]
+  } else {
+    set x [expr {double([$box xMax]) / $dbu + $::env(MACRO_HALO) + 0.5}]
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Give each memory clock a stage of its own beside the pin: a buffer, or its write gate
+set stages {}
+foreach entry $detached {
+  lassign $entry kind pin memory_pin
+  if {$kind eq "gate"} {
+    place_beside_pin [$pin getInst] $memory_pin $dbu
+    lappend stages [list $pin $memory_pin $::env(MEMORY_CLOCK_GATE_DELAY)]
+  } else {
+    set stem "[[$memory_pin getInst] getName]_[[$memory_pin getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(MEMORY_CLOCK_BUFFER)] ${stem}_buffer]
+    set net [odb::dbNet_create $block ${stem}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $memory_pin connect $net
+    place_beside_pin $buffer $memory_pin $dbu
+    lappend stages [list [$buffer findITerm A] $memory_pin $::env(MEMORY_CLOCK_BUFFER_DELAY)]
+  }
+}
+global_connect
+detailed_placement
+
+# Tap each stage on the tree net within reach whose arrival, with the wire to the stage and
+# the stage's delay, comes nearest the target, a little ahead of the registers. Each
+# branch on a tapped net costs 10 ps, because it slows the registers behind that net.
+# Taps change the arrivals they are chosen by, so the stages are measured again and those
+# off the target by more than the tolerance are moved. A stage still off in the last
+# round goes back to the tap that came nearest, since moves can swing back and forth.
+set stages [lmap stage $stages {concat $stage [list "" 1e9]}]
+for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set taps [collect_taps $block $dbu [lmap stage $stages {[[lindex $stage 0] getInst] getName}]]
+  set register_latency [mean_clock_arrival core_clk slow]
+  set target [expr {$register_latency - $::env(MEMORY_CLOCK_LEAD)}]
+  set branches {}
+  foreach stage $stages {
+    set net [[lindex $stage 0] getNet]
+    if {$net ne "NULL"} {
+      dict incr branches [$net getName]
+    }
+  }
+  set moved 0
+  set next_stages {}
+  foreach stage $stages {
+    lassign $stage input memory_pin stage_delay best_net best_error
+    set net [$input getNet]
+    if {$net ne "NULL"} {
+      set arrival [clock_arrival [pin_name $memory_pin] slow]
+      set stage_delay [expr {$arrival - [clock_arrival [pin_name $input] slow]}]
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best_net $net
+        set best_error $error
+      }
+      if {$error <= $::env(MEMORY_CLOCK_TOLERANCE)} {
+        lappend next_stages [list $input $memory_pin $stage_delay $best_net $best_error]
+        continue
+      }
+      dict incr branches [$net getName] -1
+      $input disconnect
+    }
+    if {$round == $::env(MEMORY_CLOCK_ROUNDS) && $best_net ne ""} {
+      set choice $best_net
+    } else {
+      lassign [pin_location $input $dbu] stage_x stage_y
+      set choice ""
+      set best_cost 1e9
+      foreach tap $taps {
+        lassign $tap tap_net tap_arrival x y
+        set distance [expr {abs($x - $stage_x) + abs($y - $stage_y)}]
+        set reach [expr {$tap_arrival + $::env(MEMORY_CLOCK_WIRE_DELAY) * $distance + $stage_delay}]
+        set name [$tap_net getName]
+        set used [expr {[dict exists $branches $name] ? [dict get $branches $name] : 0}]
+        set cost [expr {abs($reach - $target) + 10.0 * $used}]
+        if {$distance > $::env(MEMORY_CLOCK_REACH)} {
+          set cost [expr {$cost + 1000.0 + $distance}]
+        }
+        if {$cost < $best_cost} {
+          set choice $tap_net
+          set best_cost $cost
+        }
+      }
+    }
+    $input connect $choice
+    dict incr branches [$choice getName]
+    incr moved
+    lappend next_stages [list $input $memory_pin $stage_delay $best_net $best_error]
+  }
+  set stages $next_stages
+  puts [format "Clock tree: round %d, registers at %.1f ps, %d memory clocks tapped anew" \
+    $round $register_latency $moved]
+  if {$moved == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+
+# report where each memory clock landed against the registers
+set slow_latency [mean_clock_arrival core_clk slow]
+set fast_latency [mean_clock_arrival core_clk fast]
+set channel [open $reports/4_cts_memory_clocks.rpt w]
+puts $channel [format "%-60s %-28s %8s %8s %8s %8s" pin tap slow_ps fast_ps slow_lead fast_lead]
+foreach stage $stages {
+  lassign $stage input memory_pin
+  set name [pin_name $memory_pin]
+  set slow [clock_arrival $name slow]
+  set fast [clock_arrival $name fast]
+  puts $channel [format "%-60s %-28s %8.1f %8.1f %8.1f %8.1f" $name [[$input getNet] getName]     $slow $fast [expr {$slow_latency - $slow}] [expr {$fast_latency - $fast}]]
+}
+puts $channel [format "registers: %.1f ps slow, %.1f ps fast" $slow_latency $fast_latency]
+close $channel
+puts "Clock tree: [llength $stages] memory clock pins hung on the register tree"
+
+# take the port budgets from the built tree
+read_constraints
+estimate_parasitics -placement
+report_stage 4_cts_before_repair $reports
+
+# repair the new nets, then setup at the slow corner and hold at the fast corner
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+puts "Clock tree: repaired and legal"
+
+estimate_parasitics -placement
+report_stage 4_cts $reports
+report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
+report_clock_skew -digits 1 >> $reports/4_cts_latency.rpt
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
