@@ -1,0 +1,26 @@
+# Continuous integration
+
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-bench ci-equiv ci-early
+
+# reference model checks
+ci-model:
+	python3 model/check_eigen.py
+	python3 model/check_imaging.py
+	python3 model/check_float.py
+
+# design, bench and mutants on the RTL
+ci-bench:
+	$(SIGNOFF_CMD) run signoff/bfe.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-bench
+
+# the last netlist of the flow through placement against the RTL
+ci-equiv: $(PLACED_ODB)
+	$(EQUIV_CMD) $(RESULTS_DIR)/3_place.v
+
+# constraints and taps on the placed database
+ci-early: $(PLACED_ODB)
+	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
+
+ci: ci-model ci-bench place ci-equiv ci-early check-floorplan check-floorplan-fault
+	@echo "CI: every step passed"
