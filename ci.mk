@@ -10,9 +10,9 @@ ci-model:
 	python3 model/check_imaging.py
 	python3 model/check_float.py
 
-# design, bench and mutants on the RTL
+# design, bench, coverage and mutants on the RTL
 ci-bench:
-	$(SIGNOFF_CMD) run signoff/bfe.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-bench
+	$(SIGNOFF_CMD) run signoff/bfe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-bench
 
 # the last netlist of the flow through placement against the RTL
 ci-equiv: $(PLACED_ODB)
