@@ -40,7 +40,13 @@ proc driver_of {net} {
   return ""
 }
 
-# Input pins and ports that a net reaches through buffers and inverters
+# The gate that holds a scan output low outside shift passes the chain on
+proc is_scan_out_gate {inst} {
+  return [expr {[string match scan_out_*_gate [$inst getName]]
+    && [[$inst getMaster] getName] eq $::env(SCAN_OUT_GATE)}]
+}
+
+# Input pins and ports that a net reaches through buffers, inverters and scan output gates
 proc reached_loads {net} {
   set loads {}
   set pending [list $net]
@@ -61,7 +67,7 @@ proc reached_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
+      if {[is_repeater $inst] || [is_scan_out_gate $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [net_of $output] ne ""} {
             lappend pending [net_of $output]
