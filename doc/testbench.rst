@@ -287,7 +287,7 @@ Known misses
 * ``spec_ready`` is predicted in every cycle only under HOLD, since the start of a harvest depends on the
   eigensolver, which the ports do not show. With HOLD clear it is checked only around resets and after a quiet
   port.
-* The sustained case's maps are 16 x 8, so the imager's coefficient phase of about 8,400 cycles takes a third of
+* The sustained case's maps are 16 x 8, so the imager's coefficient phase of about 8,700 cycles takes a third of
   the time between maps. The power window is therefore one map, about 16,400 cycles.
 * ``LANES`` other than 2, scan shift, writes to MIC_POS during a map, and a bin that finishes while the eigenvalues
   are read are not run. Test mode is entered only for two resets.

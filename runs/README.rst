@@ -1,0 +1,65 @@
+Runs
+====
+
+Each run that decided something has a record here. Setup and hold are in func at SS (hold at FF where the clock
+tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written by the sign-off command's
+``--record`` option and holds the figures that its ``record`` check compares later runs with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 12 10 8 12 9 10 12
+
+   * - Record
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - ``synthesis.rst``, L = 2, 3, 4
+     - ``12da6ed``
+     - synthesis
+     - +11 ps (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 8,341 um2 of cells at L = 2
+   * - ``placement.rst``
+     - ``12da6ed``
+     - placement
+     - +13.1 ps
+     - 0
+     - -9.1 ps (ideal)
+     - 0 (trial route)
+     - n/a
+     - die 219.9 x 146.6 um
+   * - ``timing_margin.rst``
+     - ``69246f7``
+     - placement
+     - +84.8 ps
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - die 223.2 x 148.8 um
+   * - ``first_pass.rst``
+     - ``a380dc1`` without the bank gap
+     - sign-off, FAIL
+     - +43.4 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 (4 router markers)
+     - die 33,203 um2
+   * - ``signoff_pass.rst``
+     - ``844a3dd``
+     - sign-off, PASS
+     - +46.2 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0
+     - die 33,203 um2
