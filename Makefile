@@ -158,3 +158,4 @@ FORCE:
 
 include ci.mk
 include signoff/checks.mk
+include flow/handoff.mk
