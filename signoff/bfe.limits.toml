@@ -105,3 +105,9 @@ min = 25.0
 [[goal]]
 figure = "bench_pivot_cycles"
 max = 112
+
+# die outline at RTL freeze: a 3:2 rectangle sized for 52% starting utilization
+# of the synthesized cells and the ten memories (223.182 x 148.770 um)
+[[goal]]
+figure = "die_area_um2"
+max = 33210
