@@ -24,11 +24,12 @@ PLACED_ODB := $(RESULTS_DIR)/3_place.odb
 PLACED_DEF := $(RESULTS_DIR)/3_place.def
 CTS_ODB := $(RESULTS_DIR)/4_cts.odb
 ROUTED_ODB := $(RESULTS_DIR)/5_route.odb
+ECO_ODB := $(RESULTS_DIR)/5_eco.odb
 FINAL_ODB := $(RESULTS_DIR)/6_final.odb
 FINAL_DEF := $(RESULTS_DIR)/6_final.def
 FINAL_GDS := $(RESULTS_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route finish gds signoff check-floorplan check-floorplan-fault early picture \
+.PHONY: all synth floorplan place cts route eco finish gds signoff check-floorplan check-floorplan-fault early picture \
   bench model FORCE
 .DELETE_ON_ERROR:
 
@@ -44,7 +45,7 @@ endef
 
 # Run one stage script, keep its log and show its progress lines
 define run_stage
-	$(PNR_EXE) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log | { grep -E '^(Floorplan|Power grid|Scan|Placement|Clock tree|Routing|Finish|Timing)|ERROR|^Error' || true; }
+	$(PNR_EXE) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log | { grep -E '^(Floorplan|Power grid|Scan|Placement|Clock tree|Routing|Extraction|ECO|Finish|Timing)|ERROR|^Error' || true; }
 endef
 
 # synthesis
@@ -104,9 +105,22 @@ $(ROUTED_ODB): $(STAMPS)/route.sha
 
 route: $(ROUTED_ODB)
 
+# repair on the extracted wires of the routed layout, with its figures before and after
+$(STAMPS)/eco.sha: $(ROUTED_ODB) FORCE
+	$(call stamp,$(ROUTED_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/extract.tcl \
+	  flow/eco.tcl flow/eco_report.tcl)
+
+$(ECO_ODB): $(STAMPS)/eco.sha
+	EXTRACT_ODB=$(ROUTED_ODB) EXTRACT_SPEF=$(RESULTS_DIR)/5_route.spef $(call run_stage,flow/extract.tcl,5_eco_extract)
+	$(call run_stage,flow/eco.tcl,5_eco)
+	EXTRACT_ODB=$@ EXTRACT_SPEF=$(RESULTS_DIR)/5_eco.spef $(call run_stage,flow/extract.tcl,5_eco_extract_after)
+	$(call run_stage,flow/eco_report.tcl,5_eco_report)
+
+eco: $(ECO_ODB)
+
 # fill, final database, DEF and netlist, and timing on extracted wires
-$(STAMPS)/finish.sha: $(ROUTED_ODB) FORCE
-	$(call stamp,$(ROUTED_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/finish.tcl)
+$(STAMPS)/finish.sha: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/finish.tcl)
 
 $(FINAL_DEF): $(STAMPS)/finish.sha
 	$(call run_stage,flow/finish.tcl,6_final)
@@ -123,9 +137,14 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 
 gds: $(FINAL_GDS)
 
-# whole sign-off of both modes at every corner, on a layout rebuilt from the sources
+# Run the whole sign-off of both modes at every corner on a layout rebuilt from the sources,
+# then the own checks, and fail when either fails
 signoff: $(FINAL_GDS)
-	$(SIGNOFF_CMD) run signoff/bfe.toml
+	@status=0; \
+	$(SIGNOFF_CMD) run signoff/bfe.toml 2>&1 | tee build/signoff.log || status=1; \
+	$(MAKE) --no-print-directory check-own 2>&1 | tee build/check_own.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see build/signoff.log and build/check_own.log"; fi; \
+	exit $$status
 
 # floorplan and scan targets
 check-floorplan: $(PLACED_ODB)

@@ -1,18 +1,14 @@
-# Two-corner design loading
+# Design loading in both modes at both corners
 
 set_thread_count $::env(NUM_CORES)
 
 # read the kit at the slow and the fast corner
-define_corners slow fast
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  read_liberty $lib
 }
 
 read_db $::load_odb
@@ -28,9 +24,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Read the functional constraints and free scan_en and test_mode again. Repair then sees
-# the shift paths and the reset bypass as well, which the sign-off modes hold apart.
+# Time each sign-off mode at both corners, as the sign-off does. Setup repair then works on
+# the functional paths (shift setup has over 700 ps to spare), and hold repair on the
+# functional and the shift paths, each under its own mode's case analysis. The reset bypass
+# that test_mode opens is timed in neither mode, so repair adds nothing to the reset nets for it.
+# The scenes slow and fast are the functional ones, which the stage reports name.
 proc read_constraints {} {
+  set_mode func
   read_sdc $::env(SDC_FILE)
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_mode shift
+  read_sdc $::env(SHIFT_SDC_FILE)
+  if {![info exists ::scenes_defined]} {
+    define_scene slow -mode func -liberty $::env(SLOW_LIB_FILES)
+    define_scene fast -mode func -liberty $::env(FAST_LIB_FILES)
+    define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+    set ::scenes_defined 1
+  }
+  set_mode func
 }

@@ -1,6 +1,6 @@
 # Fill and final views
 
-set load_odb $::env(RESULTS_DIR)/5_route.odb
+set load_odb $::env(RESULTS_DIR)/5_eco.odb
 source flow/corners.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
@@ -19,18 +19,15 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 puts "Finish: wrote 6_final.odb, 6_final.def and 6_final.v"
 
-# Time the layout on extracted wires, reading the parasitics into each corner on its own.
-# The extractor refuses a layout with a short, which the router's report names; the views
-# are written by then, and the stage times on the routes' estimates instead.
+# Time the layout on extracted wires. The extractor refuses a layout with a short, which the
+# router's report names; the stage then stops, since the views are written by then but their
+# timing would rest on estimates.
 define_process_corner -ext_model_index 0 X
 if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-  puts "Finish: extraction refused ($message), timing on estimates from the routes"
-  estimate_parasitics -global_routing
-} else {
-  write_spef $::env(RESULTS_DIR)/6_final.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+  error "Finish: extraction refused ($message)"
 }
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
 report_stage 6_final $reports
 report_clock_latency -digits 1 > $reports/6_final_latency.rpt
 report_clock_skew -digits 1 >> $reports/6_final_latency.rpt
