@@ -105,7 +105,7 @@ export MEMORY_CLOCK_WIRE_DELAY = 0.2
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_MARGIN = 13
 
 # routing and decoupling; each cell's capacitance in fF is estimated from its gate width
 export SUPPLY_VOLTAGE = 0.63

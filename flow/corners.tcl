@@ -43,3 +43,16 @@ proc read_constraints {} {
   }
   set_mode func
 }
+
+# Repair slew and load with scan_en and test_mode free, then read the constraints again.
+# Each mode holds both pins constant, so repair would pass their buffer trees by, and the
+# sign-off checks the limits on those trees in both modes.
+proc repair_limits {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  repair_design
+  read_constraints
+}

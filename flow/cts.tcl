@@ -246,7 +246,7 @@ estimate_parasitics -placement
 report_stage 4_cts_before_repair $reports
 
 # repair the new nets, then setup at the slow corner and hold at the fast corner
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -44,7 +44,7 @@ foreach net [$block getNets] {
 # extracted wires. The hold margin is a little above the flow's, because the sign-off reads
 # hold up to 2 ps worse than the flow on the same wires.
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 

@@ -98,9 +98,17 @@ proc timing_figures {} {
     lappend figures "hold TNS $scene" [sta::total_negative_slack -min -scene $scene]
   }
   lappend figures "hold ends under margin" [hold_ends_under $::env(ECO_HOLD_MARGIN)]
+
+  # count limit violations with the test pins free, as repair_limits sees them
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
   lappend figures "slew violations" [sta::max_slew_violation_count]
   lappend figures "capacitance violations" [sta::max_capacitance_violation_count]
   lappend figures "fanout violations" [sta::max_fanout_violation_count]
+  read_constraints
   return $figures
 }
 

@@ -55,7 +55,7 @@ report_stage 5_global_route_before_repair $reports
 
 # repair on the global routes, then route the changed nets again
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
