@@ -23,7 +23,7 @@ module and the plusargs:
 
 The script takes the design files from ``design.json`` and the testbench files from ``tb/bfe_tb.f``, and writes its
 logs into ``build/bench``, or into the folder that the variable ``BENCH_BUILD`` names. The build takes about 13 s on
-four threads and the twelve runs about 12 to 15 s together.
+four threads, the twelve runs of the sign-off list about 12 to 15 s together, and ``drop_saturation`` about 6 s.
 
 Each run reads these plusargs:
 
@@ -83,14 +83,14 @@ Checks on every run
        after the accumulator can have read every complete snapshot, counting 68 cycles a snapshot from the cycle
        after its last word or after the snapshot before it. While a case's words are sent under HOLD, the
        snapshots after the third are taken one every 68 cycles.
-   * - Spectrum input, every cycle under HOLD
-     - A model of the two snapshot buffers predicts ``spec_ready`` at every edge. A snapshot's 68 reads start in
-       the cycle after its last word or after the last read of the snapshot before it, and its buffer is free from
-       the cycle after its last read. ``spec_ready`` must be low exactly while both buffers hold a snapshot. The
-       model starts empty at the end of a core reset, or once HOLD has been set for 2,000 cycles and the port has
-       been quiet for 1,000. It stops while CTRL is being written, while HOLD may be clear, from the third edge
-       after a core reset rises, and once any bin has received more than 1,023 snapshots since the reset, since a
-       snapshot dropped at the cap frees its buffer at once. Each run prints the number of cycles so checked.
+   * - Spectrum input, every cycle
+     - A model of the two snapshot buffers judges ``spec_ready`` at every edge from the fourth edge after a core
+       reset. A snapshot's 68 reads start in the cycle after its last word or after the last read of the snapshot
+       before it, and its buffer is free from the cycle after its last read. ``spec_ready`` must be low exactly
+       while both buffers hold a snapshot. A harvest goes ahead of waiting snapshots, so while one can start
+       (HOLD clear or being written, and for 500 cycles after it is set) the model keeps an interval for each
+       last read and narrows it from the port in the cycles that only the port can decide. See Spectrum input
+       with HOLD clear.
    * - Map output
      - ``map_tvalid`` is low over the same edges. Once ``map_tvalid`` is high without ``map_tready``, it stays high
        and ``map_tdata``, ``map_tlast`` and ``map_tuser`` hold until the transfer, unless ``core_rst_n`` falls.
@@ -270,7 +270,188 @@ bench check of the mutant run named under Mutant score, on a shared machine.
      - 98,000, 0.5
 
 All twelve runs take about 2.5 million cycles and 14.5 s in Verilator. The same runs pass in the four-state
-simulator.
+simulator. The bench has a thirteenth run, ``drop_saturation``, which the sign-off list leaves out (see Tests at
+the limits).
+
+Spectrum input with HOLD clear
+------------------------------
+
+The start of a harvest depends on the eigensolver, which the ports do not show, so the model of ``spec_ready``
+treats every snapshot that arrives while a harvest can start as possibly held back by one. Its start then lies
+between its nominal start and 400 cycles later, and so does its last read. In a cycle in which both buffers are
+full and the first one's last read may or may not have passed, the port decides: a high ``spec_ready`` places the
+last read before that edge, and a low one after it. The next snapshot's interval follows from the narrowed one.
+In every other cycle the model gives ``spec_ready`` exactly and the port must match it.
+
+Where the port fixes both the last read of a snapshot and its nominal start, the bench checks how late it
+started. A harvest streams 136 words, pass 0 at one a cycle and pass 1 at one every two to four cycles, after a
+start and a pause of a few cycles, so it holds a snapshot that waits behind another for 209 to 349 cycles. The
+bench accepts 0 or 200 to 400 cycles for a waiting snapshot, and up to 400 for one that arrived at an idle
+accumulator. Two snapshots held back by harvests must start at least 12,720 cycles apart, the solve of one sweep,
+because the eigensolver takes no bin during a solve.
+
+A snapshot for a bin that has received 1,023 snapshots since the reset may be dropped at the cap, and its buffer
+is then free in the cycle after the accumulator takes it. Where no harvest can have restarted the bin, the drop is
+certain and the buffer must be free one or two cycles after its nominal start, otherwise the model allows 0 to
+68 cycles.
+
+Every run prints the cycles that the model judged, those of them in which a harvest could start, the cycles that
+the port decided, and the harvests that it saw. The run ``workload`` must judge at least 100,000 cycles in which a
+harvest could start and see at least two harvests, or it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles judged
+     - With a harvest possible
+     - Decided by the port
+     - Harvests seen, cycles held
+   * - ``workload``
+     - 149,159
+     - 142,655
+     - 6,725
+     - 3, 265
+   * - ``snapshot_gaps``
+     - 247,143
+     - 230,087
+     - 801
+     - 3, 257 to 263
+   * - ``bin_order``
+     - 393,820
+     - 337,425
+     - 313
+     - 2, 10 and 265
+   * - ``backpressure``
+     - 405,515
+     - 264,252
+     - 1,679
+     - 0
+   * - ``drop_saturation``
+     - 1,242,734
+     - 46,030
+     - 0
+     - 0
+
+The hold of 10 cycles in ``bin_order`` belongs to a snapshot that arrived while a harvest was already running.
+
+Tests at the limits
+-------------------
+
+Four tests reach limits that the sign-off runs do not. Each has a target in ``tests/tests.mk``, which writes into
+``build/tests`` or into the folder that ``TESTS_OUT`` names. The times are wall times on four threads, builds
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 44 12
+
+   * - Limit
+     - Target
+     - What runs
+     - Time (s)
+   * - Working word range
+     - ``test-word-range``
+     - ``model/check_word_range.py``, then ``tests/unit/run_eigensolver.sh --bound`` in Verilator and the
+       four-state simulator
+     - 27
+   * - DROPS.SNAPSHOTS at 0xFFFF
+     - ``test-drop-saturation``
+     - Testbench run ``drop_saturation`` (1.24 million cycles, 6.4 s)
+     - 21
+   * - MAP_COUNT at 2^32
+     - ``test-map-count``
+     - ``tests/unit/run_apb_regs.sh --map-count``, in Verilator and the four-state simulator
+     - 46
+   * - ``spec_ready`` with HOLD clear
+     - ``test-spec-ready``
+     - Testbench runs ``workload``, ``snapshot_gaps`` and ``bin_order``
+     - 18
+
+Working word range
+~~~~~~~~~~~~~~~~~~
+
+The harvest keeps the low 28 bits of each scaled part without saturating. ``check_word_range.py`` builds 20 bins
+with the accumulator model, 19 of them from 1,023 snapshots, the most that a bin holds, checks that a 1,024th
+snapshot is dropped and that no entry wraps in 32 bits, and runs the harvest and 15 sweeps (the largest SWEEPS)
+of the bit-exact eigensolver model. It fails if any 28-bit working or eigenvector word, 18-bit vectoring word or
+20-bit rotation word leaves its range before the model wraps it, or if a working matrix entry reaches 2^26. The
+bins are:
+
+* full-scale samples (-2^17 - 2^17 j) at every microphone, the largest diagonal entry that the input can give,
+  1,023 x 2^21 = 2,145,386,496, and a rank-1 matrix whose largest eigenvalue is 16 times it,
+* the four full-scale corners in quarter turns, half turns and 12 random patterns, two patterns alternating, and
+  a new random pattern in every snapshot,
+* one full-scale snapshot (shift -1),
+* samples next to the term's rounding point, 1,023 snapshots whose terms round to 1 (shift 11), and 1,022
+  snapshots whose terms round to 0 followed by one that gives a diagonal entry of 1 (shift 20, the largest).
+
+The largest scaled entry at the harvest is 2,095,104, that is (2^10 - 1) 2^11, from the 1,023 full-scale
+snapshots with shift -10. Through the sweeps the largest working matrix entry is 33,523,041, the largest
+eigenvalue at 0.4995 of 2^26, and the largest 28-bit word of all is 2^26, an eigenvector element of 1.0. The
+words therefore stay within half of the 28-bit range. Because each rounded term obeys ``|term_ij| <= max(term_ii,
+term_jj)``, an off-diagonal part can never exceed twice the largest diagonal entry, so the scaled entries stay
+below 2^22 at any shift.
+
+The unit testbench then runs nine of these bins (15 sweeps for the full-scale one, 6 for the others) through
+the eigensolver RTL and compares the shift, the eigenvalues and every eigenvector word with the model, bit for
+bit.
+
+DROPS.SNAPSHOTS at 0xFFFF
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``drop_saturation`` makes the small setup of ``snapshot_limits`` and, under HOLD, sends the same 1,023
+full-scale snapshots to bins 6 and 9. It then drops 65,533 snapshots for bin 6, checks that they take 16 cycles
+each since a dropped snapshot frees its buffer at once, and reads DROPS as 0xFFFD_0000. Four more single drops
+must read 0xFFFE_0000 and then 0xFFFF_0000 three times, and 300 more leave 0xFFFF_0000. EVENTS.SNAP_CAP is set and
+DROPS.WORDS stays 0. HOLD is then cleared, and the two bins must give the same shift, eigenvalues and map words.
+The run is not in the sign-off list of ``design.json``, which already holds twelve runs, the most that the
+sign-off command takes, and it would add about 6 s to every bench, mutant and netlist repeat.
+
+MAP_COUNT at 2^32
+~~~~~~~~~~~~~~~~~
+
+The unit testbench of the APB bridge and register file (``tests/unit/apb_regs_tb.sv``) drives ``map_done`` at
+the register file. With ``+map_count`` it presets the counter to 0xFFFF_FFFD through the hierarchy, because 2^32
+maps cannot be simulated (the bare register file takes about 8 minutes for 2^32 cycles in a compiled harness).
+Over APB it must read 0xFFFF_FFFE, 0xFFFF_FFFF, 0 and 1 after single maps, each with EVENTS.MAP_DONE set, then 2
+after four maps in consecutive cycles from 0xFFFF_FFFE, and 0 after a core reset. The same test also runs in the
+testbench's full sequence (``tests/unit/run_apb_regs.sh``).
+
+How each was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input. The patched RTL files are copies in the build folder, built with the
+rest of the file list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``check_word_range.py``
+     - ``--floor-terms``, the floored accumulator term that the design had before rounding was adopted
+     - Bin of 1,022 near-zero snapshots gives a working part of -1,071,644,672, FAIL
+   * - Eigensolver at the bound
+     - ``eig_harvest.sv`` finding the bit length of the largest diagonal entry over bits 0 to 29
+     - The six bins of 1,023 full-scale snapshots mismatch in shift, eigenvalues and eigenvectors
+   * - ``drop_saturation``
+     - ``accumulator.sv`` with a drop counter that wraps
+     - DROPS reads 0x0000_0000 after 65,536 drops
+   * - ``drop_saturation``, 16 cycles a drop
+     - The bench's limit planted at 15.5 cycles
+     - Fails at 16.00 cycles
+   * - MAP_COUNT at 2^32
+     - ``bfe_regs.sv`` with a counter that saturates
+     - Reads 0xFFFF_FFFF where 0 is due
+   * - ``spec_ready`` with HOLD clear
+     - ``front_end.sv`` that holds ``spec_ready`` low and takes no word while harvest pass 1 streams
+     - All twelve sign-off runs fail on ``spec_ready``, where the bench before this model passed all twelve
+   * - Harvest hold, spacing and the ``workload`` floor
+     - The bench's limits planted at 300 cycles, 30,000 cycles and 200,000 judged cycles
+     - ``workload`` fails on each of the three
 
 Known misses
 ------------
@@ -280,13 +461,14 @@ Known misses
 * The overlap of a harvest with arriving snapshots in ``snapshot_gaps`` is arranged by timing. The testbench cannot
   see bank accesses and relies on the RTL's assertion.
 * The snapshot cap is checked with made snapshots, bin against bin, not against the model.
-* Effective SNAPSHOTS values between 2 and 1022 other than those of the cases are not exercised, nor are
-  DROPS.SNAPSHOTS saturating at 0xFFFF (65,536 snapshots, about 4.5 million cycles) and MAP_COUNT wrapping.
+* Effective SNAPSHOTS values between 2 and 1022 other than those of the cases are not exercised.
+* DROPS.SNAPSHOTS saturates only in ``drop_saturation``, outside the sign-off list. MAP_COUNT crosses 2^32 only in
+  the register file's unit testbench, from a count preset through the hierarchy.
 * The access latencies of 5 and 6 ``apb_clk`` cycles are checked only at the rated clocks, that is in the runs with
   a 10 ns ``apb_clk``.
-* ``spec_ready`` is predicted in every cycle only under HOLD, since the start of a harvest depends on the
-  eigensolver, which the ports do not show. With HOLD clear it is checked only around resets and after a quiet
-  port.
+* While a harvest can start, the port decides some cycles of ``spec_ready`` (up to 5% of a run), and the length
+  of a harvest is checked only where the port shows both ends of the hold. A snapshot that may be dropped at the
+  cap is judged only within 0 to 68 cycles unless no harvest can have restarted its bin.
 * The sustained case's maps are 16 x 8, so the imager's coefficient phase of about 8,700 cycles takes a third of
   the time between maps. The power window is therefore one map, about 16,400 cycles.
 * ``LANES`` other than 2, scan shift, writes to MIC_POS during a map, and a bin that finishes while the eigenvalues

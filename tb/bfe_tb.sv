@@ -169,19 +169,36 @@ module bfe_tb;
   longint read_end = 0;
   longint hold_since = 0;
 
-  // exact model of spec_ready while HOLD keeps harvests away
-  longint ready_release [2];
+  // model of spec_ready, with the last read of each buffered snapshot known to lie in an interval
+  localparam longint READY_HARVEST_MIN = 200;
+  localparam longint READY_HARVEST_MAX = 400;
+  localparam longint READY_HOLD_MARGIN = 500;
+  localparam longint READY_SOLVE_CYCLES = 12720;
+  longint ready_arrive [2];
+  longint ready_nominal_low [2];
+  longint ready_nominal_high [2];
+  longint ready_start_low [2];
+  longint ready_start_high [2];
+  longint ready_release_low [2];
+  longint ready_release_high [2];
+  bit ready_waited [2];
+  bit ready_delay [2];
+  bit ready_drop [2];
+  bit ready_dropped [2];
   int ready_pending = 0;
-  longint ready_last_release = 0;
-  bit ready_anchored = 1'b0;
   bit hold_known = 1'b1;
   bit ctrl_in_flight = 1'b0;
   longint ready_hold_edges = 0;
-  longint ready_quiet_edges = 0;
   longint ready_high_edges = 0;
   int ready_snapshots [NUM_BINS];
-  bit ready_cap_risk = 1'b0;
+  bit ready_counts_exact = 1'b1;
   longint ready_checked = 0;
+  longint ready_checked_clear = 0;
+  longint ready_undecided = 0;
+  int ready_harvests = 0;
+  longint ready_harvest_last = -READY_SOLVE_CYCLES;
+  longint ready_delay_least = 0;
+  longint ready_delay_most = 0;
 
   // expected maps, in output order
   int expect_count = 0;
@@ -779,78 +796,166 @@ module bfe_tb;
     end
   end
 
-  // Check spec_ready in every cycle against the two snapshot buffers while HOLD keeps harvests away.
-  // A snapshot's reads are issued in the 68 cycles that start in the cycle after its last word or after
-  // the last read of the snapshot before, and its buffer is free from the cycle after its last read.
-  // The model starts empty at a core reset, or once HOLD has been set for 2,000 cycles and the port has
-  // been quiet for 1,000, and it stops when CTRL is written or a bin may reach the snapshot cap.
+  // Every cycle model of spec_ready.
+  // A snapshot's 68 reads start in the cycle after its last word or after the last read of the snapshot before,
+  // unless a harvest comes first, and its buffer is free from the cycle after its last read. spec_ready is low
+  // exactly while both buffers hold a snapshot. While a harvest can start, each snapshot's start may move later
+  // by up to a whole harvest, so the model keeps an interval for each last read and narrows it from the port.
+  // A harvest streams 136 words, pass 0 one a cycle and pass 1 one every two to four cycles, after a start and a
+  // pause of a few cycles, so a snapshot that waits behind another is held for 209 to 349 cycles. The bench takes
+  // 200 to 400. Harvests are at least one solve of one sweep apart, 120 pivots of 106 cycles. A snapshot for a bin
+  // at the cap is dropped when the accumulator takes it, and its buffer is free in the cycle after.
+
+  // Give the last read of buffered snapshot k from its start
+  function automatic void ready_release_from_start(input int k);
+    ready_release_low[k] = ready_start_low[k] + (ready_drop[k] ? 0 : 67);
+    ready_release_high[k] = ready_start_high[k] + (ready_dropped[k] ? 1 : 67);
+  endfunction
+
+  // Place the second buffered snapshot behind the first
+  function automatic void ready_follow();
+    ready_nominal_low[1] = ready_release_low[0] + 1 > ready_arrive[1] ? ready_release_low[0] + 1 : ready_arrive[1];
+    ready_nominal_high[1] = ready_release_high[0] + 1 > ready_arrive[1] ? ready_release_high[0] + 1 : ready_arrive[1];
+    ready_waited[1] = ready_release_low[0] + 1 >= ready_arrive[1];
+    ready_start_low[1] = ready_nominal_low[1];
+    ready_start_high[1] = ready_nominal_high[1] + (ready_delay[1] ? READY_HARVEST_MAX : 0);
+    ready_release_from_start(1);
+  endfunction
+
+  // Free the first buffer, and judge how late its snapshot started where both ends are known
+  function automatic void ready_pop();
+    longint delay;
+    if (!ready_drop[0] && ready_release_low[0] == ready_release_high[0]
+        && ready_nominal_low[0] == ready_nominal_high[0]) begin
+      delay = ready_release_low[0] - 67 - ready_nominal_low[0];
+      if (delay > 0) begin
+        if (ready_waited[0] && delay < READY_HARVEST_MIN) begin
+          fail($sformatf("a waiting snapshot started %0d cycles late, shorter than any harvest", delay));
+        end
+        if (ready_nominal_low[0] - ready_harvest_last < READY_SOLVE_CYCLES) begin
+          fail($sformatf("snapshots were held for a harvest twice within %0d cycles",
+                         ready_nominal_low[0] - ready_harvest_last));
+        end
+        if (ready_harvests == 0 || delay < ready_delay_least) ready_delay_least = delay;
+        if (ready_harvests == 0 || delay > ready_delay_most) ready_delay_most = delay;
+        ready_harvests++;
+        ready_harvest_last = ready_nominal_low[0];
+      end
+    end
+    ready_arrive[0] = ready_arrive[1];
+    ready_nominal_low[0] = ready_nominal_low[1];
+    ready_nominal_high[0] = ready_nominal_high[1];
+    ready_start_low[0] = ready_start_low[1];
+    ready_start_high[0] = ready_start_high[1];
+    ready_release_low[0] = ready_release_low[1];
+    ready_release_high[0] = ready_release_high[1];
+    ready_waited[0] = ready_waited[1];
+    ready_delay[0] = ready_delay[1];
+    ready_drop[0] = ready_drop[1];
+    ready_dropped[0] = ready_dropped[1];
+    ready_pending--;
+  endfunction
+
+  // Buffer a complete snapshot of a bin
+  function automatic void ready_push(input int bin, input bit possible);
+    int k;
+    if (ready_pending == 2) begin
+      fail("a snapshot was completed while both buffers were full");
+      ready_pop();
+    end
+    k = ready_pending;
+    ready_arrive[k] = core_cycle + 1;
+    ready_delay[k] = possible;
+    ready_drop[k] = ready_snapshots[bin] >= SNAP_CAP;
+    ready_dropped[k] = ready_drop[k] && ready_counts_exact;
+    ready_snapshots[bin]++;
+    if (k == 0) begin
+      ready_nominal_low[0] = ready_arrive[0];
+      ready_nominal_high[0] = ready_arrive[0];
+      ready_waited[0] = 1'b0;
+      ready_start_low[0] = ready_arrive[0];
+      ready_start_high[0] = ready_arrive[0] + (possible ? READY_HARVEST_MAX : 0);
+      ready_release_from_start(0);
+    end
+    ready_pending++;
+    if (k == 1) begin
+      ready_follow();
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     bit complete;
-    bit exact;
-    longint start;
+    bit possible;
     if (!core_rst_n) begin
       ready_pending = 0;
-      ready_last_release = 0;
-      ready_anchored = !ctrl_in_flight;
       hold_known = !ctrl_in_flight;
-      ready_cap_risk = 1'b0;
+      ready_hold_edges = hold_known ? READY_HOLD_MARGIN : 0;
+      ready_counts_exact = 1'b1;
+      ready_harvest_last = core_cycle - READY_SOLVE_CYCLES;
       foreach (ready_snapshots[bin]) begin
         ready_snapshots[bin] = 0;
       end
       ready_high_edges = 0;
-      ready_hold_edges = 0;
-      ready_quiet_edges = 0;
     end else begin
       ready_high_edges++;
 
-      // free the buffers whose last read was issued before this edge
-      while (ready_pending > 0 && ready_release[0] < core_cycle) begin
-        ready_release[0] = ready_release[1];
-        ready_pending--;
+      // follow HOLD, since a harvest can start while it is clear or unknown, and run on after it is set
+      if (hold_known && !ctrl_in_flight) begin
+        ready_hold_edges++;
+      end else begin
+        ready_hold_edges = 0;
       end
-
-      // compare the port with the model
-      exact = judge && ready_anchored && hold_known && !ctrl_in_flight && !ready_cap_risk && ready_high_edges > 3;
-      if (exact) begin
-        ready_checked++;
-        if (spec_ready !== (ready_pending < 2)) begin
-          fail($sformatf("spec_ready is %0b with %0d complete snapshots waiting, the buffers give %0b", spec_ready,
-                         ready_pending, ready_pending < 2));
+      possible = ready_hold_edges < READY_HOLD_MARGIN;
+      if (possible) begin
+        ready_counts_exact = 1'b0;
+        for (int k = 0; k < ready_pending; k++) begin
+          if (!ready_delay[k] && ready_start_high[k] >= core_cycle) begin
+            ready_delay[k] = 1'b1;
+            if (k == 0) begin
+              ready_start_high[0] += READY_HARVEST_MAX;
+              ready_release_high[0] += READY_HARVEST_MAX;
+            end
+            if (ready_pending == 2) begin
+              ready_follow();
+            end
+          end
         end
       end
 
-      // follow HOLD and the quiet time of the port
-      if (!hold_known || ctrl_in_flight) begin
-        ready_hold_edges = 0;
-        ready_anchored = 1'b0;
-      end else begin
-        ready_hold_edges++;
+      // free the buffers whose last read was issued before this edge
+      while (ready_pending > 0 && ready_release_high[0] < core_cycle) begin
+        ready_pop();
       end
-      complete = 1'b0;
-      if (spec_valid && spec_ready === 1'b1) begin
-        ready_quiet_edges = 0;
-        complete = spec_bin != 4'd15 && int'(spec_bin) == port_tag && port_words == 15;
-      end else begin
-        ready_quiet_edges++;
+
+      // compare the port with the model, or narrow the model where a harvest leaves it open
+      if (judge && ready_high_edges > 3) begin
+        if (ready_pending == 2 && ready_release_low[0] < core_cycle) begin
+          ready_undecided++;
+          if (spec_ready === 1'b1) begin
+            ready_release_high[0] = core_cycle - 1;
+            ready_follow();
+            ready_pop();
+          end else begin
+            ready_release_low[0] = core_cycle;
+            ready_follow();
+          end
+        end else begin
+          ready_checked++;
+          if (possible) begin
+            ready_checked_clear++;
+          end
+          if (spec_ready !== (ready_pending < 2)) begin
+            fail($sformatf("spec_ready is %0b with %0d complete snapshots waiting, the buffers give %0b%s", spec_ready,
+                           ready_pending, ready_pending < 2, possible ? " (a harvest could start)" : ""));
+          end
+        end
       end
 
       // schedule the reads of a complete snapshot
+      complete = spec_valid && spec_ready === 1'b1 && spec_bin != 4'd15 && int'(spec_bin) == port_tag
+                 && port_words == 15;
       if (complete) begin
-        start = core_cycle + 1 > ready_last_release + 1 ? core_cycle + 1 : ready_last_release + 1;
-        ready_last_release = start + 67;
-        if (ready_pending < 2) begin
-          ready_release[ready_pending] = ready_last_release;
-          ready_pending++;
-        end
-        ready_snapshots[spec_bin]++;
-        if (ready_snapshots[spec_bin] > SNAP_CAP) begin
-          ready_cap_risk = 1'b1;
-        end
-      end
-      if (!ready_anchored && ready_hold_edges >= 2000 && ready_quiet_edges >= 1000) begin
-        ready_anchored = 1'b1;
-        ready_pending = 0;
-        ready_last_release = 0;
+        ready_push(int'(spec_bin), possible);
       end
     end
   end
@@ -1827,6 +1932,12 @@ module bfe_tb;
                  "drops after the sustained run");
     end
     note($sformatf("%0d maps, %0d background snapshots", maps_done, background_sent));
+
+    // require the spec_ready model to have judged the port through harvests with HOLD clear
+    if (ready_checked_clear < 100000 || ready_harvests < 2) begin
+      fail($sformatf("the spec_ready model judged %0d cycles with HOLD clear and saw %0d harvests, too few",
+                     ready_checked_clear, ready_harvests));
+    end
   endtask
 
   // Compare eigenvalues and maps with the model, case after case
@@ -2387,6 +2498,77 @@ module bfe_tb;
     check_end_state("backpressure", 1'b1);
   endtask
 
+  // Drop snapshots at the cap until DROPS.SNAPSHOTS saturates, then image the capped bin
+  task automatic run_drop_saturation();
+    int capped_bin;
+    int spare_bin;
+    int width;
+    int height;
+    int drops;
+    longint start_cycle;
+    real per_snapshot;
+    watchdog_ns = run_limit(3.0e6);
+    reset_both();
+    small_setup();
+    width = shadow_width();
+    height = shadow_height();
+    capped_bin = 6;
+    spare_bin = 9;
+
+    // fill two bins to the cap with the same snapshots, while HOLD keeps harvests away
+    send_made(capped_bin, 32'hD809_0000, 0, SNAP_CAP, 0);
+    send_made(spare_bin, 32'hD809_0000, 0, SNAP_CAP, 0);
+    note("two bins at the cap");
+
+    // drop up to two below saturation, at the rate of the words since each buffer is freed at once
+    drops = 65533;
+    start_cycle = core_cycle;
+    send_made(capped_bin, 32'h5A7E_0000, 0, drops, 0);
+    per_snapshot = real'(core_cycle - start_cycle) / real'(drops);
+    note($sformatf("%0d snapshots dropped, %0.2f cycles each", drops, per_snapshot));
+    if (per_snapshot > 16.5) begin
+      fail($sformatf("snapshots dropped at the cap took %0.2f cycles each, 16 words take 16", per_snapshot));
+    end
+    expect_drop_snapshots += drops;
+    expect_events[EVENT_SNAP_CAP] = 1'b1;
+    repeat (100) begin
+      @(posedge core_clk);
+    end
+    reg_expect(ADDR_DROPS, {16'hFFFD, 16'h0}, 32'hFFFF_FFFF, "DROPS two below saturation");
+
+    // count to the top one snapshot at a time, and beyond it
+    for (int extra = 0; extra < 4; extra++) begin
+      send_made(capped_bin, 32'h5A7E_0000, drops + extra, 1, 0);
+      expect_drop_snapshots++;
+      repeat (100) begin
+        @(posedge core_clk);
+      end
+      reg_expect(ADDR_DROPS, {16'(expect_drop_snapshots > 65535 ? 65535 : expect_drop_snapshots), 16'h0},
+                 32'hFFFF_FFFF, $sformatf("DROPS after %0d drops", expect_drop_snapshots));
+    end
+    send_made(capped_bin, 32'h5A7E_0000, drops + 4, 300, 0);
+    expect_drop_snapshots += 300;
+    repeat (100) begin
+      @(posedge core_clk);
+    end
+    reg_expect(ADDR_DROPS, {16'hFFFF, 16'h0}, 32'hFFFF_FFFF, "DROPS held at saturation");
+    reg_expect(ADDR_EVENTS, expect_events, 32'h0000_0007, "events after the drops");
+    note($sformatf("DROPS.SNAPSHOTS saturated after %0d drops", expect_drop_snapshots));
+
+    // image both bins, which must agree since the drops left the capped bin unchanged
+    expect_map(capped_bin, width, height, -1, -1, -1);
+    expect_map(spare_bin, width, height, -1, -1, expect_count - 1);
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_maps(expect_count, bin_cycles() * 3);
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    repeat (2000) begin
+      @(posedge core_clk);
+    end
+    check_end_state("drop_saturation", 1'b1);
+  endtask
+
   // Check that NU, grid and map size written in mid-map take effect at the next bin
   task automatic run_config_mid_bin();
     bit loaded;
@@ -2825,14 +3007,19 @@ module bfe_tb;
     note($sformatf("core period %0.3f ns, APB period %0.3f ns", core_period, apb_period));
     if (!(test_name inside {"workload", "eig_compare", "angle_range", "snapshot_gaps", "framing", "apb_reset",
                             "backpressure", "config_mid_bin", "snapshot_limits", "bin_order", "apb_reset_alone",
-                            "half_amplitude"})) begin
+                            "half_amplitude", "drop_saturation"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
     run_go = 1'b1;
     wait (run_done == 1'b1);
     eig_watch_enable = 1'b0;
-    note($sformatf("spec_ready matched the buffer model in %0d cycles", ready_checked));
+    note($sformatf("spec_ready met the model in %0d cycles (%0d while a harvest could start), the port decided %0d",
+                   ready_checked, ready_checked_clear, ready_undecided));
+    if (ready_harvests > 0) begin
+      note($sformatf("%0d harvests held waiting snapshots for %0d to %0d cycles", ready_harvests, ready_delay_least,
+                     ready_delay_most));
+    end
     $display("FIGURE cycles %0d", core_cycle);
     note($sformatf("finished after %0d core cycles with %0d errors", core_cycle, errors + protocol_errors));
     $finish;
@@ -2931,6 +3118,14 @@ module bfe_tb;
     wait (run_go == 1'b1);
     if (test_name == "half_amplitude") begin
       run_half_amplitude();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "drop_saturation") begin
+      run_drop_saturation();
       run_done = 1'b1;
     end
   end

@@ -17,6 +17,7 @@ runs=(
   "+test=bin_order"
   "+test=apb_reset_alone"
   "+test=half_amplitude"
+  "+test=drop_saturation"
 )
 period_ns=1.0
 

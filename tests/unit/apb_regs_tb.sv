@@ -60,7 +60,6 @@ module apb_regs_tb;
   logic evt_snap_cap;
   logic [15:0] drop_words;
   logic [15:0] drop_snapshots;
-  logic front_busy;
   logic eig_busy;
   logic eig_done;
   logic [447:0] eig_values;
@@ -172,7 +171,6 @@ module apb_regs_tb;
     .evt_snap_cap    (snap_cap_input),
     .drop_words      (drop_words),
     .drop_snapshots  (drop_snapshots),
-    .front_busy      (front_busy),
     .eig_busy        (eig_busy),
     .eig_done        (eig_done_input),
     .eig_values      (eig_values),
@@ -355,7 +353,7 @@ module apb_regs_tb;
     logic [5:0] word;
     logic idle;
     word = address[7:2];
-    idle = !(front_busy || eig_busy || eig_done || imager_busy);
+    idle = !(eig_busy || eig_done || imager_busy);
     if (address[11:8] != 4'h0) begin
       return 32'h0;
     end
@@ -673,22 +671,20 @@ module apb_regs_tb;
     for (int hold = 0; hold < 2; hold++) begin
       apb_write(A_CTRL, 32'(hold), 1'b0);
       model[1] = 32'(hold);
-      for (int busy = 0; busy < 16; busy++) begin
-        if (busy[2] && !eig_done) begin
+      for (int busy = 0; busy < 8; busy++) begin
+        if (busy[1] && !eig_done) begin
           raise_eig_done(eig_values, eig_ctx);
         end
         @(posedge core_clk);
         #1;
-        front_busy = busy[0];
-        eig_busy = busy[1];
-        eig_done = busy[2];
-        imager_busy = busy[3];
+        eig_busy = busy[0];
+        eig_done = busy[1];
+        imager_busy = busy[2];
         apb_read(A_STATUS, expected_read(A_STATUS), 1'b0);
       end
     end
     @(posedge core_clk);
     #1;
-    front_busy = 1'b0;
     eig_busy = 1'b0;
     eig_done = 1'b0;
     imager_busy = 1'b0;
@@ -699,6 +695,56 @@ module apb_regs_tb;
     apb_read(A_EVENTS, model[3], 1'b0);
     apb_write(A_EVENTS, 32'h1F, 1'b0);
     model[3] = 32'h0;
+  endtask
+
+  // MAP_COUNT across 2^32 maps
+  // The count is preset through the hierarchy near the top of its range, because 2^32 maps cannot be
+  // simulated (the bare register file needs about 8 minutes for 2^32 cycles in a compiled harness).
+  task automatic test_map_count_wrap();
+    logic [31:0] start;
+    $display("[apb_regs] MAP_COUNT wraps at 2^32");
+    start = 32'hFFFF_FFFD;
+    @(posedge core_clk);
+    #1;
+    force u_regs.map_count = start;
+    @(posedge core_clk);
+    #1;
+    release u_regs.map_count;
+    model[13] = start;
+    apb_read(A_MAP_COUNT, model[13], 1'b0);
+    apb_write(A_EVENTS, 32'h10, 1'b0);
+    model[3][4] = 1'b0;
+
+    // one map at a time through the wrap, each setting MAP_DONE
+    for (int n = 0; n < 4; n++) begin
+      pulse_event(3);
+      model[13] = model[13] + 32'd1;
+      model[3][4] = 1'b1;
+      apb_read(A_MAP_COUNT, model[13], 1'b0);
+      apb_read(A_EVENTS, model[3], 1'b0);
+      apb_write(A_EVENTS, 32'h10, 1'b0);
+      model[3][4] = 1'b0;
+    end
+
+    // maps in consecutive cycles across the wrap
+    force u_regs.map_count = 32'hFFFF_FFFE;
+    @(posedge core_clk);
+    #1;
+    release u_regs.map_count;
+    map_done = 1'b1;
+    repeat (4) @(posedge core_clk);
+    #1;
+    map_done = 1'b0;
+    model[13] = 32'h0000_0002;
+    model[3][4] = 1'b1;
+    apb_read(A_MAP_COUNT, model[13], 1'b0);
+    apb_read(A_EVENTS, model[3], 1'b0);
+    apb_write(A_EVENTS, 32'h10, 1'b0);
+    model[3][4] = 1'b0;
+
+    // a core reset returns it to 0
+    core_reset_pulse(4);
+    apb_read(A_MAP_COUNT, 32'h0, 1'b0);
   endtask
 
   // random accesses at random clock phases
@@ -1006,7 +1052,6 @@ module apb_regs_tb;
     evt_snap_cap = 1'b0;
     drop_words = 16'h0;
     drop_snapshots = 16'h0;
-    front_busy = 1'b0;
     eig_busy = 1'b0;
     eig_done = 1'b0;
     eig_values = '0;
@@ -1025,15 +1070,21 @@ module apb_regs_tb;
     check(prdata === 32'h0, "PRDATA zero after reset");
 
     test_reset_values();
-    test_read_write();
-    test_read_only_and_unmapped();
-    test_clamping();
-    if (slow_core) begin
+    if ($test$plusargs("map_count")) begin
+      test_map_count_wrap();
+    end else if (slow_core) begin
+      test_read_write();
+      test_read_only_and_unmapped();
+      test_clamping();
       test_random(cases);
     end else begin
+      test_read_write();
+      test_read_only_and_unmapped();
+      test_clamping();
       test_events();
       test_eigen_capture();
       test_status();
+      test_map_count_wrap();
       test_random(cases * 4);
       core_reset_pulse(10);
       test_reset_values();

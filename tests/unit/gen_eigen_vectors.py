@@ -12,6 +12,10 @@ sys.path.insert(0, str(REPO / "model"))
 
 from bfe import eigen  # noqa: E402
 from check_eigen import source_snapshots, words_from_covariance, words_from_snapshots  # noqa: E402
+from check_word_range import accumulate, bound_cases  # noqa: E402
+
+BOUND_CASES = {"coherent": 15, "quarter_turns": 6, "half_turns": 6, "one_snapshot": 6, "corners_6": 6,
+               "two_patterns": 6, "corners_per_snapshot": 6, "rounding_edge": 6, "near_zero": 6}
 
 
 def build_cases():
@@ -36,6 +40,16 @@ def build_cases():
     return cases
 
 
+def build_bound_cases():
+    """(name, sweeps, words) of the largest matrices that the accumulator can deliver."""
+    cases = []
+    for name, snapshots in bound_cases():
+        if name in BOUND_CASES:
+            words, _, _ = accumulate(snapshots)
+            cases.append((name, BOUND_CASES[name], words))
+    return cases
+
+
 def expected_lines(sweeps, words):
     """Sweeps and shift, 16 eigenvalues, then eigenvector words by {slot, mic}."""
     shift, work = eigen.harvest(words)
@@ -52,10 +66,12 @@ def expected_lines(sweeps, words):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, default=REPO / "build" / "eigen" / "vectors")
+    parser.add_argument("--bound", action="store_true",
+                        help="write the largest matrices that 1,023 snapshots can give instead")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    cases = build_cases()
+    cases = build_bound_cases() if args.bound else build_cases()
     for index, (name, sweeps, words) in enumerate(cases):
         (args.out / f"words_{index}.hex").write_text("".join(f"{word:032x}\n" for word in words))
         (args.out / f"expect_{index}.hex").write_text("\n".join(expected_lines(sweeps, words)) + "\n")

@@ -3,7 +3,14 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/shell/apb_regs"
+out=${APB_REGS_BUILD:-$root/build/shell/apb_regs}
+
+# With --map-count only the MAP_COUNT wrap runs, once in each simulator.
+extra=""
+if [ "${1:-}" = "--map-count" ]; then
+  extra="+map_count"
+  shift
+fi
 seeds=${*:-"1 2 3"}
 sources="$root/rtl/bfe_pkg.sv $root/rtl/bfe_sync.sv $root/rtl/bfe_reset_sync.sv $root/rtl/apb_responder.sv $root/rtl/apb_bridge.sv $root/rtl/bfe_regs.sv $root/tests/unit/apb_regs_tb.sv"
 status=0
@@ -21,7 +28,7 @@ fi
 
 for seed in $seeds; do
   echo "== Verilator seed $seed"
-  if "$out/verilator/apb_regs_tb" +seed=$seed > "$out/verilator_$seed.log" 2>&1 \
+  if "$out/verilator/apb_regs_tb" +seed=$seed $extra > "$out/verilator_$seed.log" 2>&1 \
       && grep -q "apb_regs: PASS" "$out/verilator_$seed.log"; then
     grep "^\[apb_regs\] APB access latency" "$out/verilator_$seed.log"
     echo "PASS Verilator seed $seed"
@@ -34,7 +41,7 @@ done
 
 for seed in $seeds; do
   echo "== simulator seed $seed"
-  if $sim_cmd $sources --top apb_regs_tb +seed=$seed > "$out/sim_$seed.log" 2>&1 \
+  if $sim_cmd $sources --top apb_regs_tb +seed=$seed $extra > "$out/sim_$seed.log" 2>&1 \
       && grep -q "apb_regs: PASS" "$out/sim_$seed.log"; then
     echo "PASS simulator seed $seed"
   else
@@ -43,6 +50,15 @@ for seed in $seeds; do
     status=1
   fi
 done
+
+if [ -n "$extra" ]; then
+  if [ $status -eq 0 ]; then
+    echo "apb_regs: MAP_COUNT wrap passed"
+  else
+    echo "apb_regs: MAP_COUNT wrap failed"
+  fi
+  exit $status
+fi
 
 echo "== Verilator, core clock slower than the APB clock"
 if "$out/verilator/apb_regs_tb" +seed=7 +slow_core > "$out/verilator_slow.log" 2>&1 \

@@ -3,12 +3,17 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/eigen
+# With --bound the cases are the largest matrices that 1,023 snapshots can give.
+out=${EIGEN_BUILD:-build/eigen}
 vectors=$out/vectors
+options=()
+if [ "${1:-}" = "--bound" ]; then
+  options=(--bound)
+fi
 mkdir -p "$out"
 
 echo "run_eigensolver: model vectors"
-python3 tests/unit/gen_eigen_vectors.py --out "$vectors"
+python3 tests/unit/gen_eigen_vectors.py --out "$vectors" "${options[@]}"
 
 echo "run_eigensolver: Verilator build"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
