@@ -29,7 +29,7 @@ FINAL_ODB := $(RESULTS_DIR)/6_final.odb
 FINAL_DEF := $(RESULTS_DIR)/6_final.def
 FINAL_GDS := $(RESULTS_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route eco finish gds signoff check-floorplan check-floorplan-fault early picture \
+.PHONY: all synth floorplan place cts route eco finish gds signoff release check-floorplan check-floorplan-fault early picture \
   bench model FORCE
 .DELETE_ON_ERROR:
 
@@ -137,14 +137,28 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 
 gds: $(FINAL_GDS)
 
-# Run the whole sign-off of both modes at every corner on a layout rebuilt from the sources,
-# then the own checks, and fail when either fails
-signoff: $(FINAL_GDS)
+# Run the whole sign-off of both modes at every corner on a layout and views rebuilt from
+# the sources, then the own checks, and fail when either fails
+signoff: $(FINAL_GDS) handoff-views
 	@status=0; \
-	$(SIGNOFF_CMD) run signoff/bfe.toml 2>&1 | tee build/signoff.log || status=1; \
+	$(SIGNOFF_CMD) run signoff/bfe.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-own 2>&1 | tee build/check_own.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see build/signoff.log and build/check_own.log"; fi; \
 	exit $$status
+
+# Run the release sign-off once on a layout and views rebuilt from the sources, then the own
+# checks, the checks of the views against the layout and the IR report, and fail when any fails
+RELEASE_CHECKS := check-own check-liberty check-liberty-fault check-abstract check-abstract-fault handoff
+
+release: $(FINAL_GDS) handoff-views
+	@status=0; \
+	$(SIGNOFF_CMD) run signoff/bfe.toml --release 2>&1 | tee build/release.log || status=1; \
+	for target in $(RELEASE_CHECKS); do \
+	  echo "== $$target" | tee -a build/release_checks.log; \
+	  $(MAKE) --no-print-directory $$target 2>&1 | tee -a build/release_checks.log || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "release: FAIL$${failed:+, checks failed:$$failed}"; exit 1; fi; \
+	echo "release: sign-off, own checks, view checks and IR report passed"
 
 # floorplan and scan targets
 check-floorplan: $(PLACED_ODB)
@@ -161,11 +175,17 @@ check-floorplan-fault: $(PLACED_ODB)
 early: $(PLACED_ODB)
 	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF)
 
-picture: $(PLACED_ODB)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD_BIN) -no_init -exit scripts/layout_picture.tcl 2>&1 \
-	  | tee $(LOGS)/picture.log | { grep -E '^Picture' || true; }
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(RESULTS_DIR)/layout.png -rd width=600 -rd target=doc/layout.png \
-	  -r scripts/small_picture.py
+PICTURE_DIR := build/picture
+
+# picture of the final layout for the documents
+picture: $(FINAL_DEF)
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE_DIR=$(PICTURE_DIR) \
+	  $(OPENROAD_BIN) -no_init -exit scripts/layout_picture.tcl 2>&1 \
+	  | tee $(PICTURE_DIR)/picture.log | { grep -E '^Picture' || true; }
+	QT_QPA_PLATFORM=offscreen klayout -z -rd source=$(PICTURE_DIR)/layout_raw.png -rd key=$(PICTURE_DIR)/layout_key.txt \
+	  -rd width=800 -rd target=$(PICTURE_DIR)/layout.png -r scripts/small_picture.py
+	cp $(PICTURE_DIR)/layout.png doc/layout.png
 
 bench:
 	bash tests/run_bench.sh
@@ -178,3 +198,6 @@ FORCE:
 include ci.mk
 include signoff/checks.mk
 include flow/handoff.mk
+include flow/abstract_check.mk
+include flow/handoff_checks.mk
+include tests/tests.mk

@@ -22,5 +22,5 @@ ci-equiv: $(PLACED_ODB)
 ci-early: $(PLACED_ODB)
 	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
 
-ci: ci-model ci-bench place ci-equiv ci-early check-floorplan check-floorplan-fault
+ci: ci-model ci-bench tests place ci-equiv ci-early check-floorplan check-floorplan-fault
 	@echo "CI: every step passed"

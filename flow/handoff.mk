@@ -3,8 +3,12 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_SIGNOFF := build/signoff/bfe
 HANDOFF_NAME := $(HANDOFF_DIR)/$(DESIGN_NAME)
+HANDOFF_SPEF_SOURCE := $(RESULTS_DIR)/6_final.spef
+HANDOFF_SIGNOFF := build/signoff/bfe
+
+# committed copies of the small views, which the sign-off holds equal to those just built
+HANDOFF_COMMITTED := handoff
 
 # libraries of each corner
 HANDOFF_LIBS_SS = $(SLOW_LIB_FILES)
@@ -12,48 +16,67 @@ HANDOFF_LIBS_TT = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 HANDOFF_LIBS_FF = $(FAST_LIB_FILES)
 
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
-HANDOFF_SPEF := $(HANDOFF_LIBERTY:.lib=.spef)
-HANDOFF_IR := $(HANDOFF_DIR)/ir_drop.txt $(HANDOFF_DIR)/ir_VDD.log $(HANDOFF_DIR)/ir_VSS.log
-HANDOFF_FILES := $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_NAME).v $(HANDOFF_SPEF) \
-  $(HANDOFF_NAME).sdc $(HANDOFF_DIR)/bumps.csv $(HANDOFF_IR)
+HANDOFF_SMALL := $(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_NAME).sdc $(HANDOFF_DIR)/bumps.csv
+HANDOFF_LARGE := $(HANDOFF_NAME).gds $(HANDOFF_NAME).v $(HANDOFF_NAME).spef
+HANDOFF_IR := $(HANDOFF_DIR)/ir_drop.txt
 
-HANDOFF_SCRIPT_INPUTS := $(FINAL_DEF) flow/handoff_views.tcl $(SDC_FILES) flow/config.mk $(wildcard $(HANDOFF_SIGNOFF)/report.json)
+HANDOFF_SCRIPT_INPUTS := $(FINAL_DEF) flow/handoff_views.tcl scripts/tidy_view.py $(SDC_FILES) flow/config.mk
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-commit
 
 # Check that every view is there and holds something
-handoff: $(HANDOFF_FILES)
+define check_views
 	@missing=0; \
-	for file in $^; do \
+	for file in $(1); do \
 	  if [ -s $$file ]; then \
 	    printf 'Handoff: %-40s %12d bytes\n' $$file $$(stat -c %s $$file); \
 	  else \
 	    echo "Handoff: $$file is missing or empty"; missing=$$((missing + 1)); \
 	  fi; \
 	done; \
-	if [ $$missing -gt 0 ]; then echo "Handoff: FAIL, $$missing of $(words $^) views missing or empty"; exit 1; fi; \
-	echo "Handoff: all $(words $^) views written to $(HANDOFF_DIR)"
+	if [ $$missing -gt 0 ]; then echo "Handoff: FAIL, $$missing of $(words $(1)) views missing or empty"; exit 1; fi
+endef
+
+# views of the final layout, which the sign-off run compares with the committed ones
+handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
+	$(call check_views,$^)
+	@echo "Handoff: $(words $^) views of the final layout written to $(HANDOFF_DIR)"
+
+# every view, with the IR report of the last whole sign-off run
+handoff: handoff-views $(HANDOFF_IR)
+	$(call check_views,$(HANDOFF_IR))
+	@echo "Handoff: all views and the IR report written to $(HANDOFF_DIR)"
+
+# Copy the small views and the IR report into the committed folder
+handoff-commit: $(HANDOFF_SMALL) $(HANDOFF_IR)
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $^ $(HANDOFF_COMMITTED)/
 
 # Run the view script in a session of its own: corner, views to write, log name
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "Handoff: $(2) at $(1)"
 	@HANDOFF_CORNER=$(1) HANDOFF_VIEWS="$(2)" HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(FINAL_ODB) \
-	HANDOFF_SDC=$(SDC_FILE) HANDOFF_SPEF_DIR=$(HANDOFF_SIGNOFF)/parasitics \
+	HANDOFF_DIR=$(HANDOFF_DIR)/raw HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(FINAL_ODB) \
+	HANDOFF_SDC=$(SDC_FILE) HANDOFF_SPEF=$(HANDOFF_SPEF_SOURCE) \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl 2>&1 \
 	  | tee $(HANDOFF_DIR)/$(3).log | { grep -E '^Handoff|ERROR|^Error' || true; }
 endef
 
-# timing model and parasitics, one corner a session
-$(HANDOFF_NAME)_%.lib $(HANDOFF_NAME)_%.spef &: $(HANDOFF_SCRIPT_INPUTS)
+# timing model, one corner a session
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_SCRIPT_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/raw
 	$(call handoff_session,$*,liberty,views_$*)
+	python3 scripts/tidy_view.py lib $(HANDOFF_DIR)/raw/$(notdir $@) $@
 
-# abstract and delivered constraints, on the slow corner's parasitics
-$(HANDOFF_NAME).lef $(HANDOFF_NAME).sdc &: $(HANDOFF_NAME)_SS.spef $(HANDOFF_SCRIPT_INPUTS)
+# abstract and delivered constraints
+$(HANDOFF_NAME).lef $(HANDOFF_NAME).sdc &: $(HANDOFF_SCRIPT_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/raw
 	$(call handoff_session,SS,abstract constraints,views_top)
+	python3 scripts/tidy_view.py lef $(HANDOFF_DIR)/raw/$(DESIGN_NAME).lef $(HANDOFF_NAME).lef
+	python3 scripts/tidy_view.py sdc $(HANDOFF_DIR)/raw/$(DESIGN_NAME).sdc $(HANDOFF_NAME).sdc
 
-# layout and netlist as the flow wrote them
+# layout, netlist and parasitics as the flow wrote them
 $(HANDOFF_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
@@ -62,15 +85,18 @@ $(HANDOFF_NAME).v: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS_DIR)/6_final.v $@
 
+$(HANDOFF_NAME).spef: $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SPEF_SOURCE) $@
+
 $(HANDOFF_DIR)/bumps.csv: $(BUMP_FILE)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# IR drop of both rails at the workload's power and at the hand-off load
-$(HANDOFF_DIR)/ir_drop.txt: $(HANDOFF_SIGNOFF)/report.json scripts/ir_handoff.py
+# IR drop of both rails at the workload's power and at the hand-off load, from the last
+# whole sign-off run, named by the commit that it ran on
+$(HANDOFF_IR): $(HANDOFF_SIGNOFF)/report.json scripts/ir_handoff.py
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/ir_handoff.py --factor $(IR_FACTOR) --max-pct $(IR_MAX_PCT) --out $@ $<
-
-$(HANDOFF_DIR)/ir_%.log: $(HANDOFF_SIGNOFF)/ir/%.log
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	python3 scripts/ir_handoff.py --factor $(IR_FACTOR) --max-pct $(IR_MAX_PCT) \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!handoff' || echo ' with changes')" \
+	  --out $@ $<

@@ -16,25 +16,10 @@ foreach lib $::env(HANDOFF_LIB_FILES) {
 read_db $::env(HANDOFF_ODB)
 puts "Handoff $corner: read $::env(HANDOFF_ODB) with [llength $::env(HANDOFF_LIB_FILES)] libraries"
 
-# Take the sign-off run's parasitics of this corner, and extract them only where that run left none
-set spef ${name}_$corner.spef
-if {"liberty" in $views} {
-  set signoff_spef $::env(HANDOFF_SPEF_DIR)/$corner.spef
-  if {[file exists $signoff_spef]} {
-    file copy -force $signoff_spef $spef
-
-    # Date the copy now, because the copy keeps the sign-off file's date and make would redo this corner
-    file mtime $spef [clock seconds]
-    puts "Handoff $corner: parasitics from $signoff_spef"
-  } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    puts "Handoff $corner: parasitics extracted with the platform's rules"
-  }
-}
-read_spef $spef
+# Time on the parasitics that the flow extracted from the final layout. The kit has one set
+# of extraction rules, so every corner reads the same file.
+read_spef $::env(HANDOFF_SPEF)
+puts "Handoff $corner: parasitics from $::env(HANDOFF_SPEF)"
 
 # timing model
 if {"liberty" in $views} {

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--factor", type=float, default=1.25, help="load over the workload's power")
     parser.add_argument("--max-pct", type=float, default=3.0, help="limit at the scaled load, per rail")
     parser.add_argument("--out", help="file that records the figures and their source")
+    parser.add_argument("--commit", help="commit that the sign-off run was made on, for the record")
     arguments = parser.parse_args()
 
     # read the report
@@ -60,7 +61,10 @@ def main():
     # scale and judge
     power = report.get("figures", {}).get("power_mw")
     layouts = [path for path in report.get("inputs", {}) if path.endswith((".def", ".odb"))]
+    run = "release run" if report.get("release") else "whole run"
     lines = [f"source: {arguments.report}, check ir, items drop/NET and figure ir_drop_pct",
+             f"run: sign-off {report.get('version')} {run}, verdict {report.get('verdict')}"
+             + (f", on commit {arguments.commit}" if arguments.commit else ""),
              f"layout: {', '.join(layouts) or 'not named in the report'}",
              f"power: {power:.4g} mW, from the workload's run on the final netlist" if isinstance(power, (int, float))
              else "power: not in the report",

@@ -83,3 +83,28 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset pin feeds only two-flop synchronizers, one per receiving clock, which assert and release it in that clock"
+
+# hand-off views, committed by make handoff-commit and built by make handoff-views
+[[rebuilt]]
+committed = "handoff/bfe_top.lef"
+built = "build/handoff/bfe_top.lef"
+
+[[rebuilt]]
+committed = "handoff/bfe_top_SS.lib"
+built = "build/handoff/bfe_top_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/bfe_top_TT.lib"
+built = "build/handoff/bfe_top_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/bfe_top_FF.lib"
+built = "build/handoff/bfe_top_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/bfe_top.sdc"
+built = "build/handoff/bfe_top.sdc"
+
+[[rebuilt]]
+committed = "handoff/bumps.csv"
+built = "build/handoff/bumps.csv"
