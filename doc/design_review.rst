@@ -171,3 +171,82 @@ The changes made while the specification was written were reviewed in the same w
        pivot takes 105 cycles of the 112 allowed.
      - ``check_eigen.py --zero-remainder`` shows the loss, ``wordlength.py`` shows it at every width, and the run
        ``workload`` prints pivot_cycles.
+
+Findings of closure
+-------------------
+
+The findings below came from sign-off runs, from reading the flow's reports and from tests added during closure.
+Each is kept in the same form, with the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Hold at FF was 8.7 ps although repair aims at 10 ps. Repair met its margin on estimated wires, and the
+       extracted wires took 1 to 1.5 ps from APB input paths (``apb_pwdata`` to ``write_data``), which start at a
+       port with a zero minimum delay and pass through one input buffer and two gates.
+     - medium
+     - An ECO stage on the routed database repairs hold at a 13 ps margin on the extracted wires, in both modes,
+       and routes the changed nets again.
+     - ``reports/5_eco.rpt`` of the flow, and the sign-off's slack check (``runs/closure.rst``).
+   * - D2
+     - The flow repaired one functional view with ``scan_en`` and ``test_mode`` freed. Setup repair then worked on
+       the shift paths at 1 GHz and on the raw reset bypass that no sign-off mode times (-369 ps after the clock
+       tree), and hold repair padded paths that no mode has.
+     - medium
+     - The flow loads the func and shift constraints as two modes at both corners: setup is repaired in the
+       functional scenes and hold in all four. Slew and load are repaired with both test pins free, because each
+       mode holds them constant and the sign-off checks the limits on their trees.
+     - Sign-off electrical and slack checks. The buffers on the reset nets are counted in ``reports/5_eco.rpt``.
+   * - D4
+     - Accumulator bank 0 and lane memory 1's write clock ended 25 ps late and 59.5 ps early against the
+       registers, outside the planned window of 0 to 30 ps, in the first full pass.
+     - low
+     - None in the search, which keeps the nearest tap seen. With the later placement both pins land in the window
+       on the final layout; three others stay within 4 ps of its edges, where the search moves between two taps
+       (``runs/closure.rst``). All memory paths keep over 400 ps of setup slack.
+     - ``reports/5_eco_memory_clocks.rpt`` on extracted wires.
+   * - D5
+     - The harvest keeps the low 28 bits of each scaled part without saturation. With the floored term of the
+       first plan, 1,022 snapshots whose terms round to 0 and one giving a diagonal of 1 leave off-diagonal parts of
+       -1,022 at shift 20, which wrap.
+     - high, removed by C6
+     - The rounded term obeys ``|term_ij| <= max(term_ii, term_jj)``, so every scaled part stays below 2^22 at any
+       shift and working entries below 2^25 through the sweeps. No saturation is added.
+     - ``model/check_word_range.py`` at 1,023 full-scale snapshots and at the rounding edge, 15 sweeps, and the
+       eigensolver unit bench on nine of those bins (``make test-word-range``).
+   * - D6
+     - A bin held at the cap under long map back-pressure drops a snapshot every 16 cycles and passes 65,535
+       drops in about 1.05 M cycles. A wrapping DROPS.SNAPSHOTS would then read a small count.
+     - low
+     - DROPS.SNAPSHOTS saturates at 0xFFFF as specified. No change.
+     - Run ``drop_saturation`` (65,837 drops), outside the sign-off's twelve runs (``make test-drop-saturation``).
+   * - D7
+     - After 2^32 maps MAP_COUNT must return to 0. A saturating counter would stay at 0xFFFF_FFFF.
+     - low
+     - MAP_COUNT wraps as specified. No change.
+     - Register unit bench with the counter preset to 0xFFFF_FFFD (``make test-map-count``).
+   * - D8
+     - A front end that held ``spec_ready`` low while a harvest streams, with a buffer free, passed all twelve
+       runs, because the bench predicted ``spec_ready`` in every cycle only while HOLD was set.
+     - medium
+     - The bench's every-cycle model also covers HOLD clear, with an interval for each snapshot's last read.
+     - Every bench run; ``workload`` must judge at least 100,000 cycles with HOLD clear (``make test-spec-ready``).
+   * - D9
+     - The finish stage timed the layout on estimated wires when the extractor refused it, and reported those
+       figures as the layout's timing.
+     - low
+     - Extraction runs in a session of its own in the ECO and finish stages, and a refusal stops the stage.
+     - ``flow/extract.tcl`` and ``flow/finish.tcl``.
+   * - D10
+     - Nothing showed that the timing models and the abstract describe the block.
+     - medium
+     - ``check-liberty`` compares the models with flat timing port group by port group, and ``check-abstract``
+       compares the abstract with the final DEF.
+     - ``make check-liberty``, ``make check-abstract`` and their fault targets, in ``make release``.

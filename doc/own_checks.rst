@@ -3,7 +3,7 @@ Own checks
 
 The sign-off command judges function, timing, layout and power, but it does not trace the scan chains, simulate
 the block from an unknown state, count cells by threshold flavour or scale the IR drop to the hand-off load. Four
-short scripts of the project cover these targets. Each prints its progress as it runs and exits non-zero on a
+short scripts of the project cover these targets, and two more check the hand-off views against the layout. Each prints its progress as it runs and exits non-zero on a
 miss, and also when it cannot run (a missing netlist, report or tool, a crash or a time-out). Each is also seen to
 fail on a bad input, and those demonstrations are kept as make targets that pass only when the check fails for the
 expected reason.
@@ -132,6 +132,37 @@ source (the report, its layout input, the workload's power and the check's notes
 A missing report, a run that left ``ir`` out, and a rail without a figure all fail. The script does not rerun the
 analysis, so its result is only as current as the last full sign-off run, and it does not judge current density.
 
+Timing models against the block
+-------------------------------
+
+``make check-liberty`` times the block's ports through its timing models ``bfe_top_SS.lib`` and ``bfe_top_FF.lib``
+and compares them with flat timing of the final layout on the flow's own extraction, in functional mode at the
+same corner. On the model side a wrapper netlist, generated from the model's own ports, instantiates the block, and
+the specification's port budgets, drivers and loads are applied to its ports. Each budget counts from the clock
+arrival at the register that the block's constraints take as the reference, early or late as the flat timing uses
+it, and the model is derated by 5% as the top will derate it. The flat side is timed without clock reconvergence
+pessimism removal, because the top's registers share none of the block's clock tree.
+
+The worst setup and hold slack of each port group (``spec_*``, ``map_*``, ``apb_p*``, ``scan_*``) at SS and FF
+must agree within 3 ps, and so must each port in it. On one layout and its parasitics the two sides differ by at
+most 1.8 ps, from the model's table interpolation and its pin capacitance standing in for the port wire. A row also
+fails when the two sides time different ports, when a group has no path, or when a port's flat path runs under a
+path-delay exception. A missing file, an unreadable result line or a tool error fails the check. doc/integration.rst
+gives the comparison.
+
+Abstract against the layout
+---------------------------
+
+``make check-abstract`` compares the abstract ``bfe_top.lef`` with the final DEF: the macro name and its size
+against the die, the name, direction, use, layer, side and shapes of every pin within one manufacturing grid
+(0.001 um), the gaps of the M7 obstruction against the reserved M7 bands of the DEF in both directions, and the
+closure of M1 to M6 over the die. A pin or band on one side only is a mismatch. The script exits with 1 on
+mismatches and with 2 when it cannot run: a missing file, a shape it cannot read, a pin or blockage count that
+disagrees with the DEF's declared number, or nothing to compare.
+
+Both checks read the views as they stand and never rebuild them, so run ``make handoff-views`` first after the
+layout changes.
+
 Fault demonstrations
 --------------------
 
@@ -153,3 +184,10 @@ Fault demonstrations
    * - ``check-ir-fault``
      - ``tests/cases/ir_over/report.json`` has a rail at 2.6%, which is 3.25% at 1.25 times the power, and
        ``tests/cases/ir_missing/report.json`` has a rail without a figure. The script must fail on both.
+   * - ``check-liberty-fault``
+     - ``tests/cases/liberty_fault/damage_model.py`` scales the arcs of ``map_tvalid`` in a copy of the SS model by
+       1.05, and removes the setup arc of ``spec_valid`` in another. The check must fail on ``map_tvalid`` in the
+       first and on ``spec_valid`` in the second, after the undamaged model has passed.
+   * - ``check-abstract-fault``
+     - ``tests/cases/abstract_fault/damage_abstract.py`` moves ``spec_valid`` 1 um north, renames ``map_tlast`` and
+       shifts the fourth M7 gap by 0.5 um. The check must fail on exactly those items.
