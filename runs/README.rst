@@ -63,3 +63,12 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - 0
      - 0
      - die 33,203 um2
+   * - ``closure.rst``
+     - ``4f828ee``, clean checkout
+     - sign-off, PASS, with ECO stage
+     - +48.4 ps
+     - 0
+     - +12.6 ps
+     - 0
+     - 0
+     - die 33,203 um2

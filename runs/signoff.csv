@@ -4,17 +4,17 @@ bfe,bench_pivot_cycles,105
 bfe,bench_pixel_bin_cycles,128.005
 bfe,bench_workload_end_ns,69257
 bfe,bench_workload_start_ns,53000
-bfe,cell_area_um2,10587.8
+bfe,cell_area_um2,10168.7
 bfe,core_area_um2,31614.6
 bfe,die_area_um2,33202.8
 bfe,excepted_endpoints,332
 bfe,exceptions,14
-bfe,hold_slack_ns,0.008694
+bfe,hold_slack_ns,0.012619
 bfe,images_per_s,27.1257
 bfe,max_delays_ns,1
 bfe,period_ns,1
-bfe,power_mw,55.8489
-bfe,setup_slack_ns,0.046154
+bfe,power_mw,55.5846
+bfe,setup_slack_ns,0.048415
 bfe,synth_cells,71028
 bfe,timed_endpoints,49313
-bfe,wire_length_um,389297
+bfe,wire_length_um,392802
