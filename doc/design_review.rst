@@ -204,6 +204,15 @@ Each is kept in the same form, with the run or test that covers it.
        functional scenes and hold in all four. Slew and load are repaired with both test pins free, because each
        mode holds them constant and the sign-off checks the limits on their trees.
      - Sign-off electrical and slack checks. The buffers on the reset nets are counted in ``reports/5_eco.rpt``.
+   * - D3
+     - The sign-off's rtl check failed on 128 accumulator ``term`` registers in one run and passed in the next, on
+       the same RTL and synthesis. The 432 ``partial`` registers that feed them are named by element in the netlist
+       and by bit across the row by the check's RTL reader, so the check pairs them by a random draw; seeds 1 and 3
+       fail, seed 2 and the default pass.
+     - medium
+     - The netlist is equal (proved). The ``partial`` registers are listed under ``[[retimed]]`` with that reason.
+       A packed array in the RTL would give both readers the same names and waits for the next RTL change.
+     - ``signoff run --only rtl`` with seeds 1 and 3 (``runs/closure.rst``), and every whole run.
    * - D4
      - Accumulator bank 0 and lane memory 1's write clock ended 25 ps late and 59.5 ps early against the
        registers, outside the planned window of 0 to 30 ps, in the first full pass.

@@ -173,6 +173,35 @@ from round to round and keeps the nearest one it saw. Every path into a memory h
 hold into the memories is met at every corner, so no further stage was added. A search that can settle between
 two taps, for example with a delay cell on the nearer one, is left open.
 
+The rtl check
+-------------
+
+In the first full pass the sign-off's rtl check failed on 128 accumulator registers in one run and passed in the
+next, on the same RTL and synthesis. The cause is the naming of ``partial``, the accumulator's product registers
+(``logic signed [26:0] partial [2][8]``), the design's only register array with two unpacked dimensions. Synthesis
+names its bits by element (``partial[0][7][26]``), and the check's RTL reader names them by bit across each row
+(``partial[0][26]``), so the 432 registers have no partner by name. The check then pairs them by sampled values,
+and that pairing depends on its random draw. With the fixed configuration of the first pass and the unchanged
+final DEF, ``--only rtl`` passed with the default seed and seed 2 and failed with seeds 1 and 3, each time on the
+128 ``term`` registers that the ``partial`` registers feed:
+
+::
+
+    FAIL  rtl  5 of 6 items passed
+      fail registers: 128 of 11379 registers' next states differ from the RTL: u_front_end.u_accumulator.term[0][0], ...
+      note: 432 registers of the RTL have no partner: u_front_end.u_accumulator.partial[0][214], ...
+      note: 432 registers of the final netlist have no partner: u_front_end.u_accumulator.partial[0][0][0], ...
+
+The netlist is not wrong: synthesis keeps all 432 ``partial`` and all 128 ``term`` flops one for one and in
+polarity, the ``term`` logic reads only ``partial``, a separate proof of that logic against the RTL expression found
+no difference (and failed at once on a copy with one wrong constant), and the equivalence check proves the whole
+netlist equal. The registers are now listed under ``[[retimed]]`` in ``signoff/bfe.toml`` with that reason. With it
+the check passes with seed 1, where it pairs the registers, and with seed 3, where it judges ``term`` by 64 random
+runs of 20,000 cycles with no difference. Renaming the registers in synthesis was tried and rejected: naming arrays
+by bit renames 1,618 other registers, and renaming the 432 instances after synthesis made the project's own
+equivalence step inconclusive. The lasting fix is a packed ``partial`` array in the RTL, which both readers name
+alike; it waits for the next RTL change, since the RTL is frozen.
+
 Flow reports on estimates
 -------------------------
 

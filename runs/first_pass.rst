@@ -153,7 +153,9 @@ Results
 
 The rtl check failed on 128 accumulator registers in the second run and passed in the
 final one, on the same RTL and synthesis, with netlists that differ by port buffers alone.
-In the first run the RTL had changed while the sign-off ran.
+In the first run the RTL had changed while the sign-off ran. The cause of the flip on the second run was found
+later and is given in ``closure.rst``: the accumulator's two-dimensional ``partial`` array is named differently by
+synthesis and by the check's RTL reader, and the check's pairing of those registers depends on its random draw.
 
 Between the first and second run every port got a buffer, and each chain's scan output was
 gated by ``scan_en``, so that it stays low outside shift as the RTL ties it. The testbench
