@@ -3,10 +3,11 @@ Pomfret-BFE integration notes
 
 Pomfret-BFE is delivered to the SoC top as one hardened block, ``bfe_top``, of 223.18 x 148.77 um in ASAP7. It
 contains its own clock trees, scan chains and power grid up to M9, and it takes its supply straight from the
-package bumps over it. The views below are written from the signed-off final database, and ``make handoff``
-builds them into ``build/handoff``. The target checks that every view is present and not empty, and it fails
-otherwise. A view is written again only when the final layout, the constraints, the view script or the sign-off
-report has changed since.
+package bumps over it. ``make handoff-views`` writes the views below from the final database and the flow's own
+extraction into ``build/handoff``, and ``make handoff`` adds the IR report of the last whole sign-off run. Both
+targets check that every view is present and not empty. The small views are also committed in ``handoff/``, and
+the sign-off run holds them equal to the ones just built. The release notes (doc/release.rst) give the checksums
+of the layout, the netlist and the parasitics.
 
 Views
 -----
@@ -25,18 +26,19 @@ Views
    * - ``bfe_top.lef``
      - abstract
      - Written from the final database. M1 to M6 are closed over the whole die, M7 is closed except for the
-       reserved bands, and M8 and M9 show the grid's straps. The supply pins ``VDD`` and ``VSS`` are the M9 straps.
+       reserved bands, and M8 and M9 show the grid's straps. The supply pins ``VDD`` and ``VSS`` are the M9 straps. The threshold-voltage
+       implant layers are closed over the die.
    * - ``bfe_top_SS.lib``, ``bfe_top_TT.lib``, ``bfe_top_FF.lib``
      - timing model
-     - One session for each corner, with only that corner's libraries loaded and the sign-off parasitics read.
-       The functional constraints are read with their ``set_driving_cell`` lines left out.
+     - One session for each corner, with only that corner's libraries loaded and the flow's extraction of the
+       final layout read. The functional constraints are read with their ``set_driving_cell`` lines left out.
    * - ``bfe_top.v``
      - netlist
      - Copy of the final netlist, without supply pins.
-   * - ``bfe_top_SS.spef``, ``bfe_top_TT.spef``, ``bfe_top_FF.spef``
+   * - ``bfe_top.spef``
      - parasitics
-     - Copies of the sign-off run's extraction. ASAP7 has one set of extraction rules, so the three files
-       are identical.
+     - The flow's extraction of the final layout. ASAP7 has one set of extraction rules, so the file serves
+       every corner.
    * - ``bfe_top.sdc``
      - constraints
      - The functional constraints, read at SS with the port drivers and written out again as one flat file
@@ -44,20 +46,95 @@ Views
    * - ``bumps.csv``
      - bump map
      - Copy of the bump map that the power grid and the IR analysis used.
-   * - ``ir_drop.txt``, ``ir_VDD.log``, ``ir_VSS.log``
+   * - ``ir_drop.txt``
      - IR drop
-     - The drop of each rail at the workload's power and at 1.25 times that power, and the static analysis
-       report of each rail from the sign-off run.
+     - The drop of each rail at the workload's power and at 1.25 times that power, from the whole sign-off run
+       whose commit it names.
 
-The timing models describe functional mode, with ``scan_en`` and ``test_mode`` held at 0, and they include the
-5% on-chip variation derates and the 10% derates of the memories. Each model was written with one corner loaded,
-because with several corners in one session the fast model takes the slow clock-to-output times and hides hold
-misses at the top. The port drivers are left out because the model would otherwise count the clock port's
-driving cell into every arc. Your own drivers then set the input transitions, by which the arcs are indexed.
+The timing models describe functional mode, with ``scan_en`` and ``test_mode`` held at 0. Their setup and hold
+arcs include the block's 5% on-chip variation derates and the 10% derates of the memories, but their
+clock-to-output arcs are written without derates, so apply your own 5% derate to the block's instance as to every
+other cell. Each model was written with one corner loaded, because with several corners in one session the fast
+model takes the slow clock-to-output times and hides hold misses at the top. The port drivers are left out because
+the model would otherwise count the clock port's driving cell into every arc. Your own drivers then set the input
+transitions, by which the arcs are indexed.
 
-The models leave out the four exceptions between ``core_clk`` and ``apb_clk``, which are given with ``-to``.
-These bound the clock-domain crossings inside the block, so leaving them out can only make a model tighter than
-the block.
+The models leave out the four exceptions between ``core_clk`` and ``apb_clk``. These bound crossings inside the
+block, and no port path runs under them, so nothing is lost at the ports. The models also cannot carry the 1 ns
+bound on the reset pins, which ignores the clock latency (see Resets).
+
+Timing models against the block
+-------------------------------
+
+``make check-liberty`` times the block's ports through ``bfe_top_SS.lib`` and ``bfe_top_FF.lib`` and compares the
+worst setup and hold slack of each port group with the flat timing of the final layout on its extracted parasitics,
+in functional mode at the same corner (doc/own_checks.rst describes the method). Each budget counts from the clock
+arrival at the block's reference register, and the flat side is timed without clock reconvergence pessimism
+removal, because your registers share none of the block's tree. A group passes when its worst slack and the slack
+of each of its ports agree within 3 ps. The table gives the run on the final layout of the release (doc/release.rst).
+
+.. list-table:: Worst slack of each port group in ps, model against flat
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Setup, model
+     - Setup, flat
+     - Hold, model
+     - Hold, flat
+   * - ``spec_*``
+     - SS
+     - 54.0
+     - 53.3
+     - 49.4
+     - 50.4
+   * - ``map_*``
+     - SS
+     - 116.8
+     - 116.1
+     - 65.7
+     - 66.7
+   * - ``apb_p*``
+     - SS
+     - 5597.3
+     - 5597.3
+     - 34.6
+     - 34.8
+   * - ``scan_in``
+     - SS
+     - 349.7
+     - 348.9
+     - 41.9
+     - 42.9
+   * - ``spec_*``
+     - FF
+     - 267.8
+     - 267.0
+     - 15.6
+     - 16.5
+   * - ``map_*``
+     - FF
+     - 283.5
+     - 282.7
+     - 30.5
+     - 31.4
+   * - ``apb_p*``
+     - FF
+     - 5787.1
+     - 5787.0
+     - 13.1
+     - 13.2
+   * - ``scan_in``
+     - FF
+     - 467.6
+     - 466.9
+     - 12.5
+     - 13.5
+
+No single port differs by more than 1.8 ps. The model reads hold about 1 ps below flat timing, so it is the
+safer side.
+
+In functional mode ``scan_out`` is held at 0, so the ``scan_*`` group times only ``scan_in``.
 
 Clocks
 ------
@@ -141,14 +218,39 @@ BUFx2 driver. The pin sides are given in the floorplan section of the Pomfret-BF
      - no budget, the block bounds its path from the pin to the first synchronizer stage to 1 ns, with no
        hold check
 
+Resets
+------
+
+Each reset pin is synchronized by two flops into every domain that it resets, assertion and release alike, so
+``core_rst_n`` and ``apb_rst_n`` may change at any time. Both clocks must run while either reset is low, and each
+reset must stay low for at least three cycles of its own clock. The Resets section of the Pomfret-BFE interface
+specification gives the effects at the ports. In short:
+
+* ``core_rst_n`` alone: ``spec_ready`` and ``map_tvalid`` go low two to three ``core_clk`` cycles after the pin
+  falls, buffered snapshots, every bin's count and a map in progress are discarded, and the registers return to
+  their reset values, so HOLD is 1 afterwards. APB transfers go on and end with ``apb_pslverr`` = 1 while the core
+  is in reset. After release the first spectrum word must be word 0 of a burst.
+* ``apb_rst_n`` alone: the bridge is reset on both sides. ``apb_pready`` and ``apb_pslverr`` are low and
+  ``apb_prdata`` is 0, and a transfer in progress is abandoned. The registers and the data path go on, so imaging
+  continues.
+
+After either reset you may start an access in the first ``apb_clk`` cycle after the pin rises.
+
+The top must constrain both reset pins as the block does: ``set_max_delay 1000 -ignore_clock_latency`` from each
+pin and ``set_false_path -hold`` from it, because the timing models cannot express that bound. The path inside the
+block, from the pin to its first synchronizer stage, leaves 659 ps of the 1 ns at SS for ``core_rst_n`` and 691 ps
+for ``apb_rst_n``.
+
 Hold
 ----
 
-The block's worst hold slack is 8.7 ps, at FF in both modes, and 25 ps at SS. The timing models cover only the
-paths between the ports and the block's registers, so a top that is timed by the models alone does not see this
-margin. The parasitics of the top's wires around and over the block can take part of it. You should therefore time
-hold at FF flat at least once, with ``bfe_top.v`` linked into the top's netlist and ``bfe_top_FF.spef`` read for
-the block's instance.
+The block's worst hold slack is 12.6 ps at FF in both modes, 19.4 ps at TT and 33.7 ps at SS, after the ECO stage
+repaired hold on the extracted wires with a 13 ps margin. At the ports it is 13.2 ps for the APB inputs and 13.5
+ps for ``scan_in`` at FF. The timing models cover only the paths between the ports and the block's registers, so a
+top that is timed by the models alone does not see the margin inside the block, and the parasitics of the top's
+wires around and over the block can take part of it. Run a flat hold check at FF at least once: link
+``bfe_top.v`` into the top's netlist, read ``bfe_top.spef`` for the block's instance (``read_spef -path``), and
+time both modes with the FF libraries alone loaded. No such check at an SoC top has been run for this release.
 
 Routing over the block
 ----------------------
@@ -201,18 +303,18 @@ name, net and centre in um from the block's lower left corner. The top must plac
 points, since the block's IR analysis counts from them.
 
 The static IR drop was analysed at SS, 0.63 V, with the power of the testbench's sustained workload on the final
-netlist (55.8 mW, of which 30.2 mW is in the memories) and ideal supplies at the bumps. The drop scales with the
+netlist (55.6 mW, of which 30.2 mW is in the memories) and ideal supplies at the bumps. The drop scales with the
 load current, so the figures at 1.25 times that power are 1.25 times the analysed ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At 55.8 mW
-     - At 1.25 x 55.8 mW
+     - At 55.6 mW
+     - At 1.25 x 55.6 mW
      - Limit
    * - ``VDD``
-     - 1.32% (8.3 mV)
+     - 1.31% (8.3 mV)
      - 1.64%
      - 3%
    * - ``VSS``
@@ -223,3 +325,28 @@ load current, so the figures at 1.25 times that power are 1.25 times the analyse
 The drops of the package, the bumps and the block add. Of the 3% limit at 1.25 times the power, 1.23% of the
 supply (7.7 mV) on each rail is therefore left to the package and the top. The memories' power rests on their
 typical Liberty view and the allowance of 3 mW for each memory accessed every cycle, so the figures are estimates.
+
+Test
+----
+
+The block has full scan: 11,809 flops in 16 chains, stitched by location. Chains 0 to 14 hold the ``core_clk``
+flops (781 or 782 each) and chain 15 the 84 ``apb_clk`` flops, so no chain mixes the clocks and none ends on a
+synchronizer's first stage. The flops of the kit have only an inverting output, so a chain of odd length inverts;
+each chain's length and polarity are in the chain report of the flow. Shift runs at 100 MHz on both clocks with
+``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` takes both resets straight from their pins and opens every clock
+gate, and the shift constraints hold both reset pins at 1, so keep them high while shifting. ``scan_out`` is gated by
+``scan_en`` and stays low in functional mode. Each ``scan_in`` and ``scan_out`` has 40% of the shift period outside
+the block.
+
+What rests on estimates
+-----------------------
+
+* The memories have one typical Liberty view, which serves every corner, so every path that touches a memory is an
+  estimate at SS and FF. Their setup and hold are 50 ps at every corner.
+* The memories carry no power data. Each is counted as 3 mW when accessed every cycle, so the power and the IR
+  drop are estimates.
+* ASAP7 has no LVS deck and no antenna rules. The sign-off's LVS traces the GDS's metal and vias to the cells'
+  pins and extracts no device, and the memories are black boxes taken as their LEF pins.
+* The sign-off's DRC deck runs on the windows that it draws and does not judge the markers of the 12 rules that
+  stock blocks break too.
+* One set of extraction rules serves every corner, so the wire parasitics are the same at SS, TT and FF.
