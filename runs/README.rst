@@ -72,3 +72,12 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - 0
      - 0
      - die 33,203 um2
+   * - ``release.rst``
+     - ``684d475``, clean checkout
+     - release sign-off, PASS
+     - +48.4 ps
+     - 0
+     - +12.6 ps
+     - 0
+     - 0
+     - die 33,203 um2

@@ -1,0 +1,138 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Pomfret-BFE is commit ``684d475``. ``make release`` on a fresh clone of that commit, with an empty
+build folder, synthesized the RTL, ran the flow to GDS with the ECO stage, wrote the hand-off views, and ran
+``signoff run signoff/bfe.toml --release`` once. The verdict was SIGNOFF PASS with nothing open (29 checks passed,
+5 not applicable), and the own checks, the checks of the views against the layout and the IR report passed after
+it. The run took 27 minutes on 8 threads. ``runs/release.rst`` keeps its report lines. The commits after
+``684d475`` add this file, the run record, the IR report in ``handoff/`` and the README's status, and change
+nothing that the flow or the sign-off reads.
+
+Targets
+-------
+
+Every figure comes from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup, func, SS / TT / FF
+     - slack >= 0 at 1.0 GHz
+     - +48.4 / +195.2 / +270.2 ps
+   * - Setup, shift, SS / TT / FF
+     - slack >= 0 at 100 MHz
+     - +759.7 / +837.9 / +881.3 ps
+   * - Hold, both modes, SS / TT / FF
+     - slack >= 0 with 8 ps uncertainty
+     - +33.7 / +19.4 / +12.6 ps
+   * - Throughput
+     - at least 25 images/s
+     - 27.1 images/s (pixel_bin_cycles 128)
+   * - Jacobi pivot
+     - at most 112 cycles
+     - 105 cycles
+   * - Die area
+     - at most 33,210 um2, 3:2
+     - 223.182 x 148.770 um, 33,203 um2
+   * - Cells
+     - at most 100,000
+     - 71,028 at synthesis, 75,022 placed and routed without fill
+   * - SLVT share
+     - at most 32%
+     - 11.7% final, 19.9% synthesized
+   * - Static IR drop, VDD / VSS, at 55.6 mW
+     - 2.4% per rail
+     - 1.31% / 1.41%
+   * - The same at 1.25 times the power
+     - 3% per rail
+     - 1.64% / 1.77%
+   * - DRC / LVS / router
+     - no violation
+     - 0 / pass / 0
+   * - Timing models against flat timing
+     - 3 ps per port
+     - 1.8 ps at most, 16 of 16 rows
+   * - Mutants, all / control
+     - 85% / 70%
+     - 27 of 30 / 17 of 20
+   * - Coverage, lines / branches
+     - 90% / 90%
+     - 99.4% / 98.7%
+
+Views
+-----
+
+The small views are committed in ``handoff/`` and were held equal to the ones that the release run built by its
+``rebuilt`` check. The large views are build outputs of ``make handoff`` in ``build/handoff``. The flow repeats
+exactly at a fixed thread count, so a rebuild of ``684d475`` with ``PNR_THREADS=8`` gives the same files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - SHA-256
+   * - ``bfe_top.gds``
+     - ``a2bca091489a9ccaed66bcca85134d6d19f1e39cbe84340de8183986e61ee0d5``
+   * - ``bfe_top.v``
+     - ``1a09038c65db22d125e2ab9e772cf20c9903a5031176e2568e19458509a4d3a4``
+   * - ``bfe_top.spef``
+     - ``84360703f11931d31eeeb2a63429edb97eed43156cb6dcf073132601ca43d334``
+   * - ``bfe_top.lef``
+     - ``13d01a38f185e68be60b60fb2dd0752debba4398611c0f904d88a149ecde154b``
+   * - ``bfe_top_SS.lib``
+     - ``8e0404745811a3d8de4bf4ed7efb94aae3c6b253ddb65814d2c887cb518fd8a1``
+   * - ``bfe_top_TT.lib``
+     - ``45981975a462f74a0d34916930ee35fc92884d6ff5ca4d39449fa4aec735b8f7``
+   * - ``bfe_top_FF.lib``
+     - ``1707ad8255841c8799266673d2b3838fa072529868662363732cb323fbad7c8d``
+   * - ``bfe_top.sdc``
+     - ``75f6bae29dd7ccc3e3f905d3e511c58b7854c5edf00f16eb5418b87a92c69ca6``
+   * - ``bumps.csv``
+     - ``d8a0eec7762587c17498db0780c888717987db7eeffc0e47b5c432bf5b04d368``
+
+What was checked and what was not
+---------------------------------
+
+Checked in the release run: the testbench on the RTL, the synthesized and the final netlist, coverage and mutants,
+equivalence of the final netlist with the RTL, clock-domain crossings, setup and hold in both modes at SS, TT and
+FF on extracted parasitics with 5% on-chip variation, port budgets, slew and load, placement, routing, the power
+grid, static IR drop, DRC, LVS, the committed views against the rebuilt ones, the goals and the record. The own
+checks covered scan shift through all 16 chains on the final netlist, four-state reset on the RTL and the
+synthesized netlist, the SLVT share, the drop at 1.25 times the power, the timing models against flat timing and
+the abstract against the final DEF, each with its fault demonstration.
+
+Not checked, or checked only in part:
+
+* DRC runs on the windows that the sign-off command draws (69 of 345 at the first pass), and 64,281 markers in 12
+  rules that stock ASAP7 blocks break too are not judged.
+* LVS traces the GDS's metal and vias to the cells' pins. ASAP7 has no LVS deck, so no device is extracted, and
+  the memories are black boxes taken as their LEF pins.
+* ASAP7 has no antenna rules, so antennas are not checked.
+* The memories have one typical Liberty view, so every path that touches a memory is an estimate at SS and FF, and
+  their power rests on the allowance of 3 mW for a memory accessed every cycle. Power and drop are estimates.
+* One set of extraction rules serves all three corners.
+* No flat timing at an SoC top has been run.
+
+Known limits
+------------
+
+* Hold at FF is 12.6 ps inside the block and 13.2 ps at the APB inputs. A flat hold check at FF at the top is
+  advised (doc/integration.rst).
+* Three memory clock pins stand up to 4 ps outside the planned lead window of 0 to 30 ps: lane memory 0's write
+  clock at -3.3 ps, matrix bank 2 at 30.6 ps and lane memory 1's read clock at 33.8 ps at SS. All memory paths have
+  over 400 ps of setup slack.
+* The accumulator's ``partial`` registers stand under ``[[retimed]]`` because synthesis and the sign-off's RTL
+  reader name the bits of a two-dimensional array differently. A packed array in the RTL would remove the entry.
+* The timing models carry no derate on their clock-to-output arcs and cannot carry the 1 ns bound on the reset
+  pins; the top must add both (doc/integration.rst).
+* The run ``drop_saturation`` is outside the sign-off's twelve bench runs and runs in CI only, and MAP_COUNT's wrap
+  is tested in the register unit bench with the counter preset, not over 2^32 maps.
