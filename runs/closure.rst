@@ -135,6 +135,11 @@ The repair added 26 buffers and resized 26 cells, moved and removed none, and 10
 violation left. One shift endpoint stays at 12.9 ps, 0.1 ps under the margin, where the repair ended. The buffers and inverters on the reset nets number 6 on 14
 nets after the stage, against 12 on 20 with the freed view. The stage, with its two extractions, takes about 2 minutes on 8 threads.
 
+The path that changes nothing was run once by hand: ``flow/eco.tcl`` on a copy of the repaired database and its
+extraction, with a hold margin of 12 ps, which every end already met. It printed ``ECO: 0 cells added, 0 resized,
+0 moved, 0 removed, 0 nets to route again`` and ``ECO: nothing to change, the layout stays as routed``, and the
+database it wrote was byte for byte the one it read.
+
 Memory clock leads
 ------------------
 
