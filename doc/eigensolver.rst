@@ -109,10 +109,12 @@ word needs two to four writes, up to four of them in one bank, so
 ``harv_ready`` throttles the second pass: a word is taken every two to four
 cycles, depending on how its writes fall on the banks.
 
-The scaled entries fit in 28 bits because ``|a_ij| ≤ sqrt(a_ii·a_jj) ≤ d``. The
-accumulator's rounding toward minus infinity can break this bound by about one
-LSB per snapshot, which matters only when d is below about N/25 accumulator
-LSBs for N snapshots. Such an entry wraps.
+The scaled entries fit in 28 bits because ``|a_ij| ≤ sqrt(a_ii·a_jj) ≤ d``.
+The accumulator rounds each term to nearest, and a rounded term still obeys
+``|term_ij| ≤ max(term_ii, term_jj)``, so an off-diagonal part is at most twice
+the largest diagonal and every scaled part stays below 2^22 at any shift. A
+floored term would break the bound by about one LSB per snapshot and could wrap
+an entry whose diagonal is small; ``model/check_word_range.py`` shows both.
 
 While the words stream in, the identity (2^26 on the diagonal) is written into
 both eigenvector banks, 128 cycles from ``harv_start``. The solve starts after
