@@ -5,7 +5,8 @@ Before design work the plan was reviewed by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it and reported only faults that they could show
 with a failing case. The table keeps the result, with the fix now in the specification or the reason for none,
 and the testbench run or model check that covers each finding. Testbench runs are named by their ``+test=``
-value, and cases by their folder in ``tests/cases``.
+value, and cases by their folder in ``tests/cases``. Rows E1 to E6 work through, in the same way, the cases where the
+change of release 1.1 (a write clears DROPS and MAX_PIVOT) meets other requests, and the timing of its strobe.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +260,48 @@ Each is kept in the same form, with the run or test that covers it.
      - ``check-liberty`` compares the models with flat timing port group by port group, and ``check-abstract``
        compares the abstract with the final DEF.
      - ``make check-liberty``, ``make check-abstract`` and their fault targets, in ``make release``.
+   * - E1
+     - Release 1.1: a write to DROPS and a dropped word or snapshot counted at the same ``core_clk`` edge. Left
+       open, the outcome depends on how the gates are built, and firmware cannot tell whether a count that reads 1
+       after a clear came before or after it.
+     - low
+     - The write wins: each counter bit's next value is ANDed with the inverted strobe, one gate a bit, and the
+       drop of that edge is lost (doc/interface.rst, Requests that meet).
+     - Front end unit testbench, test ``clear`` (clear one edge before, at and after each count), run
+       ``clear_meet``; faults ``count_wins`` and ``count_after_clear``.
+   * - E2
+     - Release 1.1: a write to MAX_PIVOT at the edge at which a finishing pivot would set a new maximum.
+     - low
+     - The write wins, by the same gate at each bit; MAX_PIVOT reads 0 until the next pivot ends.
+     - Eigensolver unit testbench (clears at edges 112, 113 and 114 around the first pivot's end); faults
+       ``count_wins``, ``count_after_clear`` and ``clear_late``.
+   * - E3
+     - Release 1.1: a write to MAX_PIVOT while a pivot is in flight. A length counted from the clear would need a
+       second counter and would report a pivot shorter than any that ran.
+     - low
+     - Pivot lengths count from each pivot's own first cycle, so the pivot in flight sets its full length when it
+       ends. No logic is added.
+     - Eigensolver unit testbench (clears inside the first and the second pivot), run ``clear_max_pivot``; fault
+       ``pivot_from_clear``.
+   * - E4
+     - Release 1.1: a write to DROPS with a field held at 0xFFFF by saturation.
+     - low
+     - Both fields read 0, count again and saturate again; the saturation compare needs no change.
+     - Run ``clear_saturated`` (two rounds of saturation and clear); fault ``saturated_kept``.
+   * - E5
+     - Release 1.1: a write to DROPS or MAX_PIVOT during a core reset, in the first cycle after it, and after an
+       APB reset alone.
+     - low
+     - As for every register: ``apb_pslverr`` = 1 and no effect during a core reset, where the counters are held
+       at 0 anyway; from the first edge out of reset the write clears. An APB reset alone keeps both registers.
+     - Register file unit testbench (writes swept across the end of a core reset), run ``clear_resets``; faults
+       ``clear_late_regs`` and ``apb_reset_clears``.
+   * - E6
+     - Release 1.1: the clear strobe runs from the access registers of the bridge's core side through an 8-gate
+       decode to 40 counter bits in three units, up to about 50 um away, within one 1 ns cycle.
+     - low
+     - One buffer for each counter at the middle of its flops. On the ECO's extracted layout the worst strobe path
+       keeps +487.0 ps of setup slack at SS and +83.1 ps of hold slack at FF; the counters' data paths through the
+       new gates keep +126.9 ps and +45.7 ps.
+     - ``reports/7_eco_strobes.rpt`` of the ECO's layout, and the slack check of the ECO's sign-off in both modes
+       at SS, TT and FF (``runs/eco_clear_statistics.rst``).

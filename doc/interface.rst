@@ -8,6 +8,9 @@ registers on an APB port with a clock of its own. This document gives everything
 registers, so that you can verify the block from them. How a map word is computed from the snapshots is defined in
 the block specification and by the reference model.
 
+This document describes release 1.1. What release 1.1 adds is marked "(release 1.1)". In release 1.0, DROPS
+and MAX_PIVOT are read-only and a write to them is ignored.
+
 The top module is ``bfe_top`` with one parameter, ``LANES`` (number of projection lanes, 2 by default, 2 to 4
 accepted). ``LANES`` changes only the imaging rate.
 
@@ -217,7 +220,11 @@ value derived from it, before ``apb_pready`` rises, so the next access sees it.
 * The address is not in the register map. A read returns 0 and a write is ignored.
 * The core was in reset when the access reached the register file (see Resets).
 
-A write to a read-only register is ignored and completes with ``apb_pslverr`` = 0.
+A write to a read-only register is ignored and completes with ``apb_pslverr`` = 0. A write to a register of access
+WC (release 1.1) clears the register whatever the written value, and completes like a write to any other register.
+
+A write takes effect at the ``core_clk`` edge at which the access reaches the register file, and a read returns the
+value that the register held before that edge.
 
 Registers
 ---------
@@ -287,10 +294,10 @@ fields as written, and where a field is clamped, the clamping applies only to th
      - [15:0] du, [31:16] dv, signed Q1.15. Sampled.
    * - 0x028
      - DROPS
-     - RO
+     - WC (release 1.1)
      - 0
      - [15:0] WORDS, spectrum words dropped (tag 15 and short bursts). [31:16] SNAPSHOTS, snapshots dropped at
-       the cap. Both saturate at 0xFFFF.
+       the cap. Both saturate at 0xFFFF. A write clears both fields (release 1.1).
    * - 0x02C
      - EIG_INFO
      - RO
@@ -298,9 +305,9 @@ fields as written, and where a field is clamped, the clamping applies only to th
      - [3:0] bin of the eigenvalues, [13:8] signed shift of that bin, [16] VALID
    * - 0x030
      - MAX_PIVOT
-     - RO
+     - WC (release 1.1)
      - 0
-     - [7:0] longest Jacobi pivot since reset, in ``core_clk`` cycles
+     - [7:0] longest Jacobi pivot since reset or since the last write (release 1.1), in ``core_clk`` cycles
    * - 0x034
      - MAP_COUNT
      - RO
@@ -342,6 +349,13 @@ The events are set as follows, and an event that occurs in the same cycle as a w
      - the eigensolver has finished a bin and EIGENVALUE and EIG_INFO have taken its results
    * - MAP_DONE
      - the last word of a map has been transferred, at the same time as MAP_COUNT counts it
+
+DROPS.WORDS counts a word tagged 15 at the first ``core_clk`` edge after the edge at which the word is
+transferred, and the words of a burst that a tag change cuts short at the first edge after the transfer of the word
+that cuts it, the edge at which EVENTS.TAG15 or SHORT_BURST is set. DROPS.SNAPSHOTS counts a snapshot at the edge at
+which it is dropped, one edge before EVENTS.SNAP_CAP is set. MAX_PIVOT takes the length of a pivot, counted from the
+pivot's own first cycle, at the edge at which the pivot ends, if it is longer than the value held. A write to DROPS
+or MAX_PIVOT does not change EVENTS (release 1.1).
 
 EIGENVALUE[k] is the eigenvalue in matrix slot k in the working scale of its bin. The slots are not sorted. With
 s the shift in EIG_INFO[13:8], the eigenvalue in accumulator units is EIGENVALUE[k] * 2^-s. EIGENVALUE and
@@ -463,6 +477,17 @@ order is free, either outcome can occur and both are correct.
        cycle. Snapshots wait in the two buffers, and ``spec_ready`` falls when both are full.
    * - Snapshot for a bin whose count is 1023
      - The snapshot is dropped, EVENTS.SNAP_CAP is set and DROPS.SNAPSHOTS counts it.
+   * - Write to DROPS or MAX_PIVOT and a count or a new maximum at the same ``core_clk`` edge (release 1.1)
+     - The write wins. The register reads 0 after that edge, and the dropped word, the dropped snapshot or the
+       pivot length of that edge is not counted. A drop or a pivot end at the next edge counts from 0. EVENTS is
+       set as without the write.
+   * - Write to MAX_PIVOT while a pivot is in flight (release 1.1)
+     - MAX_PIVOT reads 0 until that pivot ends, then the pivot's full length, counted from its own first cycle.
+   * - Write to DROPS with a field at 0xFFFF (release 1.1)
+     - Both fields read 0, count again from 0 and saturate again at 0xFFFF.
+   * - Write to DROPS or MAX_PIVOT while the core is in reset (release 1.1)
+     - As for every register: the write completes with ``apb_pslverr`` = 1 and has no effect. The registers
+       are 0 then in any case.
    * - Several bins with enough snapshots
      - The cyclic search takes the first one after the last harvested bin, and the others wait for later searches.
    * - Back-pressure on the map port
