@@ -201,3 +201,4 @@ include flow/handoff.mk
 include flow/abstract_check.mk
 include flow/handoff_checks.mk
 include tests/tests.mk
+include eco/clear_statistics/eco.mk

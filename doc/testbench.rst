@@ -453,6 +453,92 @@ rest of the file list.
      - The bench's limits planted at 300 cycles, 30,000 cycles and 200,000 judged cycles
      - ``workload`` fails on each of the three
 
+Tests of release 1.1
+--------------------
+
+Release 1.1 lets a write clear DROPS and MAX_PIVOT. Its testbench changes are a patch
+(``eco/clear_statistics/bench.patch``) that ``make eco-source`` applies to a copy of the project together with the
+RTL patch, so the testbench of release 1.0 stays as it is. In the copy, the register model sets the expected DROPS
+to 0 on a write that completes without ``apb_pslverr``, ``apb_reset`` checks that the write pattern's write to
+DROPS clears three counted words and that a write to MAX_PIVOT clears it, and ``backpressure`` ends with a clear of
+seven counted snapshot drops. These two sign-off runs therefore fail on the RTL of release 1.0. ``make eco-tests``
+runs the tests below on the copy in about two minutes, and ``make eco-tests-fault`` shows each of them failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - What it checks
+   * - ``clear_drops``
+     - Drops of every kind counted exactly while snapshots stream, kept by reads and by writes to the other 62 word
+       addresses and 8 unmapped aliases, cleared by a write of 0 with EVENTS kept, counted again from 0, cleared
+       through 0x02B. Three clears while drops go on must leave a count between those counted after the write's
+       completion and after its setup phase.
+   * - ``clear_max_pivot``
+     - MAX_PIVOT 0 after reset and 105 after a solve, kept by reads, other writes and a clear of DROPS, cleared by a
+       write to 0x033. Six clears during a solve, each followed by four reads: every read gives 0 or a whole pivot,
+       and the map and the eigenvalues equal those of a solve without clears.
+   * - ``clear_meet``
+     - A word tagged 15, then a dropped snapshot, swept over 36 consecutive edges across the edge at which a write
+       to DROPS reaches the register file. No read may show the old count, and the outcome steps once from lost to
+       counted as the drop moves later.
+   * - ``clear_resets``
+     - An APB reset alone keeps both registers, a clear in the first APB cycle after it takes effect, writes during
+       a core reset answer ``apb_pslverr`` = 1, and clears in the first APB cycle after a core reset take effect.
+   * - ``clear_saturated``
+     - DROPS saturated in both fields (65,600 words and 65,540 snapshots), cleared, counted again, saturated and
+       cleared a second time (2.3 million cycles, 11 s).
+   * - front end unit testbench, test ``clear``
+     - The clear strobe driven at planned edges of ``front_end``: a word tagged 15, a burst of 5 cut short and a
+       dropped snapshot, each met by a clear one edge before, at and one edge after its count, with the counters
+       read after every edge and the clears replayed through the front end's model.
+   * - eigensolver unit testbench
+     - A clear one edge before, at and one edge after the edge at which the first pivot sets MAX_PIVOT, and clears
+       inside the first and the second pivot, each of which leaves 0 and then the pivot's whole length.
+   * - register file unit testbench
+     - A clear strobe at exactly the edge at which a write to DROPS or MAX_PIVOT reaches the register file, for any
+       value and any low address bits, and at no other access. Writes swept across the end of a core reset answer
+       ``apb_pslverr`` = 1 exactly when the access meets the reset, and clear from the first edge out of it.
+   * - ``model/check_statistics.py``
+     - The block model: drops counted, kept by reads and other writes, cleared by any write and counted again.
+
+The port cannot show the edge at which a write reaches the register file, so the exact meetings are judged in the
+unit testbenches. At the ports ``clear_meet`` shows only that a met drop is lost or counted from 0, never added to
+the old count, and every pivot of a solve takes 105 cycles, so the top-level in-flight check of MAX_PIVOT relies on
+that equality. A write abandoned by an APB reset is not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Planted fault (``eco/clear_statistics/faults``)
+     - Tests that fail on it
+   * - RTL of release 1.0
+     - The five new runs, ``apb_reset``, ``backpressure``
+   * - A count at the clear's edge kept (clear, then count)
+     - Front end and eigensolver unit testbenches
+   * - The count wins over the clear
+     - Front end and eigensolver unit testbenches, ``clear_meet``
+   * - Counters cleared one edge late
+     - Front end and eigensolver unit testbenches
+   * - Register file sends the clears one edge late
+     - Register file unit testbench
+   * - Clears decoded at EIG_INFO and MAP_COUNT
+     - Register file unit testbench and the five new runs
+   * - Clears also at unmapped aliases
+     - Register file unit testbench, ``clear_drops``, ``clear_max_pivot``
+   * - MAX_PIVOT not cleared
+     - Eigensolver unit testbench, ``clear_max_pivot``, ``clear_resets``
+   * - A pivot in flight measured from the clear
+     - Eigensolver unit testbench, ``clear_max_pivot``
+   * - A saturated DROPS.SNAPSHOTS ignores the clear
+     - ``clear_saturated``
+   * - An APB reset alone clears both
+     - ``clear_resets``
+   * - The block model ignores a write to DROPS
+     - ``model/check_statistics.py``
+
 Known misses
 ------------
 
