@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-equiv ci-early
+.PHONY: ci ci-model ci-bench ci-equiv ci-early ci-eco
 
 # reference model checks
 ci-model:
@@ -22,5 +22,9 @@ ci-equiv: $(PLACED_ODB)
 ci-early: $(PLACED_ODB)
 	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
 
-ci: ci-model ci-bench tests place ci-equiv ci-early check-floorplan check-floorplan-fault
+# release 1.1: design, bench and coverage on the patched RTL, and the directed tests of the change
+ci-eco: eco-tests
+	$(SIGNOFF_CMD) run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(CI_OUT)/signoff-eco-bench
+
+ci: ci-model ci-bench tests place ci-equiv ci-early check-floorplan check-floorplan-fault ci-eco
 	@echo "CI: every step passed"
