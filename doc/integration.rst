@@ -9,6 +9,13 @@ targets check that every view is present and not empty. The small views are also
 the sign-off run holds them equal to the ones just built. The release notes (doc/release.rst) give the checksums
 of the layout, the netlist and the parasitics.
 
+Release 1.1 adds one register function (a write clears DROPS and MAX_PIVOT, doc/interface.rst) and changes
+nothing at the block's edge: its abstract equals release 1.0's below the first line, and its ports, pins, bumps
+and clock trees are release 1.0's. ``make eco-handoff`` writes its views into ``build/eco/clear_statistics/handoff``
+in the same way, and its small views are committed in ``handoff/release_1.1``. A top built on release 1.0 takes
+release 1.1 by swapping the GDS, the netlist, the parasitics and the timing models. Everything below holds for
+both releases.
+
 Views
 -----
 

@@ -167,6 +167,7 @@ while {[gets $channel line] >= 0} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setSourceType DIST
     incr restored
   } else {
     incr dropped
