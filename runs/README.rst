@@ -81,3 +81,21 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - 0
      - 0
      - die 33,203 um2
+   * - ``eco_clear_statistics.rst``, release 1.1
+     - ``f58cc61``, workspace
+     - ECO sign-off, PASS, with ``--record``
+     - +48.4 ps
+     - 0
+     - +12.6 ps
+     - 0
+     - 0
+     - die 33,203 um2, 51 cells added
+   * - ``eco_clear_statistics.rst``, release 1.1
+     - ``88fdda8``, clean checkout
+     - ECO release sign-off, PASS
+     - +48.4 ps
+     - 0
+     - +12.6 ps
+     - 0
+     - 0
+     - die 33,203 um2, 51 cells added

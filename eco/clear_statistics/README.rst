@@ -36,9 +36,11 @@ Target                        What it does
 ``make eco-source``           Copy of the project with the patches applied
 ``make eco-synth``            Synthesis of the patched RTL, which the sign-off compares with the layout
 ``make eco-layout``           Release 1.1's database, DEF, netlist, SPEF and GDS
-``make eco-tests``            Directed tests of the change on the patched RTL
+``make eco-tests``            Directed tests of the change on the patched RTL; ``make eco-tests-fault``
+                              shows each of them failing on release 1.0's RTL or a planted fault
 ``make eco-signoff``          Sign-off of release 1.1 and the own checks on its layout
 ``make eco-release``          The same with ``--release``, then the checks of release 1.1's views
 ``make eco-handoff``          Views of release 1.1; ``make eco-handoff-commit`` copies the small ones to
                               ``handoff/release_1.1``
+``make eco-picture``          ``doc/layout_release_1.1.png``, the layout with the new cells marked
 ============================  ========================================================================
