@@ -15,6 +15,12 @@ Run the checks from the repository root through make. ``make check-own`` runs ev
 demonstration, goes on past a failure, and lists the targets that failed at the end. Outputs and logs go to
 ``build/checks``. Builds and simulations use four threads.
 
+For release 1.1, ``make eco-check-own`` runs the same targets inside the patched copy of the project, so that the
+four-state reset run reads the patched RTL and its synthesis, with the ECO's final netlist as the layout netlist,
+release 1.0's scan chain report (the ECO adds no flop) and the ECO's sign-off report. Its outputs go to
+``build/eco/clear_statistics/checks``. ``make eco-check-views`` runs the view checks on release 1.1's views and
+layout and compares its abstract with release 1.0's.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 24 52
