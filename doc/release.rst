@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Pomfret-BFE is commit ``88fdda8``. It adds one function to release 1.0: a write of any value
+to DROPS clears both of its fields, and a write to MAX_PIVOT clears it (doc/interface.rst marks what belongs to
+release 1.1). The change is an ECO on release 1.0's final database, with the RTL, testbench and model changes as
+patches in ``eco/clear_statistics`` that ``make`` applies to a copy, so release 1.0 still rebuilds from the same
+commit.
+
+``make eco-release`` on a fresh clone of that commit, with an empty build folder, rebuilt release 1.0 from the
+RTL, synthesized the patched RTL, ran the ECO scripts, wrote release 1.1's views, and ran ``signoff run
+signoff/bfe_clear_statistics.toml --release`` once. The verdict was SIGNOFF PASS with nothing open (30 checks passed;
+lock, antenna, levels and faults not applicable, the lock because a clone holds no locked limits to compare), with
+the frozen goals met and the record matched (21 of 21). The own checks on the ECO's layout, the checks of its views
+against its layout and against release 1.0's abstract, and the directed tests of the change passed after it. The
+run took 34 minutes on 8 threads, release 1.0's flow included. On the same clone ``make release`` and ``make
+signoff`` then built and signed off release 1.0 again, with the figures of its record. ``runs/eco_clear_statistics.rst``
+keeps the plan, the run and its report lines. The commits after ``88fdda8`` add documents, the picture, a GDS digest
+script and CI steps, and change nothing that builds or signs off either release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup, func, SS / TT / FF
+     - slack >= 0 at 1.0 GHz
+     - +48.4 / +195.2 / +270.2 ps
+   * - Setup, shift, SS / TT / FF
+     - slack >= 0 at 100 MHz
+     - +759.5 / +837.8 / +881.2 ps
+   * - Hold, both modes, SS / TT / FF
+     - slack >= 0 with 8 ps uncertainty
+     - +33.7 / +19.4 / +12.6 ps
+   * - Cells added / removed / resized / moved
+     - at most 56 / 0 / not bounded / 0
+     - 51 / 0 / 0 / 0
+   * - Nets routed again
+     - at most 113
+     - 104
+   * - Ports, pins, pin order, outline, placement, clock tree
+     - unchanged from release 1.0
+     - unchanged
+   * - Static IR drop, VDD / VSS, at 55.6 mW
+     - 2.4% per rail
+     - 1.31% / 1.41%
+   * - The same at 1.25 times the power
+     - 3% per rail
+     - 1.64% / 1.77%
+   * - SLVT share
+     - at most 32%
+     - 11.7% final
+   * - DRC / LVS / router
+     - no violation
+     - 0 / pass / 0
+   * - Mutants, all / control
+     - 85% / 70%
+     - 27 of 30 / 17 of 20
+   * - Coverage, lines / branches
+     - 90% / 90%
+     - 99.4% / 98.7%
+
+Throughput (27.1 images/s), the pivot (105 cycles) and the die (33,203 um2) are release 1.0's.
+
+The small views are committed in ``handoff/release_1.1`` and were held equal to the rebuilt ones by the release
+run's ``rebuilt`` check. The large views are build outputs of ``make eco-handoff`` in
+``build/eco/clear_statistics/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - SHA-256
+   * - ``bfe_top.gds``
+     - ``86072681c5039aa552a3811e9caaa400a1168e7f0ed31ecca7b5cac1c3dc98ea`` (without header dates, see below)
+   * - ``bfe_top.v``
+     - ``66bbfec37a625a831b243251b963c9b02f906e78b6c5f6ebdb8331939eb28dee``
+   * - ``bfe_top.spef``
+     - ``bc73757c4468ce56d1db104d2f927484ab6942c4a4e07345b88f2d2be0a69fd4``
+   * - ``bfe_top.lef``
+     - ``b40cc31e88cabdf927474308e475d962b3d8e2285ab93a792bc5dad10f9a655c``
+   * - ``bfe_top_SS.lib``
+     - ``d807fdbca1c1253b5d80f39a91e87dab6b6d9fee438fbd04421c6851c4378bf5``
+   * - ``bfe_top_TT.lib``
+     - ``22322e3b8d1e2db9c6bf40e072f82b3e6917e467ae68d8cbca7d059c9950593b``
+   * - ``bfe_top_FF.lib``
+     - ``8c1bd36369234f359ded65e8272d1c848296d51e028396355cf6c4a43f9c7230``
+   * - ``bfe_top.sdc``
+     - ``b42c9bf3ca23f3209af8bb94dd483b27cbcd91d8504319fda243b9ff026b2ec5``
+   * - ``bumps.csv``
+     - ``d8a0eec7762587c17498db0780c888717987db7eeffc0e47b5c432bf5b04d368``
+
+Release 1.1 was checked as release 1.0 was (below), on its own layout, with the patched RTL and testbench, and
+with the frozen check against release 1.0's final layout. It keeps release 1.0's known limits. The exact edges at
+which a clear meets a count are tested in the unit testbenches only, and a write abandoned by an APB reset is not
+run (doc/testbench.rst).
+
 Release 1.0
 -----------
 
@@ -72,7 +172,12 @@ Views
 
 The small views are committed in ``handoff/`` and were held equal to the ones that the release run built by its
 ``rebuilt`` check. The large views are build outputs of ``make handoff`` in ``build/handoff``. The flow repeats
-exactly at a fixed thread count, so a rebuild of ``684d475`` with ``PNR_THREADS=8`` gives the same files.
+exactly at a fixed thread count, so a rebuild with ``PNR_THREADS=8`` gives the same netlist, SPEF and views; the
+clone of release 1.1's run gave the checksums below again. The GDS, however, records the time at which it was
+written in the header of the library and of each cell, so its file checksum changes with every rebuild, and the one
+below is that of the release run's file alone. ``python3 scripts/gds_digest.py FILE`` gives the SHA-256 of a GDS
+without those dates; for release 1.0's layout it is
+``ed1d948c6ca9081d151743db6bf0a930b79c2db5827202a936d39bca4f64c033``, in two rebuilds.
 
 .. list-table::
    :header-rows: 1

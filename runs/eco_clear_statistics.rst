@@ -164,6 +164,24 @@ The lock check has nothing to compare in a clone; in the workspace it passed. Th
 above are those of this run, and they equal those of the ``--record`` run in the workspace on ``f58cc61``, which
 wrote the ECO's rows of ``runs/signoff.csv``.
 
+Release 1.0 on the same commit
+------------------------------
+
+On the same clone, after ``make eco-release``, ``make release`` (18 minutes) and then ``make signoff`` (17
+minutes) rebuilt nothing of release 1.0's layout, whose stages were current, and signed it off again:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bfe: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   release: sign-off, own checks, view checks and IR report passed
+   own checks passed
+
+Its figures are those of its release record: setup func +48.4 / +195.2 / +270.2 ps, shift +759.7 / +837.9 /
++881.3 ps, hold +33.7 / +19.4 / +12.6 ps, 55.58 mW, 71,028 cells synthesized and 75,022 placed. Its netlist, SPEF
+and abstract have the checksums of release 1.0's notes, and its GDS the digest without dates given there.
+
 Not checked
 -----------
 
