@@ -68,7 +68,7 @@ script and CI steps, and change nothing that builds or signs off either release.
 Throughput (27.1 images/s), the pivot (105 cycles) and the die (33,203 um2) are release 1.0's.
 
 The small views are committed in ``handoff/release_1.1`` and were held equal to the rebuilt ones by the release
-run's ``rebuilt`` check. The large views are build outputs of ``make eco-handoff`` in
+run's ``rebuilt`` check. ``handoff/release_1.1/ir_drop.txt`` gives the drop of the release run at 1x and 1.25x. The large views are build outputs of ``make eco-handoff`` in
 ``build/eco/clear_statistics/handoff``.
 
 .. list-table::

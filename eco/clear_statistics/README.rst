@@ -39,7 +39,8 @@ Target                        What it does
 ``make eco-tests``            Directed tests of the change on the patched RTL; ``make eco-tests-fault``
                               shows each of them failing on release 1.0's RTL or a planted fault
 ``make eco-signoff``          Sign-off of release 1.1 and the own checks on its layout
-``make eco-release``          The same with ``--release``, then the checks of release 1.1's views
+``make eco-release``          The same with ``--release``, then the checks of release 1.1's views, the
+                              directed tests and the IR report
 ``make eco-handoff``          Views of release 1.1; ``make eco-handoff-commit`` copies the small ones to
                               ``handoff/release_1.1``
 ``make eco-picture``          ``doc/layout_release_1.1.png``, the layout with the new cells marked
