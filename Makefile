@@ -59,7 +59,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan, taps, pins and the M7 reservation
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl flow/pins.tcl)
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_REFERENCE_LEF))
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
@@ -80,7 +80,7 @@ floorplan: $(PDN_ODB)
 
 # scan, placement and repair
 $(STAMPS)/place.sha: $(PDN_ODB) FORCE
-	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl)
+	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/scan.tcl flow/place.tcl)
 
 $(PLACED_ODB): $(STAMPS)/place.sha
 	$(call run_stage,flow/place.tcl,3_place)

@@ -166,6 +166,10 @@ closure of M1 to M6 over the die. A pin or band on one side only is a mismatch. 
 mismatches and with 2 when it cannot run: a missing file, a shape it cannot read, a pin or blockage count that
 disagrees with the DEF's declared number, or nothing to compare.
 
+``make check-abstract-reference`` compares the abstract with release 1.1's (``handoff/release_1.1/bfe_top.lef``)
+below the title line, which carries the release name. Any other difference fails it, because the SoC top has
+wired that abstract and takes a new release only without change.
+
 Both checks read the views as they stand and never rebuild them, so run ``make handoff-views`` first after the
 layout changes.
 
@@ -197,3 +201,6 @@ Fault demonstrations
    * - ``check-abstract-fault``
      - ``tests/cases/abstract_fault/damage_abstract.py`` moves ``spec_valid`` 1 um north, renames ``map_tlast`` and
        shifts the fourth M7 gap by 0.5 um. The check must fail on exactly those items.
+   * - ``check-abstract-reference-fault``
+     - The same script, with ``--move-only``, moves ``spec_valid`` 1 um north and changes nothing else. The
+       comparison with release 1.1's abstract must fail with exactly the two changed shape lines.

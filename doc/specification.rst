@@ -231,8 +231,14 @@ slot k of V.
 Floorplan and power grid
 ------------------------
 
-The die is a 3:2 rectangle, wider east to west, sized so that cells and macros fill 52% of the core. The macros
-are placed by the data flow:
+The die is a 3:2 rectangle, wider east to west, sized so that cells and macros fill 52% of the core. Release 1.0
+sized it from its synthesized cell area, and the SoC top has placed that outline. From release 2.0 on the die
+(223.182 x 148.770 um) and the core (2.16 um inside it) are therefore fixed values, and the floorplan reports the
+utilization that a new netlist gives, which must stay within 2 points of 52%. Sized from release 2.0's netlist, the
+core would have grown by one row and changed the abstract. Every signal pin is placed fixed at its shape in release
+1.1's abstract, and the scan chains are stitched to those pins.
+
+The macros are placed by the data flow:
 
 * The four accumulator banks stand in the west, next to the spectrum pins, with their pins facing the accumulator
   datapath.

@@ -37,3 +37,29 @@ check-abstract-fault:
 	else \
 	  echo "Abstract fault: FAIL, the check's mismatches differ from the damage (expected <, found >)"; exit 1; \
 	fi
+
+# The abstract of this release must equal the reference that the SoC top has wired, below each file's title line
+REFERENCE_LEF ?= $(PIN_REFERENCE_LEF)
+
+.PHONY: check-abstract-reference check-abstract-reference-fault
+
+check-abstract-reference:
+	@mkdir -p $(ABSTRACT_DIR)
+	@if diff <(tail -n +2 $(REFERENCE_LEF)) <(tail -n +2 $(ABSTRACT_LEF)) > $(ABSTRACT_DIR)/reference.diff; then \
+	  echo "Abstract: $(ABSTRACT_LEF) equals $(REFERENCE_LEF) below the title line"; \
+	else \
+	  echo "Abstract: FAIL, $(ABSTRACT_LEF) differs from $(REFERENCE_LEF):"; head -20 $(ABSTRACT_DIR)/reference.diff; exit 1; \
+	fi
+
+# the same comparison on a copy with one pin moved by 1 um, which must fail
+check-abstract-reference-fault:
+	@mkdir -p $(ABSTRACT_DIR)/reference_fault
+	python3 tests/cases/abstract_fault/damage_abstract.py --move-only \
+	  $(ABSTRACT_LEF) $(ABSTRACT_DIR)/reference_fault/moved_pin.lef $(ABSTRACT_DIR)/reference_fault/expected.txt
+	@if $(MAKE) --no-print-directory check-abstract-reference ABSTRACT_LEF=$(ABSTRACT_DIR)/reference_fault/moved_pin.lef \
+	    ABSTRACT_DIR=$(ABSTRACT_DIR)/reference_fault > $(ABSTRACT_DIR)/reference_fault/check.log 2>&1; then \
+	  cat $(ABSTRACT_DIR)/reference_fault/check.log; echo "Abstract reference fault: FAIL, a moved pin passed"; exit 1; \
+	fi
+	@grep -q '^Abstract: FAIL' $(ABSTRACT_DIR)/reference_fault/check.log
+	@grep -c 'RECT' $(ABSTRACT_DIR)/reference_fault/reference.diff | grep -qx 2
+	@echo "Abstract reference fault: PASS, the comparison failed on the moved pin (spec_valid, 1 um north) alone"

@@ -37,12 +37,14 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 # parallel steps
 export NUM_CORES = $(or $(PNR_THREADS),4)
 
-# die and core
+# Die and core of release 1.1, in um, which the SoC top has placed. The core was sized for 52%
+# of cells and macros at a 3:2 aspect from release 1.0's netlist, with a 2.16 um margin.
+export DIE_AREA = 0 0 223.182 148.770
+export CORE_AREA = 2.16 2.16 221.022 146.610
 export CORE_UTILIZATION = 52
 export CORE_UTILIZATION_BAND = 2
 export PLACED_UTILIZATION_MAX = 70
 export DIE_ASPECT = 1.5
-export CORE_MARGIN = 2.16
 export PLACE_SITE = asap7sc7p5t
 
 # macros
@@ -55,9 +57,8 @@ export MACRO_PIN_CLEARANCE = 8.0
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 12
 
-# pins
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
+# pins, fixed at the shapes of release 1.1's abstract
+export PIN_REFERENCE_LEF = handoff/release_1.1/bfe_top.lef
 
 # routing layers and the reserved M7 tracks
 export MIN_ROUTING_LAYER = M2

@@ -29,25 +29,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# size the core for the target utilization, with a 3:2 die
-set site_width 0.054
-set row_height 0.27
-set margin $::env(CORE_MARGIN)
-set aspect $::env(DIE_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set slope [expr {2.0 * $margin * ($aspect - 1.0)}]
-set core_height [expr {(-$slope + sqrt($slope * $slope + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2.0 * $margin}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# Take the die and core of release 1.1, whose outline the SoC top has placed, and report
+# the utilization that the netlist gives in them
+lassign $::env(DIE_AREA) die_x_low die_y_low die_width die_height
+lassign $::env(CORE_AREA) core_x_low core_y_low core_x_high core_y_high
+set margin $core_x_low
+set core_width [expr {$core_x_high - $core_x_low}]
+set core_height [expr {$core_y_high - $core_y_low}]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-  $die_width $die_height $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $die_width $die_height $core_width $core_height $utilization]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > $::env(CORE_UTILIZATION_BAND)} {
+  error "Floorplan: utilization outside $::env(CORE_UTILIZATION) +- $::env(CORE_UTILIZATION_BAND)%"
+}
 
 # group the macros by master, in name order
 proc macros_of {macros master_name} {

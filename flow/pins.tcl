@@ -1,49 +1,57 @@
 # Pin placement
 
+# The SoC top has wired release 1.1's abstract, so every signal pin is placed fixed at the
+# shape that abstract gives it, and a new netlist can move none of them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set clearance $::env(MACRO_PIN_CLEARANCE)
 
-proc macro_boxes {block master_name} {
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend boxes [$inst getBBox]
+# read the signal pins of the reference abstract
+set channel [open $::env(PIN_REFERENCE_LEF)]
+set text [read $channel]
+close $channel
+set shapes {}
+foreach {match name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1\n} $text] {
+  if {![regexp {USE SIGNAL} $body]} {
+    continue
+  }
+  if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x_low y_low x_high y_high]} {
+    error "Floorplan: no shape for pin $name in $::env(PIN_REFERENCE_LEF)"
+  }
+  dict set shapes $name [list $layer $x_low $y_low $x_high $y_high]
+}
+if {![regexp {SIZE (\S+) BY (\S+) ;} $text -> lef_width lef_height]} {
+  error "Floorplan: no size in $::env(PIN_REFERENCE_LEF)"
+}
+
+# check the die against the abstract's size
+set die [$block getDieArea]
+if {[$die xMax] - [$die xMin] != round($lef_width * $dbu) || [$die yMax] - [$die yMin] != round($lef_height * $dbu)} {
+  error "Floorplan: die differs from the reference abstract's $lef_width x $lef_height um"
+}
+
+# place each port at its shape's centre and fix it
+set placed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $shapes $name]} {
+    error "Floorplan: port $name has no pin in the reference abstract"
+  }
+  lassign [dict get $shapes $name] layer x_low y_low x_high y_high
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]] \
+    -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "Floorplan: pin $name is not fixed"
     }
   }
-  return $boxes
+  dict unset shapes $name
+  incr placed
 }
-
-# spectrum pins in the west, below the accumulator banks
-set spec_low [expr {double([$core yMin]) / $dbu}]
-set spec_high [expr {double([$core yMax]) / $dbu}]
-foreach box [macro_boxes $block fakeram_256x128] {
-  set spec_high [expr {min($spec_high, double([$box yMin]) / $dbu - $clearance)}]
+if {[dict size $shapes] > 0} {
+  error "Floorplan: pins of the reference abstract without a port: [dict keys $shapes]"
 }
-set_io_pin_constraint -pin_names [get_ports spec_*] -region left:[format %.3f $spec_low]-[format %.3f $spec_high]
-
-# map pins in the east, in the widest gap between the lane memories
-set edges [list [expr {double([$core yMin]) / $dbu - $clearance}]]
-set lane_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} [macro_boxes $block fakeregfile_128x64]]
-foreach box $lane_boxes {
-  lappend edges [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
-}
-lappend edges [expr {double([$core yMax]) / $dbu + $clearance}]
-set map_low 0
-set map_high 0
-foreach {low high} $edges {
-  if {$high - $low > $map_high - $map_low} {
-    set map_low $low
-    set map_high $high
-  }
-}
-set map_low [expr {max($map_low + $clearance, double([$core yMin]) / $dbu)}]
-set map_high [expr {min($map_high - $clearance, double([$core yMax]) / $dbu)}]
-set_io_pin_constraint -pin_names [get_ports map_*] -region right:[format %.3f $map_low]-[format %.3f $map_high]
-
-# APB, test, clock and reset pins in the south
-set south_ports [get_ports {apb_p* scan_* test_mode core_clk core_rst_n apb_clk apb_rst_n}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance 4 -min_distance 4 -min_distance_in_tracks
+puts "Floorplan: $placed signal pins fixed at the reference abstract's shapes"

@@ -14,10 +14,9 @@ global_connect
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "Placement: first global placement done"
 
-# stitch the chains by location, move the pins to their logic and place again from there
+# stitch the chains by location to the fixed scan pins and place again from there
 scan_stitch_chains $reports/scan_chains.txt
 global_connect
-source flow/pins.tcl
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 puts "Placement: incremental global placement done"
 

@@ -19,6 +19,7 @@ parser.add_argument("--new-name", default="map_last")
 parser.add_argument("--band-layer", default="M7")
 parser.add_argument("--band", type=int, default=4, help="gap to shift, counted from the west")
 parser.add_argument("--shift", type=float, default=0.5, help="shift of the gap along x, in um")
+parser.add_argument("--move-only", action="store_true", help="move the pin and leave the rest as it is")
 args = parser.parse_args()
 
 with open(args.source) as stream:
@@ -50,6 +51,13 @@ for index, line in enumerate(lines):
 if not moved:
     fail(f"pin {args.moved_pin} has no RECT in {args.source}")
 print(f"Fault: pin {args.moved_pin} moved {args.move:.3f} um north")
+if args.move_only:
+    with open(args.target, "w") as stream:
+        stream.write("\n".join(lines))
+    with open(args.expected, "w") as stream:
+        stream.write(f"pin {args.moved_pin}\n")
+    print(f"Fault: wrote {args.target}")
+    sys.exit(0)
 
 # rename another pin
 renamed = 0
