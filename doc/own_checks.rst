@@ -40,6 +40,9 @@ layout and compares its abstract with release 1.0's.
    * - ``check-ir``
      - ``check-ir-fault``
      - Static IR drop is within 3% per rail at 1.25 times the workload's power
+   * - ``check-clock-leads``
+     - ``check-clock-leads-fault``
+     - Every memory clock pin leads the registers by 0 to 30 ps at SS and FF on the routed layout
 
 The inputs are make variables, which you can set on the command line:
 
@@ -59,6 +62,8 @@ The inputs are make variables, which you can set on the command line:
      - The layout netlist and the synthesized netlist
    * - ``SIGNOFF_REPORT``
      - ``build/signoff/bfe/report.json``
+   * - ``MEMORY_CLOCK_REPORT``
+     - ``build/flow/reports/5_eco_memory_clocks.rpt``, written by the post-route ECO stage
    * - ``CELL_LIBERTY``
      - The flow's slow-corner cell libraries, without the macros
    * - ``MACRO_MODELS``
@@ -204,3 +209,7 @@ Fault demonstrations
    * - ``check-abstract-reference-fault``
      - The same script, with ``--move-only``, moves ``spec_valid`` 1 um north and changes nothing else. The
        comparison with release 1.1's abstract must fail with exactly the two changed shape lines.
+   * - ``check-clock-leads-fault``
+     - ``tests/cases/clock_leads_outside/memory_clocks.rpt`` is release 1.0's memory clock report, in which
+       two pins lead by 30.6 and 33.8 ps at SS and one lags by 3.6 ps at FF. The check must fail on those three
+       pins.

@@ -138,6 +138,25 @@ either reset is asserted. Control registers reset synchronously and datapath reg
 (``test_mode`` = 1) each synchronizer is bypassed and its reset comes from the pin. The effects of each reset at the
 ports, and the minimum reset length, are given in :doc:`interface`.
 
+The memories are clocked from the register tree of ``core_clk``, each through a stage of its own beside its clock
+pin (a buffer, or the lane memory's write gate), and ahead of the registers by a lead of 0 to 30 ps at both SS and
+FF. The lower edge is the real limit. The memories' single Liberty view asks for 50 ps of hold at every input and
+every corner, and with the memory clocked together with the registers the worst hold path into a memory is met by
+only about 17 ps at FF, so a memory clocked late needs hold buffers on its wide input buses. The upper edge is not
+a timing limit, because the paths into the memories have over 400 ps of setup slack and the read data leave 218 ps
+after the memory's clock. It keeps each memory near the registers that it talks to, so that a change of the tree
+moves both together, and 30 ps is about the spacing of the tree's taps within reach of a stage (one buffer stage at
+SS).
+
+A buffered stage leads by about 12 ps less at FF than at SS, because the registers sit behind more tree stages,
+whose delay shrinks more at FF than the one stage and its wire in front of a memory. The stages are therefore aimed
+at 18 ps at both corners and judged by the larger of the two errors, which puts a buffered stage near 24 ps at SS
+and 12 ps at FF. Where every tap within reach of a group of stages is late, as at the accumulator banks, whose clock
+pins lie near the north edge far from the tree's early levels, the group is moved to a relay buffer one level up
+the tree, placed halfway between that level's driver and the stages. A stage that stays early gets a buffer ahead
+of it. Every memory clock pin is checked against the window on the final layout's
+extracted wires.
+
 APB accesses cross into ``core_clk`` by a four-phase request and acknowledge handshake. Address and write data are
 held in ``apb_clk`` flops and qualified by the synchronized request, and read data is held in ``core_clk`` flops
 and qualified by the synchronized acknowledge. While the core is in reset the core side acknowledges every request

@@ -101,8 +101,10 @@ proc collect_taps {block dbu skipped} {
           continue
         }
         set output [$inst findITerm Y]
-        lappend taps [list $net [clock_arrival [$inst getName]/A slow] {*}[pin_location $iterm $dbu]]
-        lappend taps [list [$output getNet] [clock_arrival [$inst getName]/Y slow] {*}[pin_location $output $dbu]]
+        lappend taps [list $net [clock_arrival [$inst getName]/A slow] [clock_arrival [$inst getName]/A fast] \
+          {*}[pin_location $iterm $dbu]]
+        lappend taps [list [$output getNet] [clock_arrival [$inst getName]/Y slow] \
+          [clock_arrival [$inst getName]/Y fast] {*}[pin_location $output $dbu]]
         lappend next [$output getNet]
       }
     }
@@ -150,17 +152,25 @@ global_connect
 detailed_placement
 
 # Tap each stage on the tree net within reach whose arrival, with the wire to the stage and
-# the stage's delay, comes nearest the target, a little ahead of the registers. Each
-# branch on a tapped net costs 10 ps, because it slows the registers behind that net.
-# Taps change the arrivals they are chosen by, so the stages are measured again and those
-# off the target by more than the tolerance are moved. A stage still off in the last
-# round goes back to the tap that came nearest, since moves can swing back and forth.
-set stages [lmap stage $stages {concat $stage [list "" 1e9]}]
+# the stage's delay, comes nearest the target, a little ahead of the registers, at both
+# corners: a stage is judged by the larger of its two errors, because the memories' hold is
+# checked at the fast corner and their setup at the slow one. Each branch on a tapped net
+# costs 10 ps, because it slows the registers behind that net. Taps change the arrivals they
+# are chosen by, so the stages are measured again and those off the target by more than the
+# tolerance are moved. A stage still off in the last round goes back to the tap that came
+# nearest, since moves can swing back and forth.
+set corner_ratio [expr {[mean_clock_arrival core_clk fast] / [mean_clock_arrival core_clk slow]}]
+set stages [lmap stage $stages {
+  concat [lrange $stage 0 1] [list [lindex $stage 2] [expr {[lindex $stage 2] * $corner_ratio}] "" 1e9]
+}]
 for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set taps [collect_taps $block $dbu [lmap stage $stages {[[lindex $stage 0] getInst] getName}]]
-  set register_latency [mean_clock_arrival core_clk slow]
-  set target [expr {$register_latency - $::env(MEMORY_CLOCK_LEAD)}]
+  set slow_latency [mean_clock_arrival core_clk slow]
+  set fast_latency [mean_clock_arrival core_clk fast]
+  set slow_target [expr {$slow_latency - $::env(MEMORY_CLOCK_LEAD)}]
+  set fast_target [expr {$fast_latency - $::env(MEMORY_CLOCK_LEAD)}]
+  set fast_wire_delay [expr {$::env(MEMORY_CLOCK_WIRE_DELAY) * $fast_latency / $slow_latency}]
   set branches {}
   foreach stage $stages {
     set net [[lindex $stage 0] getNet]
@@ -171,18 +181,20 @@ for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
   set moved 0
   set next_stages {}
   foreach stage $stages {
-    lassign $stage input memory_pin stage_delay best_net best_error
+    lassign $stage input memory_pin slow_delay fast_delay best_net best_error
     set net [$input getNet]
     if {$net ne "NULL"} {
-      set arrival [clock_arrival [pin_name $memory_pin] slow]
-      set stage_delay [expr {$arrival - [clock_arrival [pin_name $input] slow]}]
-      set error [expr {abs($arrival - $target)}]
+      set slow_arrival [clock_arrival [pin_name $memory_pin] slow]
+      set fast_arrival [clock_arrival [pin_name $memory_pin] fast]
+      set slow_delay [expr {$slow_arrival - [clock_arrival [pin_name $input] slow]}]
+      set fast_delay [expr {$fast_arrival - [clock_arrival [pin_name $input] fast]}]
+      set error [expr {max(abs($slow_arrival - $slow_target), abs($fast_arrival - $fast_target))}]
       if {$error < $best_error} {
         set best_net $net
         set best_error $error
       }
       if {$error <= $::env(MEMORY_CLOCK_TOLERANCE)} {
-        lappend next_stages [list $input $memory_pin $stage_delay $best_net $best_error]
+        lappend next_stages [list $input $memory_pin $slow_delay $fast_delay $best_net $best_error]
         continue
       }
       dict incr branches [$net getName] -1
@@ -195,12 +207,13 @@ for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
       set choice ""
       set best_cost 1e9
       foreach tap $taps {
-        lassign $tap tap_net tap_arrival x y
+        lassign $tap tap_net slow_tap fast_tap x y
         set distance [expr {abs($x - $stage_x) + abs($y - $stage_y)}]
-        set reach [expr {$tap_arrival + $::env(MEMORY_CLOCK_WIRE_DELAY) * $distance + $stage_delay}]
+        set slow_reach [expr {$slow_tap + $::env(MEMORY_CLOCK_WIRE_DELAY) * $distance + $slow_delay}]
+        set fast_reach [expr {$fast_tap + $fast_wire_delay * $distance + $fast_delay}]
         set name [$tap_net getName]
         set used [expr {[dict exists $branches $name] ? [dict get $branches $name] : 0}]
-        set cost [expr {abs($reach - $target) + 10.0 * $used}]
+        set cost [expr {max(abs($slow_reach - $slow_target), abs($fast_reach - $fast_target)) + 10.0 * $used}]
         if {$distance > $::env(MEMORY_CLOCK_REACH)} {
           set cost [expr {$cost + 1000.0 + $distance}]
         }
@@ -213,16 +226,128 @@ for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
     $input connect $choice
     dict incr branches [$choice getName]
     incr moved
-    lappend next_stages [list $input $memory_pin $stage_delay $best_net $best_error]
+    lappend next_stages [list $input $memory_pin $slow_delay $fast_delay $best_net $best_error]
   }
   set stages $next_stages
-  puts [format "Clock tree: round %d, registers at %.1f ps, %d memory clocks tapped anew" \
-    $round $register_latency $moved]
+  puts [format "Clock tree: round %d, registers at %.1f ps slow and %.1f ps fast, %d memory clocks tapped anew" \
+    $round $slow_latency $fast_latency $moved]
   if {$moved == 0} {
     break
   }
 }
 estimate_parasitics -placement
+
+# Larger of a memory clock pin's two errors against the target
+proc stage_error {memory_pin} {
+  set lead $::env(MEMORY_CLOCK_LEAD)
+  set slow [expr {[mean_clock_arrival core_clk slow] - [clock_arrival [pin_name $memory_pin] slow]}]
+  set fast [expr {[mean_clock_arrival core_clk fast] - [clock_arrival [pin_name $memory_pin] fast]}]
+  return [expr {max(abs($slow - $lead), abs($fast - $lead))}]
+}
+
+# Lead of a memory clock pin at one corner
+proc stage_lead {memory_pin corner} {
+  return [expr {[mean_clock_arrival core_clk $corner] - [clock_arrival [pin_name $memory_pin] $corner]}]
+}
+
+# Stages that stay late, because every tap within reach lies on a long net that the tree
+# drives from far away, are moved together to a relay buffer one level up the tree, placed
+# halfway between that level's driver and the stages. The relay is kept only where it brings
+# the worst stage of the group nearer the target.
+set late_groups {}
+foreach stage $stages {
+  lassign $stage input memory_pin
+  set lead [expr {min([stage_lead $memory_pin slow], [stage_lead $memory_pin fast])}]
+  if {$lead < $::env(MEMORY_CLOCK_LEAD) - $::env(MEMORY_CLOCK_TOLERANCE)} {
+    dict lappend late_groups [[$input getNet] getName] $stage
+  }
+}
+set relayed 0
+dict for {net_name members} $late_groups {
+  set tap_net [$block findNet $net_name]
+  set driver [driver_of $tap_net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set parent_net [[[$driver getInst] findITerm A] getNet]
+  set error [tcl::mathfunc::max {*}[lmap stage $members {stage_error [lindex $stage 1]}]]
+
+  # place the relay halfway between the driver and the middle of the stages
+  lassign [pin_location $driver $dbu] driver_x driver_y
+  set xs [lmap stage $members {lindex [pin_location [lindex $stage 0] $dbu] 0}]
+  set ys [lmap stage $members {lindex [pin_location [lindex $stage 0] $dbu] 1}]
+  set relay_x [expr {($driver_x + [tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0) / 2.0}]
+  set relay_y [expr {($driver_y + [tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0) / 2.0}]
+  set relay [odb::dbInst_create $block [$db findMaster $::env(MEMORY_CLOCK_RELAY_BUFFER)] ${net_name}_relay]
+  set relay_net [odb::dbNet_create $block ${net_name}_relay_clock]
+  $relay_net setSigType CLOCK
+  [$relay findITerm A] connect $parent_net
+  [$relay findITerm Y] connect $relay_net
+  $relay setLocation [expr {round($relay_x * $dbu)}] [expr {round($relay_y * $dbu)}]
+  $relay setPlacementStatus PLACED
+  foreach stage $members {
+    [lindex $stage 0] disconnect
+    [lindex $stage 0] connect $relay_net
+  }
+  global_connect
+  estimate_parasitics -placement
+  set relayed_error [tcl::mathfunc::max {*}[lmap stage $members {stage_error [lindex $stage 1]}]]
+  if {$relayed_error < $error} {
+    incr relayed
+    puts [format "Clock tree: %d memory clocks of %s moved to a relay from %s, worst error %.1f ps before and %.1f ps after" \
+      [llength $members] $net_name [$parent_net getName] $error $relayed_error]
+    continue
+  }
+  foreach stage $members {
+    [lindex $stage 0] disconnect
+    [lindex $stage 0] connect $tap_net
+  }
+  odb::dbInst_destroy $relay
+  odb::dbNet_destroy $relay_net
+  estimate_parasitics -placement
+  puts [format "Clock tree: no relay for %s, worst error %.1f ps with it against %.1f ps without" \
+    $net_name $relayed_error $error]
+}
+
+# A stage that stays early because no tap within reach lies between two that are too early
+# and too late gets a buffer ahead of it, which delays it by about one buffer stage. The
+# buffer is kept only where it brings the stage nearer the target.
+set trimmed 0
+foreach stage $stages {
+  lassign $stage input memory_pin
+  set memory_name [pin_name $memory_pin]
+  set slow_lead [expr {[mean_clock_arrival core_clk slow] - [clock_arrival $memory_name slow]}]
+  if {$slow_lead <= $::env(MEMORY_CLOCK_LEAD) + $::env(MEMORY_CLOCK_TOLERANCE)} {
+    continue
+  }
+  set error [stage_error $memory_pin]
+  set tap_net [$input getNet]
+  set stem "[[$memory_pin getInst] getName]_[[$memory_pin getMTerm] getName]"
+  set trim [odb::dbInst_create $block [$db findMaster $::env(MEMORY_CLOCK_TRIM_BUFFER)] ${stem}_trim]
+  set trim_net [odb::dbNet_create $block ${stem}_trim_clock]
+  $trim_net setSigType CLOCK
+  $input disconnect
+  [$trim findITerm A] connect $tap_net
+  [$trim findITerm Y] connect $trim_net
+  $input connect $trim_net
+  $trim setLocation {*}[[$input getInst] getLocation]
+  $trim setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
+  set trimmed_error [stage_error $memory_pin]
+  if {$trimmed_error < $error} {
+    incr trimmed
+    puts [format "Clock tree: %s delayed by a buffer, error %.1f ps before and %.1f ps after" \
+      $memory_name $error $trimmed_error]
+    continue
+  }
+  $input disconnect
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $trim_net
+  $input connect $tap_net
+  estimate_parasitics -placement
+}
+detailed_placement
 
 # report where each memory clock landed against the registers
 set slow_latency [mean_clock_arrival core_clk slow]

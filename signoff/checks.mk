@@ -15,12 +15,14 @@ RESET_X_NETLISTS ?= $(SYNTH_NETLIST)
 SLVT_NETLISTS ?= $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 SLVT_MAX_PCT ?= 32
 SIGNOFF_REPORT ?= build/signoff/bfe/report.json
+MEMORY_CLOCK_REPORT ?= $(RESULTS_DIR)/reports/5_eco_memory_clocks.rpt
+MEMORY_CLOCK_WINDOW := --low 0 --high 30 --pins 12
 IR_FACTOR ?= 1.25
 IR_MAX_PCT ?= 3
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS := check-scan check-reset-x check-slvt check-ir
-OWN_FAULTS := check-scan-fault check-reset-x-fault check-slvt-fault check-ir-fault
+OWN_CHECKS := check-scan check-reset-x check-slvt check-ir check-clock-leads
+OWN_FAULTS := check-scan-fault check-reset-x-fault check-slvt-fault check-ir-fault check-clock-leads-fault
 
 .PHONY: check-own $(OWN_CHECKS) $(OWN_FAULTS) reset-x-run
 
@@ -95,3 +97,15 @@ check-ir-fault:
 	  > $(CHECKS_DIR)/ir_fault/missing.log; status=$$?; cat $(CHECKS_DIR)/ir_fault/missing.log; [ $$status -ne 0 ]
 	grep -q 'holds no figure' $(CHECKS_DIR)/ir_fault/missing.log
 	@echo "ir fault: the check failed on a rail over the limit and on a missing figure, as it must"
+
+# memory clock leads on the final layout's extracted wires, inside the planned window
+check-clock-leads:
+	python3 scripts/check_clock_leads.py $(MEMORY_CLOCK_WINDOW) $(MEMORY_CLOCK_REPORT)
+
+# release 1.0's report, with three pins up to 4 ps outside the window
+check-clock-leads-fault:
+	@mkdir -p $(CHECKS_DIR)/clock_leads_fault
+	python3 scripts/check_clock_leads.py $(MEMORY_CLOCK_WINDOW) tests/cases/clock_leads_outside/memory_clocks.rpt \
+	  > $(CHECKS_DIR)/clock_leads_fault/leads.log 2>&1; status=$$?; cat $(CHECKS_DIR)/clock_leads_fault/leads.log; [ $$status -ne 0 ]
+	grep -q 'CLOCK LEADS FAIL: 3 of 12 pins outside the window' $(CHECKS_DIR)/clock_leads_fault/leads.log
+	@echo "clock leads fault: the check failed on the three pins outside the window, as it must"
