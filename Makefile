@@ -80,7 +80,7 @@ floorplan: $(PDN_ODB)
 
 # scan, placement and repair
 $(STAMPS)/place.sha: $(PDN_ODB) FORCE
-	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/scan.tcl flow/place.tcl)
+	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl)
 
 $(PLACED_ODB): $(STAMPS)/place.sha
 	$(call run_stage,flow/place.tcl,3_place)
@@ -89,7 +89,7 @@ place: $(PLACED_ODB)
 
 # clock trees, memory clocks and repair at both corners
 $(STAMPS)/cts.sha: $(PLACED_ODB) FORCE
-	$(call stamp,$(PLACED_ODB) $(SDC_FILES) $(TOOLS_MK) flow/config.mk flow/corners.tcl flow/report.tcl flow/cts.tcl)
+	$(call stamp,$(PLACED_ODB) $(SDC_FILES) $(TOOLS_MK) flow/config.mk flow/corners.tcl flow/report.tcl flow/spares.tcl flow/cts.tcl)
 
 $(CTS_ODB): $(STAMPS)/cts.sha
 	$(call run_stage,flow/cts.tcl,4_cts)
@@ -202,3 +202,4 @@ include flow/abstract_check.mk
 include flow/handoff_checks.mk
 include tests/tests.mk
 include eco/clear_statistics/eco.mk
+include signoff/spares.mk

@@ -43,6 +43,9 @@ layout and compares its abstract with release 1.0's.
    * - ``check-clock-leads``
      - ``check-clock-leads-fault``
      - Every memory clock pin leads the registers by 0 to 30 ps at SS and FF on the routed layout
+   * - ``check-spares``
+     - ``check-spares-fault-removed``, ``check-spares-fault-floating``
+     - The spare groups hold the planned cells within reach of every cell, tied, unloaded and on their chains
 
 The inputs are make variables, which you can set on the command line:
 
@@ -64,6 +67,10 @@ The inputs are make variables, which you can set on the command line:
      - ``build/signoff/bfe/report.json``
    * - ``MEMORY_CLOCK_REPORT``
      - ``build/flow/reports/5_eco_memory_clocks.rpt``, written by the post-route ECO stage
+   * - ``SPARE_DEF``
+     - ``build/flow/6_final.def``
+   * - ``SPARE_PLACEMENT``
+     - ``build/flow/reports/spare_cells.txt``, written by the placement stage
    * - ``CELL_LIBERTY``
      - The flow's slow-corner cell libraries, without the macros
    * - ``MACRO_MODELS``
@@ -143,6 +150,61 @@ source (the report, its layout input, the workload's power and the check's notes
 A missing report, a run that left ``ir`` out, and a rail without a figure all fail. The script does not rerun the
 analysis, so its result is only as current as the last full sign-off run, and it does not judge current density.
 
+Spare cells
+-----------
+
+``scripts/check_spares.tcl`` reads the final DEF with OpenROAD (``make check-spares``) and judges the spare groups
+that the specification plans. It finds the spare cells by their names (``spare_GROUP_CELL_N``), prints each group
+with its cell and flop count and its centre, and then checks these items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Passes when
+   * - ``spare.groups``
+     - The layout holds as many groups as the settings plan (the grid, the control units' groups and the APB
+       bridge's group), each with the planned gates and ties and at least one flop, and no ``spare_*`` cell is
+       named otherwise
+   * - ``spare.count.CELL``
+     - The count of each cell type equals the plan: the gates and ties of ``SPARE_GATES`` and the tie settings
+       times the groups, one ``core_clk`` flop in each group but the bridge's, and ``SPARE_APB_FLOPS`` flops there
+   * - ``spare.flavour``
+     - Every spare cell is RVT or LVT
+   * - ``spare.placement``
+     - Every cell that the placement stage listed in ``spare_cells.txt`` is still there, of the same cell, at the
+       same place and orientation and fixed, and no other spare cell exists. A repair step that removed, sized or
+       moved a spare cell fails this item.
+   * - ``spare.area``
+     - The spare cells take 0.5% to 1.5% of the area of the function's standard cells (every cell but the spare
+       cells, macros, taps, fill and decap cells)
+   * - ``spare.distance``
+     - No function cell's centre lies more than 25 um, in a straight line, from the nearest point of a group's
+       bounding box. The item names the farthest cell.
+   * - ``spare.inputs``
+     - Every input of a spare gate is on a net driven by a tie cell alone, with no port on it
+   * - ``spare.outputs``
+     - No spare gate output has a load
+   * - ``spare.ties``
+     - The spare tie cells drive spare pins alone
+   * - ``spare.flop.data``
+     - Every spare flop has D on a tie cell
+   * - ``spare.flop.clock``
+     - Every spare flop's clock pin reaches ``core_clk`` or ``apb_clk`` through buffers and inverters alone and is
+       driven by a cell of the built tree (the port itself only where the function's registers of that clock hang
+       on it too), the flops of one group share a clock, and the count on each clock equals the plan
+   * - ``spare.flop.chain``
+     - Every spare flop lies on a chain traced from its ``scan_in`` port through QN and SI pins, buffers and the
+       gate at the chain's end, every flop of that chain has the same clock, SE is driven from ``scan_en`` through
+       buffers alone, and QN reaches exactly one load: the next flop's SI or the chain's ``scan_out``
+
+The check also prints the starting utilization from the floorplan's DEF and the final one, each without and with
+the spare cells. ``check-slvt`` gives the SLVT share with and without them, and judges the larger share. The
+check exits with 1 on a failed item and with 2 when a DEF or the placement list is missing. It cannot see
+dont_touch, which DEF does not carry, so it judges the effect: the spare cells unchanged in place and cell, their
+inputs still on the tie cells and their outputs unloaded.
+
 Timing models against the block
 -------------------------------
 
@@ -213,3 +275,10 @@ Fault demonstrations
      - ``tests/cases/clock_leads_outside/memory_clocks.rpt`` is release 1.0's memory clock report, in which
        two pins lead by 30.6 and 33.8 ps at SS and one lags by 3.6 ps at FF. The check must fail on those three
        pins.
+   * - ``check-spares-fault-removed``
+     - ``tests/cases/spare_fault/damage_spares.tcl`` copies the final DEF without the first spare gate by name.
+       The check must fail on exactly three items: that cell type's count, the placement, which names the cell as
+       missing, and the groups, which name its group.
+   * - ``check-spares-fault-floating``
+     - The same script takes the last input of the first two-input spare gate off its tie net. The check must
+       fail on ``spare.inputs`` alone, which names the pin as floating.

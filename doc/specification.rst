@@ -289,6 +289,89 @@ carry only the power grid. Supply enters from package bumps at a 50 um pitch ove
 alternating in a checkerboard, and the bump map is delivered with the block. The grid runs from the bumps on M9
 through M8, M7, M6 and M5 straps down to the M1 and M2 rails, with M5 straps over the macros' M4 supply pins.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the layout carries groups of spare cells, so that a later logic fix can be made by changing
+metal alone. The mix follows the fixes that this block has needed and is likely to need. Release 1.1's clear of
+DROPS and MAX_PIVOT took an address decode (AND3, AND4, NOR3, NAND3 and two inverters), three strobe buffers and
+40 AND2 gates in front of counter bits. A late fix in the sequencer, the register file or the spectrum input
+is of the same kind: a decode term, an enable, a clear or a select on a register's input, or one more state bit.
+Every group holds the cells below, all LVT, which the SLVT limit leaves free and which match the speed of the logic
+that they would patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 2 each
+     - Decode terms, enables and clears
+   * - ``INVx2``
+     - 3
+     - Polarity, and the select of the mux
+   * - ``OR2x2``, ``AND3x1``, ``AND4x1``, ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - Wider decode terms
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - Set and clear terms in front of a flop
+   * - ``XOR2x2``
+     - 1
+     - Parity, compare and toggle terms
+   * - ``AO22x1``
+     - 1
+     - Two-input mux, with one of the inverters on its select, because the kit has no mux cell
+   * - ``BUFx8``
+     - 1
+     - A strobe or select that must cross a unit
+   * - ``SDFHx1``
+     - 1
+     - A state bit, on ``core_clk`` (three on ``apb_clk`` in the APB bridge's group)
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - Hold every gate input and the flop's D
+
+A group is two rows of 4.6 um and holds 22 cells in 2.45 um2. The groups lie on a regular grid over the core and
+are added where the control logic lies:
+
+* A grid of 7 x 5 groups at a pitch of 218.862 / 7 = 31.3 um by 144.450 / 5 = 28.9 um. A cell lies at most
+  half a diagonal, sqrt(15.6^2 + 14.4^2) = 21.3 um, from a grid point, and the group's own size brings that to
+  about 19 um, which leaves about 6 um for a group that must move off a macro, its halo or a tap. A grid of 6 x 4
+  would leave a cell 25.7 um from its grid point. A grid point that falls on a macro is moved to the nearest rows
+  with room.
+* 11 more groups at the middle of the control units' registers: three in the eigensolver's sequencer, three in the
+  register file, one in the APB responder, two in the spectrum input and two in the accumulator's control (its
+  registers without the operand, product, sum and write-data words).
+* One group at the middle of the APB bridge's ``apb_clk`` registers, with three ``apb_clk`` flops, so that a fix of
+  the bridge has a register of its own clock without a chain that mixes clocks.
+
+Every standard cell of the function must lie within 25 um of a group, measured in a straight line from the
+cell's centre to the nearest point of the group's box. The 47 groups hold 1,036 cells and 115.9 um2, which is
+1.1% of the function's standard-cell area in the final layout (about 10,500 um2 without taps, fill and decap
+cells) and must stay between 0.5% and 1.5% of it. Synthesis never sees the spare cells, so the synthesized
+netlist and the starting utilization of 52.0% are those of the function alone. Counted at the start, the spare
+cells would add 0.4% to it.
+
+Every spare cell is named ``spare_GROUP_CELL_N`` (``spare_c3r2_NAND2x1_0``, ``spare_sequencer1_SDFHx1_0``), so an
+ECO can name them all as ``spare_*``. Each group has its own tie cells, on the nets ``spare_GROUP_tie_high`` and
+``spare_GROUP_tie_low``. The inputs of AND and NAND cells are tied high and all others low, and no gate output is
+connected.
+
+A spare flop is a scan flop with D tied low and its clock pin on the port net of its clock when it is placed, so
+the clock tree takes it as a sink like any other register. The chains are stitched after the groups are placed,
+so every spare flop's SI, SE and QN belong to a chain of its own clock and to nothing else, and full scan holds
+without a change of the tree or the chains when an ECO uses the flop. The 46 ``core_clk`` flops join chains 0 to
+14 and the three ``apb_clk`` flops chain 15.
+
+The groups are placed fixed after the first global placement, before the chains are stitched. The gates, the ties
+and the tie nets are set dont_touch at once, so that no repair step sizes, buffers or removes them. The flops are
+set dont_touch after the clock tree and its repair, because the tree builder refuses a sink that is held. Their
+chain nets are never held, so that hold repair in shift mode can buffer them.
+
 Main sizes and margins
 ----------------------
 

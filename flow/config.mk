@@ -120,3 +120,28 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 # GDS merge; the memories ship no layout
 export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fake.*
+
+# spare cells
+export SPARE_PREFIX = spare
+export SPARE_GRID = 7 5
+export SPARE_CONTROL = sequencer 3 u_eigensolver.u_seq.* \
+                       registers 3 u_regs.* \
+                       responder 1 u_apb_bridge.u_responder.* \
+                       spectrum 2 u_front_end.u_spec_input.* \
+                       accumulator 2 u_front_end.u_accumulator.*
+export SPARE_CONTROL_EXCLUDE = u_front_end.u_accumulator.operand_* u_front_end.u_accumulator.partial* \
+                               u_front_end.u_accumulator.term* u_front_end.u_accumulator.read_data* \
+                               u_front_end.u_accumulator.bank_wdata*
+# The kit has no mux cell, so AO22 with one of the inverters on its select serves as the
+# two-input mux, and each group has a third inverter for it.
+export SPARE_GATES = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 3 AND2x2_ASAP7_75t_L 2 \
+                     OR2x2_ASAP7_75t_L 1 AND3x1_ASAP7_75t_L 1 AND4x1_ASAP7_75t_L 1 NAND3x1_ASAP7_75t_L 1 \
+                     NOR3x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 \
+                     AO22x1_ASAP7_75t_L 1 BUFx8_ASAP7_75t_L 1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_APB_FLOPS = 3
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_HIGH_INPUTS = AND* NAND*
+export SPARE_MAX_DISTANCE = 25
+export SPARE_AREA_PCT = 0.5 1.5

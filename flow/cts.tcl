@@ -383,5 +383,6 @@ report_stage 4_cts $reports
 report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
 report_clock_skew -digits 1 >> $reports/4_cts_latency.rpt
 
+source flow/spares.tcl; spares_hold_flops
 write_db $::env(RESULTS_DIR)/4_cts.odb
 write_def $::env(RESULTS_DIR)/4_cts.def

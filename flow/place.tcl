@@ -3,6 +3,7 @@
 set load_odb $::env(RESULTS_DIR)/2_2_pdn.odb
 source flow/load.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
@@ -13,6 +14,9 @@ global_connect
 # first placement, to find where the flops land
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "Placement: first global placement done"
+
+# place the spare groups, so that their flops join the chains
+spares_insert $reports/spare_cells.txt
 
 # stitch the chains by location to the fixed scan pins and place again from there
 scan_stitch_chains $reports/scan_chains.txt

@@ -21,8 +21,9 @@ IR_FACTOR ?= 1.25
 IR_MAX_PCT ?= 3
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS := check-scan check-reset-x check-slvt check-ir check-clock-leads
-OWN_FAULTS := check-scan-fault check-reset-x-fault check-slvt-fault check-ir-fault check-clock-leads-fault
+OWN_CHECKS := check-scan check-reset-x check-slvt check-ir check-clock-leads check-spares
+OWN_FAULTS := check-scan-fault check-reset-x-fault check-slvt-fault check-ir-fault check-clock-leads-fault \
+  check-spares-fault-removed check-spares-fault-floating
 
 .PHONY: check-own $(OWN_CHECKS) $(OWN_FAULTS) reset-x-run
 
@@ -71,9 +72,9 @@ check-reset-x-fault:
 reset-x-run:
 	bash scripts/check_reset_x.sh $(RESET_X_OUT) $(RESET_X_NETLISTS)
 
-# SLVT share of the layout and synthesized netlists
+# SLVT share of the layout and synthesized netlists, with and without the spare cells
 check-slvt:
-	python3 scripts/vt_share.py --max-slvt-pct $(SLVT_MAX_PCT) $(SLVT_NETLISTS)
+	python3 scripts/vt_share.py --max-slvt-pct $(SLVT_MAX_PCT) --apart '$(SPARE_PREFIX)_*' $(SLVT_NETLISTS)
 
 check-slvt-fault:
 	@mkdir -p $(CHECKS_DIR)/slvt_fault
