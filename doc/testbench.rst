@@ -270,8 +270,8 @@ bench check of the mutant run named under Mutant score, on a shared machine.
      - 98,000, 0.5
 
 All twelve runs take about 2.5 million cycles and 14.5 s in Verilator. The same runs pass in the four-state
-simulator. The bench has a thirteenth run, ``drop_saturation``, which the sign-off list leaves out (see Tests at
-the limits).
+simulator. The bench has six more runs, which the sign-off list leaves out: ``drop_saturation`` (see Tests at the
+limits) and the five runs of the statistics clear (see Statistics clear).
 
 Spectrum input with HOLD clear
 ------------------------------
@@ -453,16 +453,16 @@ rest of the file list.
      - The bench's limits planted at 300 cycles, 30,000 cycles and 200,000 judged cycles
      - ``workload`` fails on each of the three
 
-Tests of release 1.1
---------------------
+Statistics clear
+----------------
 
-Release 1.1 lets a write clear DROPS and MAX_PIVOT. Its testbench changes are a patch
-(``eco/clear_statistics/bench.patch``) that ``make eco-source`` applies to a copy of the project together with the
-RTL patch, so the testbench of release 1.0 stays as it is. In the copy, the register model sets the expected DROPS
-to 0 on a write that completes without ``apb_pslverr``, ``apb_reset`` checks that the write pattern's write to
-DROPS clears three counted words and that a write to MAX_PIVOT clears it, and ``backpressure`` ends with a clear of
-seven counted snapshot drops. These two sign-off runs therefore fail on the RTL of release 1.0. ``make eco-tests``
-runs the tests below on the copy in about two minutes, and ``make eco-tests-fault`` shows each of them failing.
+A write of any value to DROPS clears both of its fields, and a write to MAX_PIVOT clears it. The register model
+of the testbench therefore sets the expected DROPS to 0 on a write that completes without ``apb_pslverr``. In the
+sign-off list, ``apb_reset`` checks that the write pattern's write to DROPS clears three counted words and that a
+write to MAX_PIVOT clears it, and ``backpressure`` ends with a clear of seven counted snapshot drops. The tests
+below check the clear in detail. ``make test-clear`` runs them, writing into ``build/tests/clear``, and ``make
+tests`` includes it. It takes about 90 s on six threads, builds included, of which ``clear_saturated`` takes
+about 9 s. The five runs are not in the sign-off list of ``design.json``, which already holds twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -508,35 +508,41 @@ unit testbenches. At the ports ``clear_meet`` shows only that a met drop is lost
 the old count, and every pivot of a solve takes 105 cycles, so the top-level in-flight check of MAX_PIVOT relies on
 that equality. A write abandoned by an APB reset is not run.
 
+Each of these tests is seen to fail on a planted fault. The faults are patches in ``tests/cases/clear_faults``, each
+marked ``deliberate test bug`` in its first line. ``make tests-fault`` copies the project into
+``build/tests/clear_faults`` once for each fault, applies the patch, and runs there every test that must catch it.
+It prints the first failing check of each, and it fails if a test passes on its fault or fails without a failing
+check, as after a build error or a crash. It takes about 6 minutes on six threads.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Planted fault (``eco/clear_statistics/faults``)
+   * - Planted fault
      - Tests that fail on it
-   * - RTL of release 1.0
-     - The five new runs, ``apb_reset``, ``backpressure``
-   * - A count at the clear's edge kept (clear, then count)
+   * - No clear in the RTL (``no_clear``)
+     - The five clear runs, ``apb_reset``, ``backpressure``
+   * - A count at the clear's edge kept, as if cleared first (``count_after_clear``)
      - Front end and eigensolver unit testbenches
-   * - The count wins over the clear
+   * - The count wins over the clear (``count_wins``)
      - Front end and eigensolver unit testbenches, ``clear_meet``
-   * - Counters cleared one edge late
+   * - Counters cleared one edge late (``clear_late``)
      - Front end and eigensolver unit testbenches
-   * - Register file sends the clears one edge late
+   * - Register file sends the clears one edge late (``clear_late_regs``)
      - Register file unit testbench
-   * - Clears decoded at EIG_INFO and MAP_COUNT
-     - Register file unit testbench and the five new runs
-   * - Clears also at unmapped aliases
+   * - Clears decoded at EIG_INFO and MAP_COUNT (``decode_neighbour``)
+     - Register file unit testbench and the five clear runs
+   * - Clears also at unmapped aliases (``decode_alias``)
      - Register file unit testbench, ``clear_drops``, ``clear_max_pivot``
-   * - MAX_PIVOT not cleared
+   * - MAX_PIVOT not cleared (``max_pivot_kept``)
      - Eigensolver unit testbench, ``clear_max_pivot``, ``clear_resets``
-   * - A pivot in flight measured from the clear
+   * - A pivot in flight measured from the clear (``pivot_from_clear``)
      - Eigensolver unit testbench, ``clear_max_pivot``
-   * - A saturated DROPS.SNAPSHOTS ignores the clear
+   * - A saturated DROPS.SNAPSHOTS ignores the clear (``saturated_kept``)
      - ``clear_saturated``
-   * - An APB reset alone clears both
+   * - An APB reset alone clears both (``apb_reset_clears``)
      - ``clear_resets``
-   * - The block model ignores a write to DROPS
+   * - The block model ignores a write to DROPS (``model_kept``)
      - ``model/check_statistics.py``
 
 Known misses

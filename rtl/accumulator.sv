@@ -25,6 +25,7 @@ module accumulator
 
   output logic                      busy,
   output logic                      evt_snap_cap,
+  input  logic                      clear_drops,
   output logic [15:0]               drop_snapshots
 );
 
@@ -71,7 +72,7 @@ module accumulator
   // product pipeline
   logic [3:0][35:0]             operand_real;
   logic [3:0][35:0]             operand_imag;
-  logic signed [26:0]           partial [2][8];
+  logic [1:0][7:0][26:0]        partial;
   logic signed [31:0]           term [4];
   logic                         restart_read;
   logic                         restart_data;
@@ -291,7 +292,9 @@ module accumulator
       // clears and would harvest the same bin again.
       found <= !harvest_last && (|qualified);
       evt_snap_cap <= snapshot_drop;
-      if (snapshot_drop && (drop_snapshots != 16'hffff)) begin
+      if (clear_drops) begin
+        drop_snapshots <= 16'd0;
+      end else if (snapshot_drop && (drop_snapshots != 16'hffff)) begin
         drop_snapshots <= drop_snapshots + 16'd1;
       end
     end
@@ -395,10 +398,10 @@ module accumulator
     for (int entry = 0; entry < 2; entry++) begin
       logic signed [36:0] real_sum;
       logic signed [36:0] imag_sum;
-      real_sum = ((37'(partial[entry][0]) + 37'(partial[entry][2])) <<< 9)
-               + 37'(partial[entry][1]) + 37'(partial[entry][3]) + TERM_HALF;
-      imag_sum = ((37'(partial[entry][4]) - 37'(partial[entry][6])) <<< 9)
-               + 37'(partial[entry][5]) - 37'(partial[entry][7]) + TERM_HALF;
+      real_sum = ((37'($signed(partial[entry][0])) + 37'($signed(partial[entry][2]))) <<< 9)
+               + 37'($signed(partial[entry][1])) + 37'($signed(partial[entry][3])) + TERM_HALF;
+      imag_sum = ((37'($signed(partial[entry][4])) - 37'($signed(partial[entry][6]))) <<< 9)
+               + 37'($signed(partial[entry][5])) - 37'($signed(partial[entry][7])) + TERM_HALF;
       term[2 * entry] <= 32'($signed(real_sum[TERM_SHIFT +: 23]));
       term[2 * entry + 1] <= 32'($signed(imag_sum[TERM_SHIFT +: 23]));
     end

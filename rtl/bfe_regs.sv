@@ -22,6 +22,8 @@ module bfe_regs (
   input  logic [7:0]          max_pivot,
   input  logic                imager_busy,
   input  logic                map_done,
+  output logic                clear_drops,
+  output logic                clear_max_pivot,
 
   output logic                cfg_hold,
   output logic [9:0]          cfg_snapshots,
@@ -97,6 +99,10 @@ module bfe_regs (
   assign write_enable = req && write && mapped;
   assign eig_capture = eig_done && !eig_done_last;
   assign idle = !(eig_busy || eig_done || imager_busy);
+
+  // statistics cleared by any write
+  assign clear_drops = write_enable && word == ADDR_DROPS;
+  assign clear_max_pivot = write_enable && word == ADDR_MAX_PIVOT;
 
   // control registers
   always_ff @(posedge clk) begin

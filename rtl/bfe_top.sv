@@ -81,6 +81,8 @@ module bfe_top #(
   logic [63:0] vec_rd_data;
   logic eig_release;
   logic [7:0] max_pivot;
+  logic clear_drops;
+  logic clear_max_pivot;
   logic eig_busy;
 
   logic map_valid;
@@ -156,6 +158,8 @@ module bfe_top #(
     .max_pivot       (max_pivot),
     .imager_busy     (imager_busy),
     .map_done        (map_done),
+    .clear_drops     (clear_drops),
+    .clear_max_pivot (clear_max_pivot),
     .cfg_hold        (cfg_hold),
     .cfg_snapshots   (cfg_snapshots),
     .cfg_sweeps      (cfg_sweeps),
@@ -193,6 +197,7 @@ module bfe_top #(
     .evt_tag15       (evt_tag15),
     .evt_short_burst (evt_short_burst),
     .evt_snap_cap    (evt_snap_cap),
+    .clear_drops     (clear_drops),
     .drop_words      (drop_words),
     .drop_snapshots  (drop_snapshots)
   );
@@ -226,6 +231,7 @@ module bfe_top #(
     .vec_rd_addr    (vec_rd_addr),
     .vec_rd_data    (vec_rd_data),
     .eig_release    (eig_release),
+    .clear_max_pivot (clear_max_pivot),
     .max_pivot      (max_pivot),
     .busy           (eig_busy)
   );

@@ -11,6 +11,7 @@ module eig_seq (
   output logic                 eig_done,
   output logic                 publish,
   output logic [16*28-1:0]     eig_values,
+  input  logic                 clear_max_pivot,
   output logic [7:0]           max_pivot,
   input  logic [1:0]           harvest_write,
   input  logic [1:0][6:0]      harvest_addr,
@@ -534,6 +535,11 @@ module eig_seq (
           state <= IDLE;
         end
       endcase
+
+      // A clear wins over a new maximum at the same edge.
+      if (clear_max_pivot) begin
+        max_pivot <= 8'd0;
+      end
     end
   end
 

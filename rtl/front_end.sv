@@ -27,6 +27,7 @@ module front_end
   output logic         evt_tag15,
   output logic         evt_short_burst,
   output logic         evt_snap_cap,
+  input  logic         clear_drops,
   output logic [15:0]  drop_words,
   output logic [15:0]  drop_snapshots
 );
@@ -49,6 +50,7 @@ module front_end
     .snap_release    (snap_release),
     .evt_tag15       (evt_tag15),
     .evt_short_burst (evt_short_burst),
+    .clear_drops     (clear_drops),
     .drop_words      (drop_words)
   );
 
@@ -72,6 +74,7 @@ module front_end
     .eig_idle       (eig_idle),
     .busy           (busy),
     .evt_snap_cap   (evt_snap_cap),
+    .clear_drops    (clear_drops),
     .drop_snapshots (drop_snapshots)
   );
 

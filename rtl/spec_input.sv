@@ -17,6 +17,7 @@ module spec_input
 
   output logic                      evt_tag15,
   output logic                      evt_short_burst,
+  input  logic                      clear_drops,
   output logic [15:0]               drop_words
 );
 
@@ -109,7 +110,12 @@ module spec_input
       end
       tag15_seen <= accept & invalid_tag;
       short_words <= (accept & ~same_bin) ? count : 4'd0;
-      drop_words <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
+      // A clear wins over a drop counted at the same edge.
+      if (clear_drops) begin
+        drop_words <= 16'd0;
+      end else begin
+        drop_words <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
+      end
     end
   end
 

@@ -48,11 +48,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has the ports but no chains"
 
-# product registers under other names
-[[retimed]]
-registers = ["u_front_end.u_accumulator.partial"]
-reason = "synthesis keeps these 432 registers one for one, in place and in polarity, but names the bits of the two-dimensional product array by element (partial[0][7][26]), while the RTL reader names them by bit across the row (partial[0][26]), so they have no partner by name; the equivalence check proves the netlist equal to the RTL"
-
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]

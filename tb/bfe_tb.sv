@@ -252,6 +252,18 @@ module bfe_tb;
   int expect_drop_words = 0;
   int expect_drop_snapshots = 0;
   logic [31:0] expect_events = '0;
+  int pivot_events_needed = 1;
+
+  // statistics clears
+  longint apb_setup_cycle = 0;
+  longint apb_end_cycle = 0;
+  longint last_word_edge = 0;
+  bit traffic_enable = 1'b0;
+  bit traffic_drops = 1'b0;
+  int traffic_rounds = 0;
+  longint word_drop_edges [$];
+  int word_drop_counts [$];
+  longint snapshot_drop_edges [$];
 
   // step server
   bit step_pending = 1'b0;
@@ -571,6 +583,18 @@ module bfe_tb;
     if (addr[11:2] == ADDR_CTRL[11:2] && data[0] && !shadow[ADDR_CTRL[11:2]][0]) begin
       hold_since = core_cycle;
     end
+
+    // clear the statistics and events that the write names
+    if (addr[11:2] == ADDR_DROPS[11:2]) begin
+      expect_drop_words = 0;
+      expect_drop_snapshots = 0;
+    end
+    if (addr[11:2] == ADDR_MAX_PIVOT[11:2]) begin
+      pivot_events_needed = eig_events + (eig_events == expect_count ? 1 : 2);
+    end
+    if (addr[11:2] == ADDR_EVENTS[11:2]) begin
+      expect_events &= ~data;
+    end
     mask = write_mask(addr);
     if (mask != 0) begin
       shadow[addr[11:2]] = data & mask;
@@ -635,6 +659,7 @@ module bfe_tb;
       apb_paddr = addr;
       apb_pwdata = wdata;
       apb_setup_time = $realtime;
+      apb_setup_cycle = core_cycle;
       @(posedge apb_clk or negedge apb_rst_n);
       response_latency = 1;
       if (apb_rst_n) begin
@@ -681,6 +706,7 @@ module bfe_tb;
       end
     end
     apb_end_time = $realtime;
+    apb_end_cycle = core_cycle;
 
     // follow HOLD for the spec_ready model, which an abandoned write leaves unknown
     if (ctrl_write) begin
@@ -758,11 +784,13 @@ module bfe_tb;
   localparam int SEND_BACKGROUND = 3;
   localparam int SEND_PARTIAL = 4;
   localparam int SEND_TAG15 = 5;
+  localparam int SEND_TRAFFIC = 6;
 
-  // Count accepted words at the port
+  // Count accepted words at the port, and keep the edge of the last one as the value core_cycle takes there
   always @(posedge core_clk) begin
     if (spec_valid && spec_ready === 1'b1) begin
       spec_accepted <= spec_accepted + 1;
+      last_word_edge <= core_cycle + 1;
     end
   end
 
@@ -1189,6 +1217,35 @@ module bfe_tb;
     end
   endtask
 
+  // Send snapshots to bin 2 until told to stop. While drops are enabled, each round first sends a word tagged
+  // 15, three words of bin 4 that the next snapshot cuts short and a snapshot for bin 6, which must be at the
+  // cap. A dropped word counts at the edge after the word that drops it, and a dropped snapshot within 200
+  // edges of its last word, so the rounds record those edges for the bounds of a clear.
+  task automatic send_traffic();
+    while (!spec_abort && traffic_enable) begin
+      if (traffic_drops) begin
+        spec_send(4'd15, made_word(32'h7A7A_0F0F, traffic_rounds, 0, 0));
+        word_drop_edges.push_back(core_cycle + 1);
+        word_drop_counts.push_back(1);
+        for (int word = 0; word < 3 && !spec_abort; word++) begin
+          spec_send(4'd4, made_word(32'h7A7A_0404, traffic_rounds, word, 0));
+        end
+        for (int mic = 0; mic < NUM_MICS && !spec_abort; mic++) begin
+          spec_send(4'd6, made_word(32'h7A7A_0606, traffic_rounds, mic, 0));
+          if (mic == 0) begin
+            word_drop_edges.push_back(core_cycle + 1);
+            word_drop_counts.push_back(3);
+          end
+        end
+        snapshot_drop_edges.push_back(core_cycle);
+      end
+      for (int mic = 0; mic < NUM_MICS && !spec_abort; mic++) begin
+        spec_send(4'd2, made_word(32'h7A7A_0202, traffic_rounds, mic, 0));
+      end
+      traffic_rounds++;
+    end
+  endtask
+
   // Serve spectrum commands one at a time
   initial begin
     forever begin
@@ -1204,6 +1261,7 @@ module bfe_tb;
             spec_send(4'd15, made_word(32'h0F0F_0000, word / 16, word % 16, 0));
           end
         end
+        SEND_TRAFFIC: send_traffic();
         SEND_PARTIAL: begin
           for (int word = 0; word < spec_args[2] && !spec_abort; word++) begin
             spec_send(4'(spec_args[0]), made_word(32'(spec_args[1]), 0, word, 1));
@@ -1284,6 +1342,7 @@ module bfe_tb;
     eig_events = expect_count;
     pixel_index = 0;
     maps_since_reset = 0;
+    pivot_events_needed = expect_count + 1;
   endfunction
 
   // Return the expected word of a pixel, or tell that none is known
@@ -1623,7 +1682,7 @@ module bfe_tb;
     reg_expect(ADDR_EVENTS, expect_events | (maps_since_reset > 0 ? 32'h10 : 32'h0), 32'hFFFF_FFFF, what);
     reg_expect(ADDR_EIG_INFO, last_eig_info, 32'hFFFF_FFFF, what);
     reg_read(ADDR_MAX_PIVOT, value);
-    if (eig_events > 0 && (value[7:0] == 0 || value[7:0] > PIVOT_LIMIT || value[31:8] != 0)) begin
+    if ((eig_events >= pivot_events_needed && value[7:0] == 0) || value[7:0] > PIVOT_LIMIT || value[31:8] != 0) begin
       fail($sformatf("%s: MAX_PIVOT reads %08h", what, value));
     end
     if (expect_idle) begin
@@ -2221,7 +2280,17 @@ module bfe_tb;
     reset_both();
     check_all_registers("registers after reset", 1'b1);
 
-    // fill every writable field, then check read-only and unmapped addresses
+    // give DROPS a count, which the write pattern below clears
+    spec_post(SEND_TAG15, 3, 0, 0, 0, 0);
+    spec_wait();
+    expect_drop_words += 3;
+    expect_events[EVENT_TAG15] = 1'b1;
+    repeat (4) begin
+      @(posedge core_clk);
+    end
+    reg_expect(ADDR_DROPS, 32'd3, 32'hFFFF_FFFF, "DROPS before the write pattern");
+
+    // fill every writable field, then check read-only, write-clear and unmapped addresses
     for (int index = 0; index < 64; index++) begin
       if (write_mask(12'(index * 4)) != 0 && index != (ADDR_CTRL >> 2)) begin
         reg_write(12'(index * 4), 32'hFFFF_FFFF);
@@ -2332,6 +2401,10 @@ module bfe_tb;
       @(posedge core_clk);
     end
     check_end_state("apb_reset", 1'b1);
+
+    // clear the length that the last bin left in MAX_PIVOT
+    reg_write(ADDR_MAX_PIVOT, 32'hFFFF_FFFF);
+    reg_expect(ADDR_MAX_PIVOT, 32'h0, 32'hFFFF_FFFF, "MAX_PIVOT after its clear");
   endtask
 
   // Reset each domain in test mode, where the logic takes its reset from the pin, and access it at once
@@ -2496,6 +2569,10 @@ module bfe_tb;
       @(posedge core_clk);
     end
     check_end_state("backpressure", 1'b1);
+
+    // clear the snapshots dropped at the cap from DROPS
+    reg_write(ADDR_DROPS, 32'h0);
+    reg_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after its clear");
   endtask
 
   // Drop snapshots at the cap until DROPS.SNAPSHOTS saturates, then image the capped bin
@@ -3000,6 +3077,538 @@ module bfe_tb;
                    pixels));
   endfunction
 
+  // Statistics clears
+
+  // Image one bench-made snapshot of a bin with HOLD cleared for it, then set HOLD again
+  task automatic image_made_bin(input int bin, input logic [31:0] key, input int relate);
+    send_made(bin, key, 0, 1, 0);
+    expect_map(bin, shadow_width(), shadow_height(), -1, -1, relate);
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_maps(expect_count, bin_cycles());
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    reg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  // Write every other register and the unmapped addresses that share the low bits of DROPS and MAX_PIVOT,
+  // leaving the configuration and the events as they are
+  task automatic write_other_addresses();
+    logic [11:0] addr;
+    logic [11:0] aliases [8];
+    aliases = '{12'h128, 12'h428, 12'h828, 12'hC28, 12'h130, 12'h430, 12'h830, 12'hC30};
+    for (int index = 0; index < 64; index++) begin
+      addr = 12'(index * 4);
+      if (addr == ADDR_DROPS || addr == ADDR_MAX_PIVOT) begin
+        continue;
+      end
+      if (addr == ADDR_EVENTS) begin
+        reg_write(addr, 32'h0);
+      end else if (write_mask(addr) != 0) begin
+        reg_write(addr, shadow[index]);
+      end else begin
+        reg_write(addr, 32'hFFFF_FFFF);
+      end
+    end
+    foreach (aliases[index]) begin
+      reg_write(aliases[index], 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // Start and stop the traffic of send_traffic
+  task automatic traffic_start();
+    traffic_enable = 1'b1;
+    traffic_drops = 1'b0;
+    spec_post(SEND_TRAFFIC, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic traffic_stop();
+    traffic_enable = 1'b0;
+    traffic_drops = 1'b0;
+    spec_wait();
+  endtask
+
+  // Pause the drops of the traffic until the last one has been counted
+  task automatic traffic_settle();
+    int start;
+    traffic_drops = 1'b0;
+    start = traffic_rounds;
+    while (traffic_rounds < start + 2) begin
+      @(posedge core_clk);
+    end
+    repeat (300) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Let the traffic drop words and snapshots for some rounds
+  task automatic traffic_drop_rounds(input int rounds);
+    int start;
+    traffic_drops = 1'b1;
+    start = traffic_rounds;
+    while (traffic_rounds < start + rounds) begin
+      @(posedge core_clk);
+    end
+    traffic_settle();
+  endtask
+
+  // Forget the recorded drops
+  function automatic void drops_forget();
+    word_drop_edges.delete();
+    word_drop_counts.delete();
+    snapshot_drop_edges.delete();
+  endfunction
+
+  // Count the recorded drops whose count can follow a clear at an edge after earliest and no later than latest.
+  // A drop counted at the clear's edge is lost, so a drop remains only if it is counted after the clear.
+  function automatic void drops_after_clear(input longint earliest, input longint latest, output int words_least,
+                                            output int words_most, output int snapshots_least,
+                                            output int snapshots_most);
+    words_least = 0;
+    words_most = 0;
+    snapshots_least = 0;
+    snapshots_most = 0;
+    foreach (word_drop_edges[index]) begin
+      if (word_drop_edges[index] > latest) words_least += word_drop_counts[index];
+      if (word_drop_edges[index] > earliest) words_most += word_drop_counts[index];
+    end
+    foreach (snapshot_drop_edges[index]) begin
+      if (snapshot_drop_edges[index] + 1 > latest) snapshots_least++;
+      if (snapshot_drop_edges[index] + 200 > earliest) snapshots_most++;
+    end
+  endfunction
+
+  // Sum the recorded drops
+  function automatic logic [31:0] drops_recorded();
+    int words;
+    words = 0;
+    foreach (word_drop_counts[index]) begin
+      words += word_drop_counts[index];
+    end
+    return {16'(snapshot_drop_edges.size()), 16'(words)};
+  endfunction
+
+  // Check a DROPS value against the bounds of a clear made by the last write
+  task automatic check_drops_bounds(input longint write_setup, input longint write_end, input string what);
+    logic [31:0] value;
+    int words_least;
+    int words_most;
+    int snapshots_least;
+    int snapshots_most;
+    drops_after_clear(write_setup + 1, write_end, words_least, words_most, snapshots_least, snapshots_most);
+    reg_read(ADDR_DROPS, value);
+    if (int'(value[15:0]) < words_least || int'(value[15:0]) > words_most
+        || int'(value[31:16]) < snapshots_least || int'(value[31:16]) > snapshots_most) begin
+      fail($sformatf("%s: DROPS reads %0d snapshots and %0d words, the clear between edges %0d and %0d leaves %0d to %0d and %0d to %0d",
+                     what, value[31:16], value[15:0], write_setup + 1, write_end, snapshots_least, snapshots_most,
+                     words_least, words_most));
+    end else begin
+      note($sformatf("%s: DROPS reads %0d snapshots and %0d words, within %0d to %0d and %0d to %0d", what,
+                     value[31:16], value[15:0], snapshots_least, snapshots_most, words_least, words_most));
+    end
+  endtask
+
+  // Clear DROPS while snapshots arrive, with drops paused around the clear and then going on through it
+  task automatic run_clear_drops();
+    logic [31:0] expected;
+    longint write_setup;
+    longint write_end;
+    watchdog_ns = run_limit(5.0e5);
+    reset_both();
+    reg_write(ADDR_SNAPSHOTS, 32'd1023);
+    send_made(6, 32'hC1EA_0606, 0, SNAP_CAP, 0);
+    note("bin 6 at the cap, HOLD set");
+    reg_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS before any drop");
+
+    // count the drops of ten rounds among snapshots of bin 2
+    traffic_start();
+    drops_forget();
+    traffic_drop_rounds(10);
+    expected = drops_recorded();
+    reg_expect(ADDR_DROPS, expected, 32'hFFFF_FFFF, "DROPS after ten rounds of drops");
+    reg_expect(ADDR_DROPS, expected, 32'hFFFF_FFFF, "DROPS read a second time");
+    reg_expect(ADDR_EVENTS, 32'h7, 32'h7, "events after the drops");
+    note($sformatf("DROPS counted %0d snapshots and %0d words and a second read left it", expected[31:16],
+                   expected[15:0]));
+
+    // check that writes elsewhere leave DROPS
+    write_other_addresses();
+    reg_expect(ADDR_DROPS, expected, 32'hFFFF_FFFF, "DROPS after writes to every other address");
+    note("writes to every other address left DROPS");
+
+    // clear with a write of 0 while drops are paused
+    reg_write(ADDR_DROPS, 32'h0);
+    reg_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after a write of 0");
+    reg_expect(ADDR_EVENTS, 32'h7, 32'h7, "events after the clear of DROPS");
+    note("a write of 0 cleared both fields and left the events");
+
+    // count again from 0
+    drops_forget();
+    traffic_drop_rounds(7);
+    expected = drops_recorded();
+    reg_expect(ADDR_DROPS, expected, 32'hFFFF_FFFF, "DROPS counted again after the clear");
+    note($sformatf("DROPS counted %0d snapshots and %0d words from 0", expected[31:16], expected[15:0]));
+
+    // clear through an address with bits 1:0 set
+    reg_write(ADDR_DROPS | 12'h3, 32'hFFFF_FFFF);
+    reg_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after a write to 0x02B");
+    note("a write to 0x02B cleared DROPS");
+
+    // clear while drops go on, at three points of a round
+    for (int trial = 0; trial < 3; trial++) begin
+      drops_forget();
+      traffic_drops = 1'b1;
+      while (word_drop_edges.size() < 2 * (2 + trial)) begin
+        @(posedge core_clk);
+      end
+      repeat (17 * trial + 5) begin
+        @(posedge core_clk);
+      end
+      reg_write(ADDR_DROPS, 32'h5A5A_0000 + 32'(trial));
+      write_setup = apb_setup_cycle;
+      write_end = apb_end_cycle;
+      repeat (400) begin
+        @(posedge core_clk);
+      end
+      traffic_settle();
+      check_drops_bounds(write_setup, write_end, $sformatf("clear %0d among drops", trial));
+    end
+    traffic_stop();
+  endtask
+
+  // Clear MAX_PIVOT while idle and among the pivots of a solve
+  task automatic run_clear_max_pivot();
+    logic [31:0] value;
+    logic [31:0] reference;
+    int first_map;
+    int zeros;
+    int lengths;
+    watchdog_ns = run_limit(3.0e5);
+    reset_both();
+    small_setup();
+    reg_write(ADDR_SNAPSHOTS, 32'd1);
+    reg_expect(ADDR_MAX_PIVOT, 32'h0, 32'hFFFF_FFFF, "MAX_PIVOT after reset");
+
+    // image one bin for the length of its pivots
+    first_map = expect_count;
+    image_made_bin(2, 32'hC1EA_0202, -1);
+    reg_read(ADDR_MAX_PIVOT, reference);
+    if (reference[7:0] == 0 || reference[7:0] > PIVOT_LIMIT || reference[31:8] != 0) begin
+      fail($sformatf("MAX_PIVOT reads %08h after a solve", reference));
+    end
+    reg_expect(ADDR_MAX_PIVOT, reference, 32'hFFFF_FFFF, "MAX_PIVOT read a second time");
+    note($sformatf("MAX_PIVOT reads %0d after the first solve and a second read left it", reference));
+
+    // check that writes elsewhere, including a clear of DROPS, leave MAX_PIVOT
+    spec_post(SEND_TAG15, 2, 0, 0, 0, 0);
+    spec_wait();
+    write_other_addresses();
+    reg_expect(ADDR_MAX_PIVOT, reference, 32'hFFFF_FFFF, "MAX_PIVOT after writes to every other address");
+    reg_expect(ADDR_DROPS, 32'd2, 32'hFFFF_FFFF, "DROPS after writes to every other address");
+    reg_write(ADDR_DROPS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after its clear");
+    reg_expect(ADDR_MAX_PIVOT, reference, 32'hFFFF_FFFF, "MAX_PIVOT after a clear of DROPS");
+    note("writes to every other address and a clear of DROPS left MAX_PIVOT");
+
+    // clear with a write of 0 through an address with bits 1:0 set, which leaves DROPS and the events
+    spec_post(SEND_TAG15, 2, 0, 0, 0, 0);
+    spec_wait();
+    reg_write(ADDR_MAX_PIVOT | 12'h3, 32'h0);
+    reg_expect(ADDR_MAX_PIVOT, 32'h0, 32'hFFFF_FFFF, "MAX_PIVOT after a write of 0 to 0x033");
+    reg_expect(ADDR_DROPS, 32'd2, 32'hFFFF_FFFF, "DROPS after a clear of MAX_PIVOT");
+    reg_expect(ADDR_EVENTS, 32'h11, 32'h1F, "events after the clears");
+    note("a write of 0 to 0x033 cleared MAX_PIVOT and left DROPS and the events");
+
+    // Solve the same snapshot again and clear MAX_PIVOT six times among its pivots, reading it back in a chain
+    // after each clear. Every pivot of a solve takes the same number of cycles, so each read must give 0, while
+    // no pivot has ended since the clear, or the full length of a pivot.
+    send_made(2, 32'hC1EA_0202, 0, 1, 0);
+    expect_map(2, shadow_width(), shadow_height(), -1, -1, first_map);
+    eig_watch_start();
+    reg_write(ADDR_CTRL, 32'h0);
+    repeat (2000) begin
+      @(posedge core_clk);
+    end
+    zeros = 0;
+    lengths = 0;
+    apb_reserved = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      repeat (37 * round + 11) begin
+        @(posedge core_clk);
+      end
+      apb_keep_select = 1'b1;
+      reg_write(ADDR_MAX_PIVOT, 32'(round));
+      for (int read = 0; read < 4; read++) begin
+        apb_keep_select = read < 3;
+        reg_read(ADDR_MAX_PIVOT, value);
+        if (value == 0) begin
+          zeros++;
+        end else if (value == reference) begin
+          lengths++;
+        end else begin
+          fail($sformatf("MAX_PIVOT reads %0d after a clear in the solve, its pivots take %0d", value, reference));
+        end
+      end
+    end
+    apb_keep_select = 1'b0;
+    apb_reserved = 1'b0;
+    note($sformatf("reads after the clears in the solve: %0d gave 0 and %0d gave %0d", zeros, lengths, reference));
+    if (zeros == 0 || lengths == 0) begin
+      fail("the reads after the clears did not show both 0 and a whole pivot");
+    end
+    wait_maps(expect_count, bin_cycles());
+    wait_eig_events(expect_count, 20000);
+    eig_watch_stop();
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_MAX_PIVOT, reference, 32'hFFFF_FFFF, "MAX_PIVOT after the solve with clears");
+    note("the solve with clears gave the same eigenvalues, map and MAX_PIVOT");
+  endtask
+
+  // Sweep a dropped word, then a dropped snapshot, across the edge at which a write clears DROPS
+  task automatic run_clear_meet();
+    logic [31:0] value;
+    longint offsets [$];
+    int values [$];
+    longint write_setup;
+    int field;
+    int other;
+    int lost;
+    int counted;
+    string drop_name;
+    string field_name;
+    string point_name;
+    watchdog_ns = run_limit(3.0e5);
+    reset_both();
+    send_made(6, 32'hC1EA_0606, 0, SNAP_CAP, 0);
+    note("bin 6 at the cap, HOLD set");
+    for (int kind = 0; kind < 2; kind++) begin
+      offsets.delete();
+      values.delete();
+      drop_name = "word";
+      field_name = "WORDS";
+      point_name = "word counted";
+      if (kind == 1) begin
+        drop_name = "snapshot";
+        field_name = "SNAPSHOTS";
+        point_name = "last word of the dropped snapshot taken";
+      end
+      for (int point = 0; point < 36; point++) begin
+
+        // raise the count by 3, so that a drop that beats the clear would read 4 or more
+        if (kind == 0) begin
+          spec_post(SEND_TAG15, 3, 0, 0, 0, 0);
+        end else begin
+          spec_post(SEND_MADE, 6, 32'h5E5E_0000, 4 * point, 3, 0);
+        end
+        spec_wait();
+        repeat (200) begin
+          @(posedge core_clk);
+        end
+
+        // write DROPS and start the drop a number of cycles after the same APB edge
+        @(posedge apb_clk);
+        fork
+          reg_write(ADDR_DROPS, 32'(point));
+          begin
+            repeat (point) begin
+              @(posedge core_clk);
+            end
+            if (kind == 0) begin
+              spec_post(SEND_TAG15, 1, 0, 0, 0, 0);
+            end else begin
+              spec_post(SEND_MADE, 6, 32'h5E5E_1111, point, 1, 0);
+            end
+            spec_wait();
+          end
+        join
+        write_setup = apb_setup_cycle;
+        repeat (250) begin
+          @(posedge core_clk);
+        end
+        reg_read(ADDR_DROPS, value);
+        field = kind == 0 ? int'(value[15:0]) : int'(value[31:16]);
+        other = kind == 0 ? int'(value[31:16]) : int'(value[15:0]);
+        offsets.push_back(last_word_edge + (kind == 0 ? 1 : 0) - write_setup);
+        values.push_back(field);
+        note($sformatf("%s %0d edges after the setup phase of the clear: DROPS reads %08h", point_name,
+                       offsets[point], value));
+        if (field > 1 || other != 0) begin
+          fail($sformatf("DROPS reads %08h after a clear that met a drop, only 0 or 1 in the %s field can remain",
+                         value, field_name));
+        end
+      end
+
+      // check that the outcome changes once, from lost to counted, as the drop moves later
+      for (int first = 0; first < offsets.size(); first++) begin
+        for (int second = 0; second < offsets.size(); second++) begin
+          if (offsets[first] < offsets[second] && values[first] > values[second]) begin
+            fail($sformatf("a drop at offset %0d remained but one at offset %0d did not", offsets[first],
+                           offsets[second]));
+          end
+        end
+      end
+      lost = 0;
+      counted = 0;
+      foreach (values[index]) begin
+        lost += int'(values[index] == 0);
+        counted += int'(values[index] == 1);
+      end
+      if (lost == 0 || counted == 0) begin
+        fail("the sweep did not cross the edge of the clear");
+      end
+      note($sformatf("%s sweep: drops up to the clear's edge were lost, later ones counted", drop_name));
+    end
+  endtask
+
+  // Check DROPS and MAX_PIVOT across each reset and an access in the first cycle after it
+  task automatic run_clear_resets();
+    logic [31:0] value;
+    logic [31:0] pivot;
+    bit slverr;
+    bit done;
+    int first_map;
+    longint write_setup;
+    longint write_end;
+    watchdog_ns = run_limit(3.0e5);
+    reset_both();
+    small_setup();
+    reg_write(ADDR_SNAPSHOTS, 32'd1);
+    first_map = expect_count;
+    image_made_bin(3, 32'hC1EA_0303, -1);
+    reg_read(ADDR_MAX_PIVOT, pivot);
+    if (pivot[7:0] == 0 || pivot[7:0] > PIVOT_LIMIT || pivot[31:8] != 0) begin
+      fail($sformatf("MAX_PIVOT reads %08h after a solve", pivot));
+    end
+    spec_post(SEND_TAG15, 5, 0, 0, 0, 0);
+    spec_wait();
+    reg_expect(ADDR_DROPS, 32'd5, 32'hFFFF_FFFF, "DROPS before the APB resets");
+
+    // read both in the first APB cycle after an APB reset alone
+    set_apb_reset(1'b0);
+    repeat (4) begin
+      @(posedge apb_clk);
+    end
+    set_apb_reset(1'b1);
+    apb_access(1'b0, ADDR_DROPS, '0, value, slverr, done);
+    if (!done || slverr || value !== 32'd5) begin
+      fail($sformatf("DROPS after an APB reset alone: done %0b PSLVERR %0b value %08h", done, slverr, value));
+    end
+    reg_expect(ADDR_MAX_PIVOT, pivot, 32'hFFFF_FFFF, "MAX_PIVOT after an APB reset alone");
+    note("an APB reset alone left DROPS and MAX_PIVOT");
+
+    // clear each in the first APB cycle after an APB reset alone
+    for (int target = 0; target < 2; target++) begin
+      set_apb_reset(1'b0);
+      repeat (3) begin
+        @(posedge apb_clk);
+      end
+      set_apb_reset(1'b1);
+      apb_access(1'b1, target == 0 ? ADDR_DROPS : ADDR_MAX_PIVOT, 32'hFFFF_FFFF, value, slverr, done);
+      if (!done || slverr) begin
+        fail($sformatf("clear in the first cycle after an APB reset: done %0b PSLVERR %0b", done, slverr));
+      end
+      reg_expect(ADDR_DROPS, target == 0 ? 32'h0 : 32'd2, 32'hFFFF_FFFF, "DROPS after a clear following an APB reset");
+      reg_expect(ADDR_MAX_PIVOT, target == 0 ? pivot : 32'h0, 32'hFFFF_FFFF,
+                 "MAX_PIVOT after a clear following an APB reset");
+      if (target == 0) begin
+        spec_post(SEND_TAG15, 2, 0, 0, 0, 0);
+        spec_wait();
+      end
+    end
+    note("a clear in the first APB cycle after an APB reset alone took effect");
+
+    // fill both again, then refuse clears while the core is in reset
+    image_made_bin(3, 32'hC1EA_0303, first_map);
+    reg_expect(ADDR_MAX_PIVOT, pivot, 32'hFFFF_FFFF, "MAX_PIVOT after the same bin again");
+    spec_post(SEND_TAG15, 4, 0, 0, 0, 0);
+    spec_wait();
+    reg_expect(ADDR_DROPS, 32'd6, 32'hFFFF_FFFF, "DROPS before the core reset");
+    set_core_reset(1'b0);
+    for (int target = 0; target < 2; target++) begin
+      apb_access(1'b1, target == 0 ? ADDR_DROPS : ADDR_MAX_PIVOT, 32'hFFFF_FFFF, value, slverr, done);
+      if (!done || !slverr) begin
+        fail($sformatf("clear during a core reset: done %0b PSLVERR %0b", done, slverr));
+      end
+    end
+    note("clears during the core reset answered PSLVERR");
+    set_core_reset(1'b1);
+    abandon_maps();
+    shadow_reset();
+    expect_drop_words = 0;
+    expect_drop_snapshots = 0;
+    expect_events = '0;
+    last_eig_info = '0;
+
+    // clear DROPS from the first APB cycle after the core reset while words tagged 15 arrive from the first cycle
+    drops_forget();
+    fork
+      begin
+        apb_access(1'b1, ADDR_DROPS, 32'hFFFF_FFFF, value, slverr, done);
+        write_setup = apb_setup_cycle;
+        write_end = apb_end_cycle;
+      end
+      begin
+        for (int word = 0; word < 12; word++) begin
+          spec_post(SEND_TAG15, 1, 0, 0, 0, 0);
+          spec_wait();
+          word_drop_edges.push_back(last_word_edge + 1);
+          word_drop_counts.push_back(1);
+        end
+      end
+    join
+    if (!done || slverr) begin
+      fail($sformatf("clear in the first cycle after the core reset: done %0b PSLVERR %0b", done, slverr));
+    end
+    repeat (20) begin
+      @(posedge core_clk);
+    end
+    check_drops_bounds(write_setup, write_end, "clear after the core reset among words tagged 15");
+    reg_expect(ADDR_MAX_PIVOT, 32'h0, 32'hFFFF_FFFF, "MAX_PIVOT after the core reset");
+
+    // clear MAX_PIVOT in the first APB cycle after another core reset
+    set_core_reset(1'b0);
+    repeat (5) begin
+      @(posedge core_clk);
+    end
+    set_core_reset(1'b1);
+    apb_access(1'b1, ADDR_MAX_PIVOT, 32'h0, value, slverr, done);
+    if (!done || slverr) begin
+      fail($sformatf("clear of MAX_PIVOT after the core reset: done %0b PSLVERR %0b", done, slverr));
+    end
+    reg_expect(ADDR_MAX_PIVOT, 32'h0, 32'hFFFF_FFFF, "MAX_PIVOT after its clear following a core reset");
+    note("clears in the first APB cycle after a core reset took effect");
+  endtask
+
+  // Clear DROPS with both fields saturated, count again from 0 and saturate again
+  task automatic run_clear_saturated();
+    watchdog_ns = run_limit(6.0e6);
+    reset_both();
+    send_made(6, 32'hC1EA_0606, 0, SNAP_CAP, 0);
+    note("bin 6 at the cap, HOLD set");
+    for (int round = 0; round < 2; round++) begin
+      spec_post(SEND_TAG15, 65600, 0, 0, 0, 0);
+      spec_wait();
+      send_made(6, 32'h5A7E_0000 + 32'(round), 0, 65540, 0);
+      repeat (100) begin
+        @(posedge core_clk);
+      end
+      reg_expect(ADDR_DROPS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, $sformatf("DROPS saturated in round %0d", round));
+      reg_expect(ADDR_EVENTS, 32'h5, 32'h7, "events with DROPS saturated");
+      note($sformatf("both fields of DROPS held at 0xFFFF after 65,600 words and 65,540 snapshots (round %0d)",
+                     round));
+      reg_write(ADDR_DROPS, round == 0 ? 32'h0 : 32'hFFFF_FFFF);
+      reg_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after a clear at saturation");
+      spec_post(SEND_TAG15, 3, 0, 0, 0, 0);
+      spec_wait();
+      send_made(6, 32'h5A7E_1000 + 32'(round), 0, 2, 0);
+      repeat (100) begin
+        @(posedge core_clk);
+      end
+      reg_expect(ADDR_DROPS, 32'h0002_0003, 32'hFFFF_FFFF, "DROPS counted from 0 after a clear at saturation");
+      note("a clear at saturation counted again from 0");
+    end
+  endtask
+
   // Start the selected test and end the run
   initial begin
     #0.01;
@@ -3007,7 +3616,8 @@ module bfe_tb;
     note($sformatf("core period %0.3f ns, APB period %0.3f ns", core_period, apb_period));
     if (!(test_name inside {"workload", "eig_compare", "angle_range", "snapshot_gaps", "framing", "apb_reset",
                             "backpressure", "config_mid_bin", "snapshot_limits", "bin_order", "apb_reset_alone",
-                            "half_amplitude", "drop_saturation"})) begin
+                            "half_amplitude", "drop_saturation", "clear_drops", "clear_max_pivot",
+                            "clear_meet", "clear_resets", "clear_saturated"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
@@ -3126,6 +3736,46 @@ module bfe_tb;
     wait (run_go == 1'b1);
     if (test_name == "drop_saturation") begin
       run_drop_saturation();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "clear_drops") begin
+      run_clear_drops();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "clear_max_pivot") begin
+      run_clear_max_pivot();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "clear_meet") begin
+      run_clear_meet();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "clear_resets") begin
+      run_clear_resets();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "clear_saturated") begin
+      run_clear_saturated();
       run_done = 1'b1;
     end
   end

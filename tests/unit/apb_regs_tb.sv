@@ -67,6 +67,8 @@ module apb_regs_tb;
   logic [7:0] max_pivot;
   logic imager_busy;
   logic map_done;
+  logic clear_drops;
+  logic clear_max_pivot;
   logic cfg_hold;
   logic [9:0] cfg_snapshots;
   logic [3:0] cfg_sweeps;
@@ -178,6 +180,8 @@ module apb_regs_tb;
     .max_pivot       (max_pivot),
     .imager_busy     (imager_busy),
     .map_done        (map_done_input),
+    .clear_drops     (clear_drops),
+    .clear_max_pivot (clear_max_pivot),
     .cfg_hold        (cfg_hold),
     .cfg_snapshots   (cfg_snapshots),
     .cfg_sweeps      (cfg_sweeps),
@@ -254,6 +258,45 @@ module apb_regs_tb;
     end
   end
 
+  // Count the clear pulses and note the edges of accesses, clears and HOLD changes. Each edge is numbered by
+  // the value that core_edges takes at it, and running counts the edges in a row at which the core logic is
+  // out of reset, that edge included.
+  longint core_edges = 0;
+  int running = 0;
+  int drops_pulses = 0;
+  int pivot_pulses = 0;
+  int drops_effective = 0;
+  int pivot_effective = 0;
+  longint request_edge = -1;
+  int request_running = -1;
+  longint drops_edge = -1;
+  longint pivot_edge = -1;
+  longint hold_edge = -1;
+  logic hold_last = 1'b1;
+
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+    running <= core_reset_n ? running + 1 : 0;
+    if (reg_req) begin
+      request_edge <= core_edges + 1;
+      request_running <= core_reset_n ? running + 1 : 0;
+    end
+    if (clear_drops) begin
+      drops_pulses <= drops_pulses + 1;
+      drops_effective <= drops_effective + int'(core_reset_n);
+      drops_edge <= core_edges + 1;
+    end
+    if (clear_max_pivot) begin
+      pivot_pulses <= pivot_pulses + 1;
+      pivot_effective <= pivot_effective + int'(core_reset_n);
+      pivot_edge <= core_edges + 1;
+    end
+    if (cfg_hold !== hold_last) begin
+      hold_edge <= core_edges;
+    end
+    hold_last <= cfg_hold;
+  end
+
   // watchdog
   initial begin
     #2_000_000_000;
@@ -324,19 +367,44 @@ module apb_regs_tb;
   end
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic expect_error);
+    int drops_before;
+    int pivot_before;
+    drops_before = drops_pulses;
+    pivot_before = pivot_pulses;
     apb_transfer(1'b1, address, data);
     check(result_error === expect_error,
           $sformatf("write 0x%03h: PSLVERR %b, expected %b", address, result_error, expect_error));
+    check_clears(1'b1, address, drops_before, pivot_before);
     note_latency();
   endtask
 
   task automatic apb_read(input logic [11:0] address, input logic [31:0] expected, input logic expect_error);
+    int drops_before;
+    int pivot_before;
+    drops_before = drops_pulses;
+    pivot_before = pivot_pulses;
     apb_transfer(1'b0, address, 32'h0);
     check(result_error === expect_error,
           $sformatf("read 0x%03h: PSLVERR %b, expected %b", address, result_error, expect_error));
     check(result_data === expected,
           $sformatf("read 0x%03h: 0x%08h, expected 0x%08h", address, result_data, expected));
+    check_clears(1'b0, address, drops_before, pivot_before);
     note_latency();
+  endtask
+
+  // check that an access gave one clear pulse if it wrote DROPS or MAX_PIVOT, and none otherwise
+  task automatic check_clears(input logic is_write, input logic [11:0] address, input int drops_before,
+                              input int pivot_before);
+    int drops_expected;
+    int pivot_expected;
+    drops_expected = int'(is_write && is_mapped(address) && address[7:2] == 6'h0A);
+    pivot_expected = int'(is_write && is_mapped(address) && address[7:2] == 6'h0C);
+    check(drops_pulses - drops_before == drops_expected,
+          $sformatf("%s 0x%03h: clear_drops high at %0d edges, expected %0d", is_write ? "write" : "read", address,
+                    drops_pulses - drops_before, drops_expected));
+    check(pivot_pulses - pivot_before == pivot_expected,
+          $sformatf("%s 0x%03h: clear_max_pivot high at %0d edges, expected %0d", is_write ? "write" : "read",
+                    address, pivot_pulses - pivot_before, pivot_expected));
   endtask
 
   task automatic note_latency();
@@ -747,6 +815,119 @@ module apb_regs_tb;
     apb_read(A_MAP_COUNT, 32'h0, 1'b0);
   endtask
 
+  // writes to DROPS and MAX_PIVOT clear them, at the edge of the access; other accesses clear nothing
+  task automatic test_clears();
+    logic [11:0] aliases [12];
+    int drops_start;
+    int pivot_start;
+    logic hold;
+    $display("[apb_regs] statistics clears");
+    drops_start = drops_pulses;
+    pivot_start = pivot_pulses;
+    for (int w = 0; w < 64; w++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      address = 12'(4 * w);
+      data = (w == 3) ? 32'h0 : $urandom();
+      apb_write(address, data, !is_mapped(address));
+      model[w] = (model[w] & ~write_mask(address)) | (data & write_mask(address));
+      apb_read(address, expected_read(address), !is_mapped(address));
+    end
+    aliases = '{12'h029, 12'h02A, 12'h02B, 12'h031, 12'h032, 12'h033, 12'h128, 12'h428, 12'h828, 12'hC28, 12'h430,
+                12'hC30};
+    foreach (aliases[n]) begin
+      apb_write(aliases[n], $urandom(), !is_mapped(aliases[n]));
+      apb_read(aliases[n], expected_read(aliases[n]), !is_mapped(aliases[n]));
+    end
+    check(drops_pulses - drops_start == 4 && pivot_pulses - pivot_start == 4,
+          $sformatf("%0d DROPS and %0d MAX_PIVOT clears for 4 writes each", drops_pulses - drops_start,
+                    pivot_pulses - pivot_start));
+    $display("[apb_regs]   %0d DROPS and %0d MAX_PIVOT clears from 128 reads and 76 writes", drops_pulses - drops_start,
+             pivot_pulses - pivot_start);
+    check_configuration();
+
+    // A clear takes effect at the edge at which the register file performs the write, as a write of HOLD does.
+    apb_write(A_DROPS, 32'h0, 1'b0);
+    check(drops_edge == request_edge, $sformatf("DROPS cleared at edge %0d, the write reached the register file at %0d",
+                                                drops_edge, request_edge));
+    apb_write(A_MAX_PIVOT, 32'h0, 1'b0);
+    check(pivot_edge == request_edge, $sformatf("MAX_PIVOT cleared at edge %0d, the write reached the register file at %0d",
+                                                pivot_edge, request_edge));
+    hold = !cfg_hold;
+    apb_write(A_CTRL, {31'h0, hold}, 1'b0);
+    model[1] = {31'h0, hold};
+    repeat (2) @(posedge core_clk);
+    check(hold_edge == request_edge, $sformatf("HOLD changed at edge %0d, the write reached the register file at %0d",
+                                               hold_edge, request_edge));
+    $display("[apb_regs]   clears and HOLD take effect at the edge of the access");
+  endtask
+
+  // writes of DROPS and MAX_PIVOT that reach the register file around the end of a core reset
+  task automatic test_clear_core_reset(input int count);
+    int in_reset;
+    int first_edge;
+    int later;
+    $display("[apb_regs] clears around the end of a core reset, %0d cases", count);
+    in_reset = 0;
+    first_edge = 0;
+    later = 0;
+    for (int n = 0; n < count; n++) begin
+      logic drops;
+      int effective_before;
+      int effective;
+      drops = n[0];
+      effective_before = drops ? drops_effective : pivot_effective;
+      core_rst_n = 1'b0;
+      repeat (4) @(posedge core_clk);
+      @(posedge apb_clk);
+      fork
+        begin
+          #(10_000 + n * 20_000 / count);
+          core_rst_n = 1'b1;
+        end
+        apb_transfer(1'b1, drops ? A_DROPS : A_MAX_PIVOT, $urandom());
+      join
+      repeat (4) @(posedge core_clk);
+      effective = (drops ? drops_effective : pivot_effective) - effective_before;
+      check(result_error === (request_running == 0),
+            $sformatf("clear reaching the register file at running edge %0d answered PSLVERR %b", request_running,
+                      result_error));
+      check(effective == int'(result_error === 1'b0),
+            $sformatf("clear with PSLVERR %b cleared at %0d edges with the core out of reset", result_error, effective));
+      if (request_running == 0) begin
+        in_reset++;
+      end else if (request_running == 1) begin
+        first_edge++;
+      end else begin
+        later++;
+      end
+      model_reset();
+    end
+    $display("[apb_regs]   clears in the reset: %0d, at the first edge after it: %0d, later: %0d", in_reset, first_edge,
+             later);
+    check(in_reset > 0 && first_edge > 0 && later > 0, "the sweep missed the reset, its first edge or later edges");
+  endtask
+
+  // a clear in the first APB cycle after an APB reset alone
+  task automatic test_clear_after_apb_reset(input int count);
+    $display("[apb_regs] clears in the first cycle after an APB reset, %0d cases", count);
+    for (int n = 0; n < count; n++) begin
+      int drops_before;
+      int pivot_before;
+      drops_before = drops_pulses;
+      pivot_before = pivot_pulses;
+      @(posedge apb_clk);
+      #3_000;
+      apb_rst_n = 1'b0;
+      idle_apb(3 + n % 3);
+      #($urandom_range(0, 9_999));
+      apb_rst_n = 1'b1;
+      check(drops_pulses == drops_before && pivot_pulses == pivot_before, "clear pulse during an APB reset");
+      apb_write(n[0] ? A_MAX_PIVOT : A_DROPS, $urandom(), 1'b0);
+      check(request_running > 1, "clear after an APB reset reached a core in reset");
+    end
+  endtask
+
   // random accesses at random clock phases
   task automatic test_random(input int count);
     $display("[apb_regs] %0d random accesses", count);
@@ -1084,12 +1265,15 @@ module apb_regs_tb;
       test_events();
       test_eigen_capture();
       test_status();
+      test_clears();
       test_map_count_wrap();
       test_random(cases * 4);
       core_reset_pulse(10);
       test_reset_values();
       test_core_reset_sweep(cases * 2);
       test_after_core_reset(cases / 2);
+      test_clear_core_reset(cases / 2);
+      test_clear_after_apb_reset(8);
       test_apb_reset(cases);
       test_both_resets(cases / 10);
       test_test_mode();

@@ -24,6 +24,7 @@ class Replay:
         self.words_checked = 0
         self.snapshots = 0
         self.resets = 0
+        self.clears = 0
         self.needed = 1
         self.gaps = {}
         self.figures = {}
@@ -60,6 +61,10 @@ class Replay:
                 self.queue.append(snapshot)
         elif kind == "T":
             self.take_snapshot(line_number, int(fields[1]))
+        elif kind == "X":
+            self.framer.drop_words = 0
+            self.model.drop_snapshots = 0
+            self.clears += 1
         elif kind == "H":
             self.start_harvest(line_number, int(fields[1]))
         elif kind == "D":
@@ -184,7 +189,7 @@ def main():
         replay.miss(0, "no snapshot followed a harvest")
 
     print(f"  {replay.snapshots} snapshots, {replay.harvests} harvests, {replay.words_checked} words compared, "
-          f"{replay.resets} resets")
+          f"{replay.resets} resets, {replay.clears} clears of the drop counters")
     if replay.gaps:
         shown = ", ".join(f"{gap}:{counts[0]}/{counts[1]}" for gap, counts in sorted(replay.gaps.items()))
         print(f"  gaps before a snapshot (after snapshot/after harvest): {shown}")

@@ -25,6 +25,7 @@ module eigensolver_tb;
   logic [7:0] vec_rd_addr;
   logic [63:0] vec_rd_data;
   logic eig_release;
+  logic clear_max_pivot;
   logic [7:0] max_pivot;
   logic busy;
   logic [3:0] cfg_sweeps;
@@ -56,6 +57,7 @@ module eigensolver_tb;
     .vec_rd_addr    (vec_rd_addr),
     .vec_rd_data    (vec_rd_data),
     .eig_release    (eig_release),
+    .clear_max_pivot (clear_max_pivot),
     .max_pivot      (max_pivot),
     .busy           (busy),
     .cfg_sweeps     (cfg_sweeps),
@@ -72,6 +74,47 @@ module eigensolver_tb;
   initial begin
     clk = 1'b0;
     forever #0.5 clk = !clk;
+  end
+
+  // MAX_PIVOT clears at edges counted from the one that takes harv_end
+  longint edge_count = 0;
+  longint harvest_end_edge = 0;
+  int harvest_ends = 0;
+  int trial_harvest = -1;
+  int clear_offsets [$];
+  logic [7:0] pivot_trace [512];
+  int pivot_least = 255;
+  int pivot_most = 0;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    if (harv_end) begin
+      harvest_end_edge <= edge_count + 1;
+      harvest_ends <= harvest_ends + 1;
+    end
+  end
+
+  // drive a clear for the next edge, and record MAX_PIVOT after each edge of the trial's window
+  always @(negedge clk) begin
+    clear_max_pivot = 1'b0;
+    if (harvest_ends == trial_harvest) begin
+      foreach (clear_offsets[index]) begin
+        if (edge_count + 1 - harvest_end_edge == longint'(clear_offsets[index])) begin
+          clear_max_pivot = 1'b1;
+        end
+      end
+      if (edge_count - harvest_end_edge < 512) begin
+        pivot_trace[edge_count - harvest_end_edge] = max_pivot;
+      end
+    end
+  end
+
+  // note the shortest and longest pivot inside the sequencer
+  always @(posedge clk) begin
+    if (rst_n && dut.u_seq.pivot_end) begin
+      if (int'(dut.u_seq.pivot_length) < pivot_least) pivot_least = int'(dut.u_seq.pivot_length);
+      if (int'(dut.u_seq.pivot_length) > pivot_most) pivot_most = int'(dut.u_seq.pivot_length);
+    end
   end
 
   logic [127:0] words [WORDS];
@@ -238,6 +281,124 @@ module eigensolver_tb;
     failures += case_failures;
   endtask
 
+  // Reset, harvest the loaded words and run the first two pivots, clearing MAX_PIVOT at an edge counted from
+  // the harvest's end (none for a negative offset)
+  task automatic pivot_trial(input int clear_at);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    clear_offsets.delete();
+    if (clear_at >= 0) begin
+      clear_offsets.push_back(clear_at);
+    end
+    for (int offset = 0; offset < 512; offset++) begin
+      pivot_trace[offset] = 'x;
+    end
+    trial_harvest = harvest_ends + 1;
+    harvest(5, 1'b0);
+    while (!(harvest_ends == trial_harvest && edge_count - harvest_end_edge >= 511)) begin
+      @(negedge clk);
+    end
+    trial_harvest = -1;
+    clear_offsets.delete();
+  endtask
+
+  // compare MAX_PIVOT over edges of the last trial with one value
+  function automatic int pivot_expect(input string what, input int first_edge, input int last_edge,
+                                      input logic [7:0] expected);
+    for (int offset = first_edge; offset <= last_edge; offset++) begin
+      if (pivot_trace[offset] !== expected) begin
+        $display("eigensolver_tb:   %s: MAX_PIVOT %0d after edge %0d, expected %0d", what, pivot_trace[offset], offset,
+                 expected);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // find the first edge after a given one at which MAX_PIVOT is not 0
+  function automatic int pivot_rise(input int after);
+    for (int offset = after + 1; offset < 512; offset++) begin
+      if (pivot_trace[offset] !== 8'd0) begin
+        return offset;
+      end
+    end
+    return 511;
+  endfunction
+
+  // MAX_PIVOT clears against the end of a pivot that would set a new maximum, and in the middle of a pivot
+  task automatic clear_trials();
+    int first_end;
+    int first_length;
+    int second_end;
+    int second_length;
+    int wrong;
+    $display("eigensolver_tb: MAX_PIVOT clears, edges counted from the end of the harvest");
+    $readmemh({vectors, "/words_0.hex"}, words);
+    cfg_sweeps = 4'd1;
+
+    // find the first pivot's end, at which MAX_PIVOT leaves 0
+    pivot_trial(-1);
+    first_end = pivot_rise(0);
+    first_length = int'(pivot_trace[first_end]);
+    wrong = pivot_expect("no clear", 0, first_end - 1, 8'd0);
+    $display("eigensolver_tb: no clear: the first pivot ends at edge %0d and MAX_PIVOT takes %0d", first_end,
+             first_length);
+
+    // clear one edge after it, so that the second pivot's end shows
+    pivot_trial(first_end + 1);
+    second_end = pivot_rise(first_end + 1);
+    second_length = int'(pivot_trace[second_end]);
+    wrong += pivot_expect("clear one edge after the pivot's end", first_end, first_end, 8'(first_length));
+    wrong += pivot_expect("clear one edge after the pivot's end", first_end + 1, second_end - 1, 8'd0);
+    $display("eigensolver_tb: clear at edge %0d: MAX_PIVOT %0d, then 0 until the second pivot ends at edge %0d with %0d",
+             first_end + 1, pivot_trace[first_end], second_end, second_length);
+
+    // clear at the same edge, where the new maximum is lost
+    pivot_trial(first_end);
+    wrong += pivot_expect("clear at the pivot's end", first_end, second_end - 1, 8'd0);
+    wrong += pivot_expect("clear at the pivot's end", second_end, second_end, 8'(second_length));
+    $display("eigensolver_tb: clear at edge %0d: MAX_PIVOT %0d after it and %0d after the second pivot", first_end,
+             pivot_trace[first_end], pivot_trace[second_end]);
+
+    // clear one edge before
+    pivot_trial(first_end - 1);
+    wrong += pivot_expect("clear one edge before the pivot's end", first_end - 1, first_end - 1, 8'd0);
+    wrong += pivot_expect("clear one edge before the pivot's end", first_end, first_end, 8'(first_length));
+    $display("eigensolver_tb: clear at edge %0d: MAX_PIVOT %0d after the pivot's end", first_end - 1,
+             pivot_trace[first_end]);
+
+    // clear in the middle of the first and of the second pivot, which must still count from its own start
+    pivot_trial(first_end - 50);
+    wrong += pivot_expect("clear in the first pivot", first_end - 50, first_end - 1, 8'd0);
+    wrong += pivot_expect("clear in the first pivot", first_end, first_end, 8'(first_length));
+    $display("eigensolver_tb: clear at edge %0d: MAX_PIVOT %0d after the first pivot", first_end - 50,
+             pivot_trace[first_end]);
+    pivot_trial(second_end - 50);
+    wrong += pivot_expect("clear in the second pivot", second_end - 51, second_end - 51, 8'(first_length));
+    wrong += pivot_expect("clear in the second pivot", second_end - 50, second_end - 1, 8'd0);
+    wrong += pivot_expect("clear in the second pivot", second_end, second_end, 8'(second_length));
+    $display("eigensolver_tb: clear at edge %0d: MAX_PIVOT %0d, then 0, then %0d after the second pivot",
+             second_end - 50, pivot_trace[second_end - 51], pivot_trace[second_end]);
+    if (first_length == 0 || second_length == 0 || second_end <= first_end) begin
+      wrong++;
+      $display("eigensolver_tb:   the trials found no two pivots");
+    end
+
+    // end the last trial's solve
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (wrong == 0) begin
+      $display("eigensolver_tb: MAX_PIVOT clears: PASS");
+    end else begin
+      $display("eigensolver_tb: MAX_PIVOT clears: FAIL, %0d mismatches", wrong);
+    end
+    failures += wrong;
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
       vectors = "build/eigen/vectors";
@@ -255,6 +416,7 @@ module eigensolver_tb;
     vec_rd_en = 1'b0;
     vec_rd_addr = '0;
     eig_release = 1'b0;
+    clear_max_pivot = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
@@ -266,6 +428,8 @@ module eigensolver_tb;
     for (int index = 0; index < int'(case_total[0]); index++) begin
       run_case(index, 1'b0);
     end
+    $display("eigensolver_tb: pivot lengths %0d to %0d cycles", pivot_least, pivot_most);
+    clear_trials();
 
     // reset in the middle of a solve, start the bin again in the first cycle after it
     $display("eigensolver_tb: reset during the solve of case 0");

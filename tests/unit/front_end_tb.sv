@@ -32,6 +32,7 @@ module front_end_tb;
   logic         evt_tag15;
   logic         evt_short_burst;
   logic         evt_snap_cap;
+  logic         clear_drops = 1'b0;
   logic [15:0]  drop_words;
   logic [15:0]  drop_snapshots;
 
@@ -57,6 +58,7 @@ module front_end_tb;
     .evt_tag15       (evt_tag15),
     .evt_short_burst (evt_short_burst),
     .evt_snap_cap    (evt_snap_cap),
+    .clear_drops     (clear_drops),
     .drop_words      (drop_words),
     .drop_snapshots  (drop_snapshots)
   );
@@ -243,6 +245,13 @@ module front_end_tb;
         snapshot_count++;
       end
 
+      // log a clear of the drop counters at the next edge
+      // It follows a snapshot dropped at that edge, which it clears, and comes before a word taken there, which
+      // counts one edge later.
+      if (clear_drops) begin
+        $display("X");
+      end
+
       // check the harvest start
       if (harv_start) begin
         if (harvesting) begin
@@ -391,6 +400,32 @@ module front_end_tb;
           latency_max = latency > latency_max ? latency : latency_max;
         end
       end
+    end
+  end
+
+  // drop counter clears at chosen edges, each numbered by the value that cycle takes at it
+  longint       clear_edges [$];
+  longint       trace_base = -1;
+  logic [15:0]  trace_words [128];
+  logic [15:0]  trace_snapshots [128];
+  logic         trace_cap [128];
+
+  always @(posedge clk) begin
+    #0.1;
+    clear_drops = 1'b0;
+    foreach (clear_edges[index]) begin
+      if (clear_edges[index] == cycle + 1) begin
+        clear_drops = 1'b1;
+      end
+    end
+  end
+
+  // record the counters after each edge of a window
+  always @(negedge clk) begin
+    if (trace_base >= 0 && cycle >= trace_base && cycle < trace_base + 128) begin
+      trace_words[cycle - trace_base] = drop_words;
+      trace_snapshots[cycle - trace_base] = drop_snapshots;
+      trace_cap[cycle - trace_base] = evt_snap_cap;
     end
   end
 
@@ -761,6 +796,206 @@ module front_end_tb;
     cfg_hold = 1'b0;
   endtask
 
+  // write an edge offset with its sign
+  function automatic string signed_text(input longint value);
+    return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  // offer one word so that it is taken at a planned edge ahead
+  task automatic word_at(input longint edge_number, input logic [3:0] bin, input logic [35:0] data);
+    while (cycle < edge_number - 1) begin
+      step();
+    end
+    spec_valid = 1'b1;
+    spec_bin = bin;
+    spec_data = data;
+    @(negedge clk);
+    if (!spec_ready) begin
+      bench_error($sformatf("spec_ready low for the word planned at edge %0d", edge_number));
+    end
+    step();
+    spec_valid = 1'b0;
+  endtask
+
+  // offer a snapshot with its words taken at 16 consecutive edges
+  task automatic snapshot_at(input longint first_edge, input logic [3:0] bin);
+    for (int mic = 0; mic < NUM_MICS; mic++) begin
+      word_at(first_edge + mic, bin, random_sample());
+    end
+  endtask
+
+  // compare one counter after the edges of a meeting with its expected values
+  // The counter takes added at count_edge and returns to 0 at clear_edge, which wins when the two meet.
+  task automatic check_meeting(input string what, input int which, input longint first_edge, input longint last_edge,
+                               input logic [15:0] start_value, input int added, input longint count_edge,
+                               input longint clear_edge);
+    logic [15:0] expected;
+    logic [15:0] seen;
+    string counter;
+    string shown;
+    string verdict;
+    int wrong;
+    counter = "drop_words";
+    if (which != 0) begin
+      counter = "drop_snapshots";
+    end
+    expected = start_value;
+    shown = "";
+    wrong = 0;
+    for (longint edge_number = first_edge; edge_number <= last_edge; edge_number++) begin
+      if (edge_number == clear_edge) begin
+        expected = 16'd0;
+      end else if (edge_number == count_edge) begin
+        expected = 32'(expected) + added > 32'hFFFF ? 16'hFFFF : expected + 16'(added);
+      end
+      seen = which == 0 ? trace_words[edge_number - trace_base] : trace_snapshots[edge_number - trace_base];
+      shown = {shown, $sformatf(" %0d", seen)};
+      if (seen !== expected) begin
+        wrong++;
+        bench_error($sformatf("%s: %s reads %0d after edge %s of the count, expected %0d", what, counter, seen,
+                              signed_text(edge_number - count_edge), expected));
+      end
+    end
+    verdict = "as specified";
+    if (wrong != 0) begin
+      verdict = "WRONG";
+    end
+    $display("CLEAR %s: %s after edges %s to %s of the count:%s, %s", what, counter, signed_text(first_edge - count_edge),
+             signed_text(last_edge - count_edge), shown, verdict);
+  endtask
+
+  // Meet a clear with the words that a word tagged 15 (burst_words 0) or the cut of a burst of bin 9 drops.
+  // They count at the edge after the word that drops them, and the clear comes offset edges from there.
+  task automatic meet_word_drop(input int burst_words, input int offset);
+    longint transfer;
+    longint count_edge;
+    logic [15:0] start_value;
+    string what;
+    send_word(4'(NUM_BINS), random_sample(), 0);
+    send_word(4'(NUM_BINS), random_sample(), 0);
+    for (int word = 0; word < burst_words; word++) begin
+      send_word(4'd9, random_sample(), 0);
+    end
+    repeat (3) step();
+    start_value = drop_words;
+    transfer = cycle + 4;
+    count_edge = transfer + 1;
+    clear_edges.push_back(count_edge + offset);
+    trace_base = transfer - 2;
+    word_at(transfer, burst_words == 0 ? 4'(NUM_BINS) : 4'd10, random_sample());
+    repeat (6) step();
+    what = $sformatf("tag-15 word, clear at %s", signed_text(offset));
+    if (burst_words != 0) begin
+      what = $sformatf("burst of %0d cut short, clear at %s", burst_words, signed_text(offset));
+    end
+    check_meeting(what, 0, count_edge - 2, count_edge + 3, start_value, burst_words == 0 ? 1 : burst_words, count_edge,
+                  count_edge + offset);
+    clear_edges.delete();
+    trace_base = -1;
+
+    // complete the burst that the word of bin 10 opened
+    if (burst_words != 0) begin
+      for (int mic = 1; mic < NUM_MICS; mic++) begin
+        send_word(4'd10, random_sample(), 0);
+      end
+    end
+    wait_quiet(20);
+  endtask
+
+  // Send a snapshot of bin 5, which is at the cap, alone or behind a snapshot of bin 7 that the accumulator
+  // adds first. With delay below 0 it measures the edge of the drop from the port, where evt_snap_cap rises,
+  // and returns it as edges after the last word. Otherwise it meets a clear offset edges from that drop.
+  task automatic meet_snapshot_drop(input bit behind, input int offset, inout int delay);
+    longint first;
+    longint last;
+    longint drop_edge;
+    logic [15:0] start_value;
+    string what;
+    if (delay >= 0) begin
+      send_snapshot(4'd5, 0, 0);
+      send_snapshot(4'd5, 0, 0);
+    end
+    wait_quiet(20);
+    repeat (2) step();
+    start_value = drop_snapshots;
+    first = cycle + 3;
+    last = first + (behind ? 31 : 15);
+    if (delay >= 0) begin
+      drop_edge = last + delay;
+      clear_edges.push_back(drop_edge + offset);
+      trace_base = drop_edge - 8;
+    end else begin
+      trace_base = last;
+    end
+    if (behind) begin
+      snapshot_at(first, 4'd7);
+    end
+    snapshot_at(first + (behind ? 16 : 0), 4'd5);
+    while (cycle < trace_base + 127) begin
+      step();
+    end
+    what = "snapshot dropped";
+    if (behind) begin
+      what = "snapshot dropped behind another";
+    end
+
+    // find the drop from evt_snap_cap
+    if (delay < 0) begin
+      for (int index = 1; index < 128 && delay < 0; index++) begin
+        if (trace_cap[index] && !trace_cap[index - 1]) begin
+          delay = index;
+        end
+      end
+      if (delay < 0) begin
+        bench_error("no snapshot dropped at the cap");
+      end else if (trace_snapshots[delay] !== trace_snapshots[delay - 1] + 16'd1) begin
+        bench_error("drop_snapshots did not count at the edge at which evt_snap_cap rose");
+      end
+      $display("CLEAR %s at edge +%0d after its last word", what, delay);
+    end else begin
+      if (!trace_cap[drop_edge - trace_base] || trace_cap[drop_edge - 1 - trace_base]) begin
+        bench_error($sformatf("evt_snap_cap did not rise %0d edges after the last word", delay));
+      end
+      check_meeting($sformatf("%s, clear at %s", what, signed_text(offset)), 1, drop_edge - 3, drop_edge + 3,
+                    start_value, 1, drop_edge, drop_edge + offset);
+    end
+    clear_edges.delete();
+    trace_base = -1;
+  endtask
+
+  // clears of the drop counters against drops at the same edge and one edge either side
+  task automatic run_clear();
+    int delay;
+    int behind_delay;
+    set_snapshots(SNAP_CAP);
+    eig_mode = EIG_OFF;
+
+    // dropped words
+    for (int offset = -1; offset <= 1; offset++) begin
+      meet_word_drop(0, offset);
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      meet_word_drop(5, offset);
+    end
+
+    // fill bin 5 to the cap, find the edges of its drops, alone and behind a snapshot that is added
+    for (int snapshot = 0; snapshot < SNAP_CAP; snapshot++) begin
+      send_snapshot(4'd5, 0, 0);
+    end
+    delay = -1;
+    meet_snapshot_drop(1'b0, 0, delay);
+    behind_delay = -1;
+    meet_snapshot_drop(1'b1, 0, behind_delay);
+
+    // dropped snapshots
+    for (int offset = -1; offset <= 1; offset++) begin
+      meet_snapshot_drop(1'b0, offset, delay);
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      meet_snapshot_drop(1'b1, offset, behind_delay);
+    end
+    wait_quiet(20);
+  endtask
   // run the test
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -783,6 +1018,7 @@ module front_end_tb;
       "saturate": run_saturate();
       "reset": run_reset();
       "hold": run_hold();
+      "clear": run_clear();
       default: bench_error({"unknown test ", test_name});
     endcase
 

@@ -6,7 +6,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${FRONT_BUILD:-$root/build/front}
 mode=${1:-all}
 python=${PYTHON:-python3}
-tests=("stream 11" "framing 12" "cap 13" "saturate 16" "reset 14" "hold 15")
+tests=("stream 11" "framing 12" "cap 13" "saturate 16" "reset 14" "hold 15" "clear 17")
+
+# FRONT_TESTS picks some of them, as names and seeds ("clear 17")
+if [ -n "${FRONT_TESTS:-}" ]; then
+  tests=("$FRONT_TESTS")
+fi
 failures=0
 
 mkdir -p "$out/logs"
@@ -90,7 +95,7 @@ run_simulator() {
 
 # compare the two simulators' logs, which only a race in the bench or an unknown value would part
 compare_logs() {
-  local pattern='^(TEST|[RCWTHDE]|COUNTERS|BUSY|GAP|FIGURE|END) '
+  local pattern='^(TEST|[RCWTHDEX]|CLEAR|COUNTERS|BUSY|GAP|FIGURE|END) '
   for entry in "${tests[@]}"; do
     read -r name seed <<< "$entry"
     if cmp -s <(grep -E "$pattern" "$out/logs/verilator_$name.log") \
