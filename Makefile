@@ -148,7 +148,8 @@ signoff: $(FINAL_GDS) handoff-views
 
 # Run the release sign-off once on a layout and views rebuilt from the sources, then the own
 # checks, the checks of the views against the layout and the IR report, and fail when any fails
-RELEASE_CHECKS := check-own check-liberty check-liberty-fault check-abstract check-abstract-fault handoff
+RELEASE_CHECKS := check-own check-liberty check-liberty-fault check-abstract check-abstract-fault \
+  check-abstract-reference check-abstract-reference-fault check-spares handoff
 
 release: $(FINAL_GDS) handoff-views
 	@status=0; \
@@ -158,7 +159,7 @@ release: $(FINAL_GDS) handoff-views
 	  $(MAKE) --no-print-directory $$target 2>&1 | tee -a build/release_checks.log || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "release: FAIL$${failed:+, checks failed:$$failed}"; exit 1; fi; \
-	echo "release: sign-off, own checks, view checks and IR report passed"
+	echo "release: sign-off, own checks, view checks, spare check and IR report passed"
 
 # floorplan and scan targets
 check-floorplan: $(PLACED_ODB)
@@ -201,5 +202,4 @@ include flow/handoff.mk
 include flow/abstract_check.mk
 include flow/handoff_checks.mk
 include tests/tests.mk
-include eco/clear_statistics/eco.mk
 include signoff/spares.mk

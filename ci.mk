@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-equiv ci-early ci-eco-bench ci-signoff
+.PHONY: ci ci-model ci-bench ci-equiv ci-early ci-signoff
 
 # reference model checks
 ci-model:
@@ -22,14 +22,10 @@ ci-equiv: $(PLACED_ODB)
 ci-early: $(PLACED_ODB)
 	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
 
-# release 1.1: the same checks on the patched RTL
-ci-eco-bench: eco-source
-	$(SIGNOFF_CMD) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-eco-bench
+# Run the mutants beside the planted faults of the statistics clear, with each one's output kept
+# together, because the two take most of CI's time and each uses about half of the cores
+ci-signoff:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench tests-fault
 
-# Run both releases' checks side by side, each with its output kept together, because the mutant
-# runs take most of CI's time and each uses about half of the cores
-ci-signoff: eco-source
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench ci-eco-bench
-
-ci: ci-model ci-signoff tests eco-tests place ci-equiv ci-early check-floorplan check-floorplan-fault
+ci: ci-model ci-signoff tests place ci-equiv ci-early check-floorplan check-floorplan-fault
 	@echo "CI: every step passed"

@@ -8,8 +8,8 @@ registers on an APB port with a clock of its own. This document gives everything
 registers, so that you can verify the block from them. How a map word is computed from the snapshots is defined in
 the block specification and by the reference model.
 
-This document describes release 1.1. What release 1.1 adds is marked "(release 1.1)". In release 1.0, DROPS
-and MAX_PIVOT are read-only and a write to them is ignored.
+This document describes releases 1.1 and 2.0, which have the same interface. What release 1.1 added to release
+1.0 is marked "(release 1.1)". In release 1.0, DROPS and MAX_PIVOT are read-only and a write to them is ignored.
 
 The top module is ``bfe_top`` with one parameter, ``LANES`` (number of projection lanes, 2 by default, 2 to 4
 accepted). ``LANES`` changes only the imaging rate.

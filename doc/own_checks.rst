@@ -2,8 +2,9 @@ Own checks
 ==========
 
 The sign-off command judges function, timing, layout and power, but it does not trace the scan chains, simulate
-the block from an unknown state, count cells by threshold flavour or scale the IR drop to the hand-off load. Four
-short scripts of the project cover these targets, and two more check the hand-off views against the layout. Each prints its progress as it runs and exits non-zero on a
+the block from an unknown state, count cells by threshold flavour, scale the IR drop to the hand-off load, measure
+the memory clocks' lead or judge the spare cells. Six short scripts of the project cover these targets, and two
+more check the hand-off views against the layout. Each prints its progress as it runs and exits non-zero on a
 miss, and also when it cannot run (a missing netlist, report or tool, a crash or a time-out). Each is also seen to
 fail on a bad input, and those demonstrations are kept as make targets that pass only when the check fails for the
 expected reason.
@@ -14,12 +15,6 @@ Running the checks
 Run the checks from the repository root through make. ``make check-own`` runs every check and every fault
 demonstration, goes on past a failure, and lists the targets that failed at the end. Outputs and logs go to
 ``build/checks``. Builds and simulations use four threads.
-
-For release 1.1, ``make eco-check-own`` runs the same targets inside the patched copy of the project, so that the
-four-state reset run reads the patched RTL and its synthesis, with the ECO's final netlist as the layout netlist,
-release 1.0's scan chain report (the ECO adds no flop) and the ECO's sign-off report. Its outputs go to
-``build/eco/clear_statistics/checks``. ``make eco-check-views`` runs the view checks on release 1.1's views and
-layout and compares its abstract with release 1.0's.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,9 @@ Release 1.1 of Pomfret-BFE is commit ``88fdda8``. It adds one function to releas
 to DROPS clears both of its fields, and a write to MAX_PIVOT clears it (doc/interface.rst marks what belongs to
 release 1.1). The change is an ECO on release 1.0's final database, with the RTL, testbench and model changes as
 patches in ``eco/clear_statistics`` that ``make`` applies to a copy, so release 1.0 still rebuilds from the same
-commit.
+commit. Release 2.0 carries the change in its sources, and the mainline after ``88fdda8`` no longer holds the
+patches, the ECO scripts, their sign-off configuration or the picture script; rebuild release 1.1 on ``88fdda8``
+itself.
 
 ``make eco-release`` on a fresh clone of that commit, with an empty build folder, rebuilt release 1.0 from the
 RTL, synthesized the patched RTL, ran the ECO scripts, wrote release 1.1's views, and ran ``signoff run
@@ -69,7 +71,7 @@ Throughput (27.1 images/s), the pivot (105 cycles) and the die (33,203 um2) are 
 
 The small views are committed in ``handoff/release_1.1`` and were held equal to the rebuilt ones by the release
 run's ``rebuilt`` check. ``handoff/release_1.1/ir_drop.txt`` gives the drop of the release run at 1x and 1.25x. The large views are build outputs of ``make eco-handoff`` in
-``build/eco/clear_statistics/handoff``.
+``build/eco/clear_statistics/handoff`` on ``88fdda8``.
 
 .. list-table::
    :header-rows: 1

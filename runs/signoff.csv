@@ -18,22 +18,3 @@ bfe,setup_slack_ns,0.048415
 bfe,synth_cells,71028
 bfe,timed_endpoints,49313
 bfe,wire_length_um,392802
-bfe-clear-statistics,bench_cycles,155919
-bfe-clear-statistics,bench_pivot_cycles,105
-bfe-clear-statistics,bench_pixel_bin_cycles,128.005
-bfe-clear-statistics,bench_workload_end_ns,69257
-bfe-clear-statistics,bench_workload_start_ns,53000
-bfe-clear-statistics,cell_area_um2,10173.2
-bfe-clear-statistics,core_area_um2,31614.6
-bfe-clear-statistics,die_area_um2,33202.8
-bfe-clear-statistics,excepted_endpoints,332
-bfe-clear-statistics,exceptions,14
-bfe-clear-statistics,hold_slack_ns,0.012634
-bfe-clear-statistics,images_per_s,27.1257
-bfe-clear-statistics,max_delays_ns,1
-bfe-clear-statistics,period_ns,1
-bfe-clear-statistics,power_mw,55.5849
-bfe-clear-statistics,setup_slack_ns,0.048415
-bfe-clear-statistics,synth_cells,70787
-bfe-clear-statistics,timed_endpoints,49313
-bfe-clear-statistics,wire_length_um,393060

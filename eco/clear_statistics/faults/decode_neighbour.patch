@@ -1,15 +1,0 @@
-deliberate test bug: the clears decode EIG_INFO and MAP_COUNT instead of DROPS and MAX_PIVOT
-diff -ruN a/rtl/bfe_regs.sv b/rtl/bfe_regs.sv
---- a/rtl/bfe_regs.sv
-+++ b/rtl/bfe_regs.sv
-@@ -101,8 +101,8 @@
-   assign idle = !(eig_busy || eig_done || imager_busy);
- 
-   // statistics cleared by any write
--  assign clear_drops = write_enable && word == ADDR_DROPS;
--  assign clear_max_pivot = write_enable && word == ADDR_MAX_PIVOT;
-+  assign clear_drops = write_enable && word == ADDR_EIG_INFO;
-+  assign clear_max_pivot = write_enable && word == ADDR_MAP_COUNT;
- 
-   // control registers
-   always_ff @(posedge clk) begin
