@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and reported on
 with a failing case. The table keeps the result, with the fix now in the specification or the reason for none,
 and the testbench run or model check that covers each finding. Testbench runs are named by their ``+test=``
 value, and cases by their folder in ``tests/cases``. Rows E1 to E6 work through, in the same way, the cases where the
-change of release 1.1 (a write clears DROPS and MAX_PIVOT) meets other requests, and the timing of its strobe.
+change of release 1.1 (a write clears DROPS and MAX_PIVOT) meets other requests, and the timing of its strobe. Rows
+S1 to S9 list the hazards of release 2.0's base respin (a fixed outline and pins, and spare cells), each with the
+check or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +213,11 @@ Each is kept in the same form, with the run or test that covers it.
        and by bit across the row by the check's RTL reader, so the check pairs them by a random draw; seeds 1 and 3
        fail, seed 2 and the default pass.
      - medium
-     - The netlist is equal (proved). The ``partial`` registers are listed under ``[[retimed]]`` with that reason.
-       A packed array in the RTL would give both readers the same names and waits for the next RTL change.
-     - ``signoff run --only rtl`` with seeds 1 and 3 (``runs/closure.rst``), and every whole run.
+     - The netlist is equal (proved). Releases 1.0 and 1.1 list the ``partial`` registers under ``[[retimed]]``
+       with that reason. Release 2.0 declares them as a packed array, so both readers give them the same names and
+       the entry is gone.
+     - ``signoff run --only rtl`` with seeds 1 and 3 (``runs/closure.rst``), and every whole run of release 2.0
+       without the entry.
    * - D4
      - Accumulator bank 0 and lane memory 1's write clock ended 25 ps late and 59.5 ps early against the
        registers, outside the planned window of 0 to 30 ps, in the first full pass.
@@ -305,3 +309,69 @@ Each is kept in the same form, with the run or test that covers it.
        new gates keep +126.9 ps and +45.7 ps.
      - ``reports/7_eco_strobes.rpt`` of the ECO's layout, and the slack check of the ECO's sign-off in both modes
        at SS, TT and FF (``runs/eco_clear_statistics.rst``).
+   * - S1
+     - Release 2.0: the floorplan sized the core from the synthesized cell area. Release 2.0's netlist has more
+       cell area than release 1.0's row count holds, so the core would grow by one row, the die would reach about
+       33,319 um2, over the die-area goal, and the abstract that the SoC top has wired would change.
+     - high
+     - The die and core are fixed at release 1.1's values. The floorplan reports the utilization that the netlist
+       gives and stops outside 52 +- 2%.
+     - ``make check-abstract-reference`` (the abstract equals release 1.1's below the title line) and its fault
+       target, and the die-area goal of the sign-off's design check.
+   * - S2
+     - Release 2.0: the pins were placed a second time after the first placement, next to their logic, so a new
+       netlist moved them.
+     - high
+     - Every signal pin is placed fixed at its shape in release 1.1's abstract, with no second placement, and
+       the scan chains are stitched to those pins.
+     - ``make check-abstract-reference`` and its fault target (one pin moved by 1 um), and ``check-floorplan``.
+   * - S3
+     - Release 2.0: timing repair, hold repair in the post-route ECO stage, or the clock tree's repair resizes,
+       buffers or removes a spare cell that was put in by hand.
+     - high
+     - The gates, ties and tie nets are placed fixed and set dont_touch once wired, and the flops once the tree
+       is built.
+     - The per-type count and the placement record of ``make check-spares``, and
+       ``check-spares-fault-removed``.
+   * - S4
+     - Release 2.0: a spare flop's QN is unloaded in function, so a cleanup step or the router's repair could
+       take its chain pins for unloaded outputs, or a stitch could leave it off the chain and break full scan.
+     - medium
+     - The chains are stitched after the spare groups are placed, so every spare flop's SI, SE and QN are on a
+       chain of its own clock. The chain nets stay free for hold repair in shift mode.
+     - The flop rule of ``make check-spares`` (SI, SE and QN on a chain of its own domain only), and
+       ``check-scan`` (every chain shifts at its length).
+   * - S5
+     - Release 2.0: a fix in the APB bridge needs a register on ``apb_clk``, and a ``core_clk`` spare would
+       need a crossing, a new chain order and a clock change.
+     - medium
+     - The bridge's group holds three ``apb_clk`` spare flops on chain 15, the ``apb_clk`` chain.
+     - The per-clock flop count of ``make check-spares``, and the crossings check of the sign-off.
+   * - S6
+     - Release 2.0: a spare flop has no reset, so it powers up unknown, and in shift mode its content passes
+       into the next flop of its chain.
+     - low
+     - The flop's D is tied low, so it holds 0 from the first functional clock edge. Its QN drives only the next
+       scan input, which the functional logic never reads, and a scan pattern loads it like any chain flop.
+     - ``check-reset-x`` (no control output unknown after both resets, on the synthesized netlist and the RTL),
+       ``check-scan``, and the sign-off's rtl and equiv checks on the final netlist.
+   * - S7
+     - Release 2.0: an unused spare gate with a floating input would draw crowbar current and could switch at
+       random.
+     - medium
+     - Every input of a spare gate is tied through the group's TIEHI or TIELO cell.
+     - ``make check-spares`` (every input tied, every output unloaded) and ``check-spares-fault-floating``.
+   * - S8
+     - Release 2.0: on release 2.0's netlist the accumulator banks, whose clock pins lie near the north edge,
+       lagged the registers by up to 11 ps at FF, because every tap of the tree within their reach was late.
+     - medium
+     - The tap search judges both corners, and a late group of memory clock stages moves to a relay buffer one
+       level up the tree (the specification, Clocks and resets).
+     - ``make check-clock-leads`` on the ECO stage's report, and its fault target on release 1.0's report.
+   * - S9
+     - Release 2.0: the spare cells lie in the rows beside the function, so they raise the local density and
+       could push a function cell more than 25 um away from any group where a grid point falls on a macro.
+     - low
+     - A 7 x 5 grid leaves at most about 19 um from a grid point. A group that falls on a macro moves to the
+       nearest rows with room.
+     - The largest-distance item of ``make check-spares``.
