@@ -99,3 +99,12 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - 0
      - 0
      - die 33,203 um2, 51 cells added
+   * - ``release_2_0.rst``, release 2.0
+     - ``989d2ef``, clean checkout
+     - release sign-off, PASS
+     - +45.9 ps
+     - 0
+     - +11.7 ps
+     - 0 (14 edges above the adjusted capacity)
+     - 0
+     - die 33,203 um2, 1,036 spare cells
