@@ -9,12 +9,25 @@ targets check that every view is present and not empty. The small views are also
 the sign-off run holds them equal to the ones just built. The release notes (doc/release.rst) give the checksums
 of the layout, the netlist and the parasitics.
 
-Release 1.1 adds one register function (a write clears DROPS and MAX_PIVOT, doc/interface.rst) and changes
-nothing at the block's edge: its abstract equals release 1.0's below the first line, and its ports, pins, bumps
-and clock trees are release 1.0's. ``make eco-handoff`` writes its views into ``build/eco/clear_statistics/handoff``
-in the same way, and its small views are committed in ``handoff/release_1.1``. A top built on release 1.0 takes
-release 1.1 by swapping the GDS, the netlist, the parasitics and the timing models. Everything below holds for
-both releases.
+Release 1.1 added one register function to release 1.0 (a write clears DROPS and MAX_PIVOT, doc/interface.rst)
+as an ECO on release 1.0's layout, and changed nothing at the block's edge. Release 2.0 is a base respin of the
+same block, with release 1.1's function in the RTL and 1,036 spare cells in the layout for later metal-only fixes.
+Its die, pins, M7 bands and bump map are release 1.1's, and its abstract equals release 1.1's below the first line
+(``make check-abstract-reference``), so the top keeps its floorplan, its wiring to the block and its bands. Take
+every other view of release 2.0 together: the GDS, the netlist and the parasitics carry a new placement, clock tree
+and routing and the spare cells, and the timing models are written again from that layout. The port timing moves
+with the new clock tree, so time the top again with the new models. The small views of release 1.1 stay in
+``handoff/release_1.1`` as the reference of the abstract comparison. Everything below describes release 2.0.
+
+Spare cells
+-----------
+
+The spare cells are ordinary cells of the kit, named ``spare_GROUP_CELL_N``, in 47 groups spread over the block
+(the specification, Spare cells). Every input of a spare gate is tied through the group's TIEHI or TIELO cell, and
+no gate output is connected, so they draw only leakage and need nothing from the top. The 49 spare flops are scan
+flops on the block's clock trees and scan chains, with D tied low, so the chains are 49 flops longer in all than in
+release 1.1 (Test, below), which a test program for the block must take into account. A metal-only fix of the block is
+made inside the block and delivered as a new release of its views with the same abstract.
 
 Views
 -----
@@ -91,54 +104,54 @@ of each of its ports agree within 3 ps. The table gives the run on the final lay
      - Hold, flat
    * - ``spec_*``
      - SS
-     - 54.0
-     - 53.3
-     - 49.4
-     - 50.4
+     - 73.5
+     - 72.3
+     - 42.1
+     - 43.6
    * - ``map_*``
      - SS
-     - 116.8
-     - 116.1
-     - 65.7
-     - 66.7
+     - 125.2
+     - 123.9
+     - 55.9
+     - 57.4
    * - ``apb_p*``
      - SS
-     - 5597.3
-     - 5597.3
-     - 34.6
-     - 34.8
+     - 5622.2
+     - 5622.2
+     - 41.3
+     - 41.4
    * - ``scan_in``
      - SS
-     - 349.7
-     - 348.9
-     - 41.9
-     - 42.9
+     - 365.5
+     - 364.1
+     - 44.1
+     - 45.7
    * - ``spec_*``
      - FF
-     - 267.8
-     - 267.0
-     - 15.6
-     - 16.5
+     - 281.4
+     - 280.3
+     - 17.8
+     - 19.4
    * - ``map_*``
      - FF
-     - 283.5
-     - 282.7
-     - 30.5
-     - 31.4
+     - 284.7
+     - 283.4
+     - 23.8
+     - 25.3
    * - ``apb_p*``
      - FF
-     - 5787.1
-     - 5787.0
+     - 5790.8
+     - 5790.8
+     - 13.0
      - 13.1
-     - 13.2
    * - ``scan_in``
      - FF
-     - 467.6
-     - 466.9
+     - 470.6
+     - 469.2
      - 12.5
-     - 13.5
+     - 14.1
 
-No single port differs by more than 1.8 ps. The model reads hold about 1 ps below flat timing, so it is the
+No single port differs by more than 2.4 ps. The model reads hold about 1.5 ps below flat timing, so it is the
 safer side.
 
 In functional mode ``scan_out`` is held at 0, so the ``scan_*`` group times only ``scan_in``.
@@ -159,15 +172,15 @@ corner in their clock tree paths, as a function of the clock's input transition.
      - TT
      - FF
    * - ``core_clk``
-     - 224 ps
-     - 161 ps
-     - 126 ps
+     - 230 ps
+     - 166 ps
+     - 131 ps
    * - ``apb_clk``
-     - 58 ps
-     - 42 ps
-     - 33 ps
+     - 63 ps
+     - 46 ps
+     - 37 ps
 
-The skew among the block's registers is 28 ps, and the registers on port paths lie within about 10 ps of the mean. You
+The skew among the block's registers is 32 ps, and the registers on port paths lie within about 10 ps of the mean. You
 should balance the top's registers that exchange data with the block to these latencies. The port budgets below
 assume such a balance.
 
@@ -245,14 +258,14 @@ After either reset you may start an access in the first ``apb_clk`` cycle after 
 
 The top must constrain both reset pins as the block does: ``set_max_delay 1000 -ignore_clock_latency`` from each
 pin and ``set_false_path -hold`` from it, because the timing models cannot express that bound. The path inside the
-block, from the pin to its first synchronizer stage, leaves 659 ps of the 1 ns at SS for ``core_rst_n`` and 691 ps
+block, from the pin to its first synchronizer stage, leaves 676 ps of the 1 ns at SS for ``core_rst_n`` and 701 ps
 for ``apb_rst_n``.
 
 Hold
 ----
 
-The block's worst hold slack is 12.6 ps at FF in both modes, 19.4 ps at TT and 33.7 ps at SS, after the ECO stage
-repaired hold on the extracted wires with a 13 ps margin. At the ports it is 13.2 ps for the APB inputs and 13.5
+The block's worst hold slack is 11.7 ps at FF in both modes, 19.7 ps at TT and 30.4 ps at SS, after the ECO stage
+repaired hold on the extracted wires with a 13 ps margin. At the ports it is 13.1 ps for the APB inputs and 14.1
 ps for ``scan_in`` at FF. The timing models cover only the paths between the ports and the block's registers, so a
 top that is timed by the models alone does not see the margin inside the block, and the parasitics of the top's
 wires around and over the block can take part of it. Run a flat hold check at FF at least once: link
@@ -310,34 +323,35 @@ name, net and centre in um from the block's lower left corner. The top must plac
 points, since the block's IR analysis counts from them.
 
 The static IR drop was analysed at SS, 0.63 V, with the power of the testbench's sustained workload on the final
-netlist (55.6 mW, of which 30.2 mW is in the memories) and ideal supplies at the bumps. The drop scales with the
+netlist (56.2 mW, of which 30.2 mW is in the memories) and ideal supplies at the bumps. The drop scales with the
 load current, so the figures at 1.25 times that power are 1.25 times the analysed ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At 55.6 mW
-     - At 1.25 x 55.6 mW
+     - At 56.2 mW
+     - At 1.25 x 56.2 mW
      - Limit
    * - ``VDD``
-     - 1.31% (8.3 mV)
-     - 1.64%
+     - 1.32% (8.3 mV)
+     - 1.65%
      - 3%
    * - ``VSS``
-     - 1.41% (8.9 mV)
-     - 1.77%
+     - 1.43% (9.0 mV)
+     - 1.79%
      - 3%
 
-The drops of the package, the bumps and the block add. Of the 3% limit at 1.25 times the power, 1.23% of the
-supply (7.7 mV) on each rail is therefore left to the package and the top. The memories' power rests on their
+The drops of the package, the bumps and the block add. Of the 3% limit at 1.25 times the power, 1.21% of the
+supply (7.6 mV) on each rail is therefore left to the package and the top. The memories' power rests on their
 typical Liberty view and the allowance of 3 mW for each memory accessed every cycle, so the figures are estimates.
 
 Test
 ----
 
-The block has full scan: 11,809 flops in 16 chains, stitched by location. Chains 0 to 14 hold the ``core_clk``
-flops (781 or 782 each) and chain 15 the 84 ``apb_clk`` flops, so no chain mixes the clocks and none ends on a
+The block has full scan: 11,858 flops in 16 chains (the function's 11,809 and 49 spare flops), stitched by
+location. Chains 0 to 14 hold the ``core_clk`` flops (784 or 785 each) and chain 15 the 87 ``apb_clk`` flops, so no
+chain mixes the clocks and none ends on a
 synchronizer's first stage. The flops of the kit have only an inverting output, so a chain of odd length inverts;
 each chain's length and polarity are in the chain report of the flow. Shift runs at 100 MHz on both clocks with
 ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` takes both resets straight from their pins and opens every clock

@@ -213,7 +213,7 @@ pessimism removal, because the top's registers share none of the block's clock t
 
 The worst setup and hold slack of each port group (``spec_*``, ``map_*``, ``apb_p*``, ``scan_*``) at SS and FF
 must agree within 3 ps, and so must each port in it. On one layout and its parasitics the two sides differ by at
-most 1.8 ps, from the model's table interpolation and its pin capacitance standing in for the port wire. A row also
+most 2.4 ps on release 2.0's layout, from the model's table interpolation and its pin capacitance standing in for the port wire. A row also
 fails when the two sides time different ports, when a group has no path, or when a port's flat path runs under a
 path-delay exception. A missing file, an unreadable result line or a tool error fails the check. doc/integration.rst
 gives the comparison.

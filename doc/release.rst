@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Pomfret-BFE is commit ``989d2ef``. It is a base respin of the block: the RTL carries release 1.1's
+function as ordinary sources (a write clears DROPS and MAX_PIVOT, doc/interface.rst), proved equal to release
+1.1's patched RTL (``make equiv-rtl``), and the layout adds 47 groups of spare cells for metal-only fixes
+(the specification, Spare cells). The die, every pin's shape, the M7 bands and the bump map are release 1.1's, so
+the abstract equals release 1.1's below its title line.
+
+``make release`` on a fresh clone of that commit, with an empty build folder and the locked limits beside the
+clone, synthesized the RTL, ran the flow to GDS, wrote the hand-off views, and ran ``signoff run signoff/bfe.toml
+--release`` once. The verdict was SIGNOFF PASS with nothing open (30 checks passed, the lock check among them; frozen, antenna,
+levels and faults not applicable), with the record matched (21 of 21). The own checks (among them the spare-cell check), the checks of
+the views against the layout and against release 1.1's abstract, and the IR report passed after it. The run took 27.5 minutes on 8 threads.
+``runs/release_2_0.rst`` keeps its report lines, the spare plan, the memory clock leads, the density finding and
+a comparison with release 1.1. The commits after ``989d2ef`` add documents, the picture, the run record and the IR
+report, and change nothing that the flow or the sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup, func, SS / TT / FF
+     - slack >= 0 at 1.0 GHz
+     - +45.9 / +212.1 / +282.5 ps
+   * - Setup, shift, SS / TT / FF
+     - slack >= 0 at 100 MHz
+     - +765.5 / +842.7 / +883.5 ps
+   * - Hold, both modes, SS / TT / FF
+     - slack >= 0 with 8 ps uncertainty
+     - +30.4 / +19.7 / +11.7 ps
+   * - Throughput
+     - at least 25 images/s
+     - 27.1 images/s (pixel_bin_cycles 128)
+   * - Jacobi pivot
+     - at most 112 cycles
+     - 105 cycles
+   * - Die area
+     - at most 33,210 um2, 3:2, release 1.1's outline
+     - 223.182 x 148.770 um, 33,203 um2, abstract equal to release 1.1's
+   * - Cells
+     - at most 100,000
+     - 70,741 at synthesis, 77,562 placed and routed without fill (1,036 spare)
+   * - Spare cells
+     - 0.5% to 1.5% of the function's cell area, within 25 um of every cell
+     - 115.9 um2, 1.10%, largest distance 19.5 um
+   * - SLVT share
+     - at most 32%
+     - 11.1% final (11.3% without the spare cells), 19.4% synthesized
+   * - Static IR drop, VDD / VSS, at 56.2 mW
+     - 2.4% per rail
+     - 1.32% / 1.43%
+   * - The same at 1.25 times the power
+     - 3% per rail
+     - 1.65% / 1.79%
+   * - DRC / LVS / router
+     - no violation
+     - 0 / pass / 0
+   * - Mutants, all / control
+     - 85% / 70%
+     - 90% / 85%
+   * - Coverage, lines / branches
+     - 90% / 90%
+     - 99.4% / 98.7%
+
+The small views are committed in ``handoff/`` and were held equal to the rebuilt ones by the release run's
+``rebuilt`` check. ``handoff/ir_drop.txt`` gives the drop of the release run at 1x and 1.25x. The large views are
+build outputs of ``make handoff`` in ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - SHA-256
+   * - ``bfe_top.gds``
+     - ``e12761ac1109540af5c348d357b447ea9c292ec40a89068ed0e5341f185f3a62`` (without header dates)
+   * - ``bfe_top.v``
+     - ``d057a2b89a44d6767441d31e92af3afc500828199b9cfc24b50c3e17763b49ed``
+   * - ``bfe_top.spef``
+     - ``4fd5e04bad9e405a173d7cfa12a5f8ddcf977fbdcb98ddb83b02b9c8d93a8f84``
+   * - ``bfe_top.lef``
+     - ``13d01a38f185e68be60b60fb2dd0752debba4398611c0f904d88a149ecde154b``
+   * - ``bfe_top_SS.lib``
+     - ``48d62343bf02fae496ec99a88616074789a7eb1e8e76d812f81a2341020cf9e8``
+   * - ``bfe_top_TT.lib``
+     - ``c0c163a401c4bdfb461e330b6d19cd1637c8be21f855bbbe920f2330cfb90f6a``
+   * - ``bfe_top_FF.lib``
+     - ``ca18f55f1469ff9194049e3ca25d5f112ff76f6e950b505137a5dc8c426a154d``
+   * - ``bfe_top.sdc``
+     - ``959e85f70655425cd1dea4204782789cf3bee2736e9d0f386a322097801205ab``
+   * - ``bumps.csv``
+     - ``d8a0eec7762587c17498db0780c888717987db7eeffc0e47b5c432bf5b04d368``
+
+The GDS digest leaves out the header dates (``scripts/gds_digest.py``). Release 2.0 keeps release 1.0's known
+limits below, except that all memory clock pins now lie in their lead window and the ``[[retimed]]`` entry is gone.
+
 Release 1.1
 -----------
 
