@@ -182,6 +182,14 @@ Its figures are those of its release record: setup func +48.4 / +195.2 / +270.2 
 +881.3 ps, hold +33.7 / +19.4 / +12.6 ps, 55.58 mW, 71,028 cells synthesized and 75,022 placed. Its netlist, SPEF
 and abstract have the checksums of release 1.0's notes, and its GDS the digest without dates given there.
 
+CI on its own commit, before the patches left the mainline
+----------------------------------------------------------
+
+Before release 2.0 took the patches, the ECO scripts and their configuration off the mainline, ``.ci/run`` ran
+once more on a fresh clone of ``88fdda8`` with an empty home folder and the installed tools. It ended with ``CI:
+every step passed`` after 11.6 minutes, with release 1.0's and release 1.1's sign-off checks on the RTL, the
+directed tests of the change, the flow through placement, the equivalence check and the early sign-off.
+
 Not checked
 -----------
 

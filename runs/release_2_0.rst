@@ -245,6 +245,13 @@ The record check compared the figures with ``runs/signoff.csv``, which the ``--r
 the workspace wrote. The rtl check notes that 1,701 of 36,693 compare points rest on 20,000 random cycles, as in
 the earlier releases.
 
+``make equiv-rtl`` on the same clone, after the release run, proved its synthesized netlist equal to release 1.1's
+patched RTL:
+
+::
+
+    eqcheck_rtl: PASS, the netlist equals release 1.1's RTL
+
 Not checked
 -----------
 
