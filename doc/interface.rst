@@ -8,8 +8,10 @@ registers on an APB port with a clock of its own. This document gives everything
 registers, so that you can verify the block from them. How a map word is computed from the snapshots is defined in
 the block specification and by the reference model.
 
-This document describes releases 1.1 and 2.0, which have the same interface. What release 1.1 added to release
-1.0 is marked "(release 1.1)". In release 1.0, DROPS and MAX_PIVOT are read-only and a write to them is ignored.
+This document describes release 2.1. What release 1.1 added to release 1.0 is marked "(release 1.1)", and what
+release 2.1 added to release 2.0 is marked "(release 2.1)". Release 2.0 has the interface of release 1.1. In
+releases 1.0 to 2.0, ID reads 0x4246_0001 and EVENTS bit 5 reads 0 and ignores writes. In release 1.0, DROPS and
+MAX_PIVOT are read-only and a write to them is ignored.
 
 The top module is ``bfe_top`` with one parameter, ``LANES`` (number of projection lanes, 2 by default, 2 to 4
 accepted). ``LANES`` changes only the imaging rate.
@@ -244,8 +246,8 @@ fields as written, and where a field is clamped, the clamping applies only to th
    * - 0x000
      - ID
      - RO
-     - 0x4246_0001
-     - [31:0] block identifier
+     - 0x4246_0002
+     - [31:8] block identifier 0x4246_00, [7:0] REVISION (release 2.1)
    * - 0x004
      - CTRL
      - RW
@@ -261,7 +263,7 @@ fields as written, and where a field is clamped, the clamping applies only to th
      - RW1C
      - 0
      - Sticky event bits, each cleared by writing 1 to it: [0] TAG15, [1] SHORT_BURST, [2] SNAP_CAP,
-       [3] EIG_DONE, [4] MAP_DONE
+       [3] EIG_DONE, [4] MAP_DONE, [5] SPEC_STALL (release 2.1)
    * - 0x010
      - SNAPSHOTS
      - RW
@@ -349,6 +351,8 @@ The events are set as follows, and an event that occurs in the same cycle as a w
      - the eigensolver has finished a bin and EIGENVALUE and EIG_INFO have taken its results
    * - MAP_DONE
      - the last word of a map has been transferred, at the same time as MAP_COUNT counts it
+   * - SPEC_STALL (release 2.1)
+     - the channelizer offered a word that the block did not take (a stall, see below)
 
 DROPS.WORDS counts a word tagged 15 at the first ``core_clk`` edge after the edge at which the word is
 transferred, and the words of a burst that a tag change cuts short at the first edge after the transfer of the word
@@ -356,6 +360,18 @@ that cuts it, the edge at which EVENTS.TAG15 or SHORT_BURST is set. DROPS.SNAPSH
 which it is dropped, one edge before EVENTS.SNAP_CAP is set. MAX_PIVOT takes the length of a pivot, counted from the
 pivot's own first cycle, at the edge at which the pivot ends, if it is longer than the value held. A write to DROPS
 or MAX_PIVOT does not change EVENTS (release 1.1).
+
+A stall is a rising edge of ``core_clk`` at which ``spec_valid`` is high and ``spec_ready`` is low. EVENTS.SPEC_STALL
+is set at that same edge, so a read that reaches the register file at the next edge or later returns it as 1. A
+core reset clears it at edge 2 and at every edge while the reset lasts, so the cycles in which the reset has already
+lowered ``spec_ready`` never leave it set. The logic runs again from edge 2 after ``core_rst_n`` rises, and at that
+edge ``spec_ready`` is still low, because the ready flop leaves reset low and rises one edge later with both snapshot
+buffers empty. That edge is not a stall, and ``spec_valid`` may be high at it and at every later edge without
+setting the event until ``spec_ready`` falls again because both buffers are full. An APB reset alone leaves
+SPEC_STALL as it was (release 2.1).
+
+ID[7:0] is the revision of the block. Releases 1.0, 1.1 and 2.0 read 0x4246_0001 (revision 1), and release 2.1 reads
+0x4246_0002 (revision 2).
 
 EIGENVALUE[k] is the eigenvalue in matrix slot k in the working scale of its bin. The slots are not sorted. With
 s the shift in EIG_INFO[13:8], the eigenvalue in accumulator units is EIGENVALUE[k] * 2^-s. EIGENVALUE and
