@@ -213,10 +213,56 @@ proc first_few {items} {
   return [expr {[llength $items] == 0 ? "" : " ([join [lrange $items 0 3] {, }][expr {[llength $items] > 4 ? ", ..." : ""}])"}]
 }
 
-# inputs
-foreach name {SPARE_DEF SPARE_PLACEMENT FLOORPLAN_DEF} {
-  if {![file isfile $::env($name)]} {
-    puts "Spares: FAIL, $::env($name) is missing"
+proc plural {count noun} {
+  return [expr {$count == 1 ? "1 $noun" : "$count ${noun}s"}]
+}
+
+proc group_of {inst} {
+  regexp "^$::env(SPARE_PREFIX)_(\[^_\]+)_" [$inst getName] -> tag
+  return $tag
+}
+
+# How a spare cell is wired into the function, or nothing while it is as placed: an input off
+# its own group's tie nets (for a flop only D counts), an output that drives anything, or a
+# tie that reaches beyond the spare cells
+proc connections_of {inst} {
+  set prefix $::env(SPARE_PREFIX)
+  set tag [group_of $inst]
+  set ties [list ${prefix}_${tag}_tie_high ${prefix}_${tag}_tie_low]
+  set master_name [[$inst getMaster] getName]
+  set found {}
+  foreach iterm [signal_iterms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    set net [net_of $iterm]
+    if {[is_tie $inst]} {
+      set outside [lmap load [loads_of $iterm] {expr {[string match ${prefix}_* $load] ? [continue] : $load}}]
+      if {$net ne "" && [$net getName] ni $ties} {
+        lappend found "$pin on [$net getName]"
+      } elseif {[llength $outside] > 0} {
+        lappend found "$pin drives [lindex $outside 0]"
+      }
+    } elseif {[$iterm isInputSignal]} {
+      if {$master_name eq $::env(SPARE_FLOP) && $pin ne "D"} {
+        continue
+      }
+      if {$net ne "" && [$net getName] ni $ties} {
+        lappend found "$pin on [$net getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $master_name ne $::env(SPARE_FLOP)} {
+      set loads [loads_of $iterm]
+      if {[llength $loads] > 0} {
+        lappend found "$pin drives [plural [llength $loads] pin]"
+      }
+    }
+  }
+  return $found
+}
+
+# inputs, with the list of spare cells that an ECO used when one is given
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+foreach path [concat [list $::env(SPARE_DEF) $::env(SPARE_PLACEMENT) $::env(FLOORPLAN_DEF)] $used_file] {
+  if {![file isfile $path]} {
+    puts "Spares: FAIL, $path is missing"
     exit 2
   }
 }
@@ -436,6 +482,115 @@ foreach inst $function {
 report "spare.distance" [expr {[llength $box_list] > 0 && $worst <= $::env(SPARE_MAX_DISTANCE)}] \
   [format "largest %.1f um, at most %s um, from %s" $worst $::env(SPARE_MAX_DISTANCE) $worst_cell]
 
+# Cells that an ECO used, from its list and from the wiring. Listed cells and cells found
+# connected are left out of the rules for unused cells below, so that a cell connected
+# without being listed fails its own item alone.
+set apart {}
+set listed {}
+if {$used_file ne ""} {
+  puts "Spares: used list $used_file"
+  set list_faults {}
+  set channel [open $used_file]
+  if {[string trim [gets $channel]] ne "instance master group distance_um"} {
+    close $channel
+    puts "Spares: FAIL, $used_file lacks the header 'instance master group distance_um'"
+    exit 2
+  }
+  set line_number 1
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name master_name tag distance]
+        || ![string is double -strict $distance]} {
+      lappend list_faults "line $line_number unreadable"
+    } elseif {[dict exists $listed $name]} {
+      lappend list_faults "$name listed twice"
+    } else {
+      dict set listed $name [list $master_name $tag $distance]
+    }
+  }
+  close $channel
+
+  # listed cells against the layout
+  set spare_names {}
+  foreach inst $spares {
+    dict set spare_names [$inst getName] $inst
+  }
+  dict for {name entry} $listed {
+    lassign $entry master_name tag
+    if {![dict exists $spare_names $name]} {
+      lappend list_faults "$name is no spare cell"
+      continue
+    }
+    set inst [dict get $spare_names $name]
+    if {[[$inst getMaster] getName] ne $master_name} {
+      lappend list_faults "$name is [[$inst getMaster] getName], listed as $master_name"
+    }
+    if {[group_of $inst] ne $tag} {
+      lappend list_faults "$name is in group [group_of $inst], listed in $tag"
+    }
+    dict set apart $name 1
+  }
+
+  # every spare cell's wiring
+  set connected {}
+  foreach inst $spares {
+    set found [connections_of $inst]
+    if {[llength $found] > 0} {
+      dict set connected [$inst getName] $found
+      dict set apart [$inst getName] 1
+    }
+  }
+
+  # used cells and how they are wired
+  puts "Spares: [dict size $listed] spare cells used by the ECO"
+  puts [format "  %-28s %-22s %-12s %11s  %s" instance master group distance_um wiring]
+  set unwired {}
+  set wired 0
+  dict for {name entry} $listed {
+    lassign $entry master_name tag distance
+    set wiring {}
+    if {[dict exists $spare_names $name]} {
+      set faults [llength $unwired]
+      set inst [dict get $spare_names $name]
+      foreach iterm [signal_iterms $inst] {
+        set pin [[$iterm getMTerm] getName]
+        if {[is_flop $inst] && $pin ni {D QN}} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          set state [tie_state $iterm]
+          set net [net_of $iterm]
+          lappend wiring [expr {$state eq "tie" ? "$pin tied" : ($net eq "" ? "$pin floating"
+            : "$pin on [$net getName]")}]
+          if {$state in {floating undriven}} {
+            lappend unwired "$name/$pin $state"
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          lappend wiring "$pin drives [plural [llength [loads_of $iterm]] pin]"
+        }
+      }
+      if {![dict exists $connected $name]} {
+        lappend unwired "$name not connected"
+      }
+      incr wired [expr {[llength $unwired] == $faults}]
+    }
+    puts [format "  %-28s %-22s %-12s %11s  %s" $name $master_name $tag $distance [join $wiring {, }]]
+  }
+  set unlisted [lmap {name found} $connected {
+    expr {[dict exists $listed $name] ? [continue] : "$name [join $found {, }]"}
+  }]
+  report "spare.used.list" [expr {[dict size $listed] > 0 && [llength $list_faults] == 0}] \
+    "[plural [dict size $listed] cell] listed, [plural [llength $list_faults] fault] in the list[first_few $list_faults]"
+  report "spare.used.connected" [expr {[dict size $listed] > 0 && $wired == [dict size $listed]}] \
+    "$wired of [dict size $listed] listed cells connected with every input driven[first_few $unwired]"
+  report "spare.used.unlisted" [expr {[llength $unlisted] == 0}] \
+    "[plural [dict size $connected] {spare cell}] connected, [llength $unlisted] of them not listed[first_few $unlisted]"
+  puts "Spares: [dict size $apart] cells listed or connected are left out of the rules for unused cells"
+}
+
 # gates: every input tied, every output unloaded; ties feed spare inputs alone
 set gate_inputs 0
 set untied {}
@@ -445,7 +600,7 @@ set tie_loads 0
 set foreign {}
 foreach inst $spares {
   set master_name [[$inst getMaster] getName]
-  if {$master_name eq $flop_master} {
+  if {$master_name eq $flop_master || [dict exists $apart [$inst getName]]} {
     continue
   }
   if {[is_tie $inst]} {
@@ -500,7 +655,7 @@ set group_domains {}
 foreach inst $flops {
   set name [$inst getName]
   set state [tie_state [$inst findITerm D]]
-  if {$state ne "tie"} {
+  if {$state ne "tie" && ![dict exists $apart $name]} {
     lappend data_faults "$name/D $state"
   }
   lassign [tree_root [$inst findITerm CLK]] root driver
@@ -519,8 +674,10 @@ dict for {name root} $domains {
   dict incr counted $root
 }
 set domain_detail [join [lmap {root count} $counted {list $count on $root}] {, }]
-report "spare.flop.data" [expr {[llength $flops] > 0 && [llength $data_faults] == 0}] \
-  "[expr {[llength $flops] - [llength $data_faults]}] of [llength $flops] flops with D on a tie cell[first_few $data_faults]"
+set unused_flops [lmap inst $flops {expr {[dict exists $apart [$inst getName]] ? [continue] : $inst}}]
+report "spare.flop.data" [expr {[llength $unused_flops] > 0 && [llength $data_faults] == 0}] \
+  "[expr {[llength $unused_flops] - [llength $data_faults]}] of [llength $unused_flops] flops with D on a tie\
+ cell[first_few $data_faults]"
 set as_planned [expr {[lsort -stride 2 $counted] eq [lsort -stride 2 $planned_domains]}]
 report "spare.flop.clock" [expr {[llength $flops] > 0 && [llength $clock_faults] == 0 && [llength $mixed] == 0 && $as_planned}] \
   "$domain_detail, planned [join [lmap {root count} $planned_domains {list $count on $root}] {, }];\
@@ -580,7 +737,7 @@ foreach inst $flops {
     expr {(![string match "*dbBTerm*" $load] && [[$load getMTerm] getName] eq "SI")
       || ([string match "*dbBTerm*" $load] && [$load getName] eq "scan_out\[$index\]") ? $load : [continue]}
   }]
-  if {[llength $loads] != 1 || [llength $chained_loads] != 1} {
+  if {[llength $chained_loads] != 1 || ([llength $loads] != 1 && ![dict exists $listed $name])} {
     lappend chain_faults "$name/QN reaches [llength $loads] loads, [llength $chained_loads] of them on its chain"
     dict set faulty $name 1
   }
@@ -592,6 +749,33 @@ set chain_detail [join [lmap {root indices} $chains_used {
 report "spare.flop.chain" [expr {[llength $flops] > 0 && [llength $chain_faults] == 0}] \
   "[expr {[llength $flops] - [dict size $faulty]}] of [llength $flops] flops on a chain of their clock alone\
  ($chain_detail)[first_few $chain_faults]"
+
+# Spare cells left for later fixes, by cell type and by group
+if {$used_file ne ""} {
+  set left {}
+  set placed {}
+  foreach inst $spares {
+    set master_name [[$inst getMaster] getName]
+    dict incr placed $master_name
+    dict incr left $master_name [expr {[dict exists $apart [$inst getName]] ? 0 : 1}]
+  }
+  puts "Spares: cells left by type"
+  puts [format "  %-26s %6s %6s" cell left placed]
+  foreach master_name [lsort [dict keys $placed]] {
+    puts [format "  %-26s %6d %6d" $master_name [dict get $left $master_name] [dict get $placed $master_name]]
+  }
+  puts "Spares: cells left by group"
+  puts [format "  %-14s %6s %6s  %s" group left placed used]
+  foreach tag [lsort -dictionary [dict keys $groups]] {
+    set members [dict get $groups $tag]
+    set taken [lmap inst $members {
+      expr {[dict exists $apart [$inst getName]] ? [string range [$inst getName] [string length ${prefix}_${tag}_] end]
+        : [continue]}
+    }]
+    puts [format "  %-14s %6d %6d  %s" $tag [expr {[llength $members] - [llength $taken]}] [llength $members] \
+      [join $taken {, }]]
+  }
+}
 
 if {$failures > 0} {
   puts "Spares: FAIL, $failures of $checks checks failed"

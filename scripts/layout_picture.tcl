@@ -73,6 +73,19 @@ foreach obstruction [$block getObstructions] {
 close $key
 puts "Picture: wrote $key_file with $macro_count macros and $band_count M7 bands"
 
+# write the spare cells by group, for the picture of an ECO that used some
+set spare_file $folder/spare_key.txt
+set spare_key [open $spare_file w]
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[regexp "^$::env(SPARE_PREFIX)_(\[^_\]+)_" [$inst getName] -> group]} {
+    puts $spare_key [join [concat $group [$inst getName] [[$inst getMaster] getName] [microns [$inst getBBox] $dbu]] "\t"]
+    incr spare_count
+  }
+}
+close $spare_key
+puts "Picture: wrote $spare_file with $spare_count spare cells"
+
 # Show the placed cells and macros alone: no wires, fill, taps, blockages or names
 set options {}
 foreach control {"Nets/*" "Blockages/Routing" "Instances/Physical/*" "Misc/Instances/Names" "Misc/Scale bar"} {

@@ -2,16 +2,21 @@
 
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_PLACEMENT ?= $(RESULTS_DIR)/reports/spare_cells.txt
+
+# Spare cells that an ECO used, one a line under the header "instance master group distance_um".
+# Leave it empty for a layout without an ECO.
+SPARE_USED ?=
 SPARE_FAULT_DIR := $(CHECKS_DIR)/spares_fault
 
 # Run the check on one layout: make check-spares-run SPARE_DEF=... SPARE_LOG=...
 SPARE_LOG ?= $(CHECKS_DIR)/spares/spares.log
 
-.PHONY: check-spares check-spares-run check-spares-fault-removed check-spares-fault-floating
+.PHONY: check-spares check-spares-run check-spares-fault-removed check-spares-fault-floating \
+  check-spares-fault-unlisted
 
 check-spares-run:
 	@mkdir -p $(dir $(SPARE_LOG))
-	SPARE_DEF=$(SPARE_DEF) SPARE_PLACEMENT=$(SPARE_PLACEMENT) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	SPARE_DEF=$(SPARE_DEF) SPARE_PLACEMENT=$(SPARE_PLACEMENT) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SPARE_USED=$(SPARE_USED) \
 	  $(OPENROAD_BIN) -no_init -exit scripts/check_spares.tcl 2>&1 | tee $(SPARE_LOG)
 
 # groups, plan, distance, ties and chains on the final layout
@@ -42,3 +47,17 @@ check-spares-fault-floating:
 	  grep -q "^spare.inputs *FAIL .*($$pin floating)" $(SPARE_FAULT_DIR)/floating/spares.log && \
 	  grep -q '^Spares: FAIL, 1 of ' $(SPARE_FAULT_DIR)/floating/spares.log
 	@echo "spares fault: the check failed on the floating input alone, as it must"
+
+# A copy of an ECO's layout with one more spare gate wired to the function but not in the ECO's
+# list, which must fail on that cell alone. It needs SPARE_USED.
+check-spares-fault-unlisted:
+	@mkdir -p $(SPARE_FAULT_DIR)/unlisted
+	SPARE_DEF=$(SPARE_DEF) SPARE_USED=$(SPARE_USED) FAULT=unlisted FAULT_DEF=$(SPARE_FAULT_DIR)/unlisted/final.def \
+	  $(OPENROAD_BIN) -no_init -exit tests/cases/spare_fault/damage_spares.tcl 2>&1 | tee $(SPARE_FAULT_DIR)/unlisted/damage.log
+	! $(SUBMAKE) check-spares-run SPARE_DEF=$(SPARE_FAULT_DIR)/unlisted/final.def SPARE_USED=$(SPARE_USED) \
+	  SPARE_LOG=$(SPARE_FAULT_DIR)/unlisted/spares.log
+	wiring=$$(sed -n 's|^Fault: connected \([^/]*\)/\([^ ]*\) to \([^ ]*\)$$|\1 \2 on \3|p' $(SPARE_FAULT_DIR)/unlisted/damage.log); \
+	  [ -n "$$wiring" ] && \
+	  grep '^spare.used.unlisted *FAIL ' $(SPARE_FAULT_DIR)/unlisted/spares.log | grep -qF "$$wiring" && \
+	  grep -q '^Spares: FAIL, 1 of ' $(SPARE_FAULT_DIR)/unlisted/spares.log
+	@echo "spares fault: the check failed on the unlisted connected cell alone, as it must"

@@ -41,6 +41,55 @@ switch $::env(FAULT) {
       }
     }
   }
+  unlisted {
+    # Move the first input of the first gate that the ECO's list leaves out onto the output
+    # of the nearest gate of the function. Flops, repeaters, clock gates and the scan output
+    # gates are passed over, so that no clock or chain that the check traces changes.
+    set listed {}
+    set channel [open $::env(SPARE_USED)]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lappend listed [lindex $line 0]
+    }
+    close $channel
+    set name [lindex [lmap gate $gates {expr {$gate in $listed ? [continue] : $gate}}] 0]
+    if {$name eq ""} {
+      error "Fault: every spare gate is listed as used"
+    }
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 1e18
+    set source ""
+    foreach other [$block getInsts] {
+      set master_name [[$other getMaster] getName]
+      if {[string match $::env(SPARE_PREFIX)_* [$other getName]] || [string match scan_out_* [$other getName]]
+          || [[$other getMaster] isBlock]
+          || [regexp {^(DFF|SDF|BUF|INV|CKINV|HB|TIE|ICG|TAPCELL|FILLER|DECAP)} $master_name]} {
+        continue
+      }
+      set outputs [lmap iterm [$other getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"
+          || [llength [[[lindex $outputs 0] getNet] getBTerms]] > 0} {
+        continue
+      }
+      set other_box [$other getBBox]
+      set dx [expr {([$other_box xMin] + [$other_box xMax]) / 2 - $x}]
+      set dy [expr {([$other_box yMin] + [$other_box yMax]) / 2 - $y}]
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set source [[lindex $outputs 0] getNet]
+      }
+    }
+    set iterm [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND} ? $iterm : [continue]}
+    }] 0]
+    $iterm disconnect
+    $iterm connect $source
+    puts "Fault: connected $name/[[$iterm getMTerm] getName] to [$source getName]"
+  }
   default {
     error "Fault: unknown fault '$::env(FAULT)'"
   }
