@@ -192,8 +192,8 @@ eco-handoff-commit: $(ECO_HANDOFF_SMALL) $(ECO_HANDOFF_IR)
 	cp $^ $(ECO_HANDOFF_COMMITTED)/
 
 # Own checks on release 2.1's layout, run in the copy so that the four-state reset run takes
-# the patched RTL and its synthesis. The scan chains, the clock tree and the spare groups
-# are release 2.0's, which the ECO keeps.
+# the patched RTL, its synthesis and the ECO's netlist. The scan chains, the clock tree and
+# the spare groups are release 2.0's, which the ECO keeps.
 ECO_CHECKS_DIR := $(abspath $(ECO_DIR)/checks)
 ECO_OWN_CHECKS := check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-slvt-fault \
   check-ir check-ir-fault check-clock-leads check-clock-leads-fault
@@ -207,6 +207,7 @@ eco-check-own: eco-source $(ECO_REPORT)
 	  $(MAKE) --no-print-directory -C $(ECO_SRC) $$target CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	    LAYOUT_NETLIST=$(abspath $(ECO_NETLIST)) SCAN_CHAIN_REPORT=$(abspath $(RESULTS_DIR)/reports/scan_chains.txt) \
 	    SIGNOFF_REPORT=$(abspath $(ECO_SIGNOFF_DIR)/report.json) \
+	    RESET_X_NETLISTS="$(abspath $(ECO_SYNTH_NETLIST)) $(abspath $(ECO_NETLIST))" \
 	    MEMORY_CLOCK_REPORT=$(abspath $(ECO_FLOW)/reports/7_eco_memory_clocks.rpt) || failed="$$failed $$target"; \
 	done; \
 	for target in eco-check-spares eco-check-spares-fault; do \
