@@ -25,7 +25,7 @@ MASK_LAYERS ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
 MASK_LIST ?= $(ECO_DIR)/mask_list.txt
 MASK_THREADS ?= 4
 
-eco-mask-list:
+eco-mask-list: $(MASK_OLD_GDS) $(MASK_NEW_GDS)
 	@mkdir -p $(dir $(MASK_LIST))
 	@rm -f $(MASK_LIST)
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd old=$(MASK_OLD_GDS) -rd new=$(MASK_NEW_GDS) -rd layers=$(MASK_LAYERS) \
@@ -35,7 +35,7 @@ eco-mask-list:
 MASK_FAULT_DIR := $(ECO_CHECKS_DIR)/mask_fault
 MASK_FAULT_LAYER := 7/0
 
-eco-mask-list-fault:
+eco-mask-list-fault: $(MASK_OLD_GDS) $(MASK_NEW_GDS)
 	@mkdir -p $(MASK_FAULT_DIR)
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(MASK_NEW_GDS) -rd layer=$(MASK_FAULT_LAYER) \
 	  -rd target=$(MASK_FAULT_DIR)/fault.gds -r tests/cases/mask_fault/add_shape.py 2>&1 | tee $(MASK_FAULT_DIR)/add_shape.log
