@@ -23,6 +23,8 @@ File                              Contents
 ``eco.mk``                        Make targets of the copy, its synthesis, the layout change and release 2.1's views
 ``tests.mk``                      Make targets of the directed runs and of their fault demonstrations
 ``checks.mk``                     Make targets of the mask list and the picture of release 2.1
+``netlist.mk``                    Make targets of the directed runs on the layout netlists
+``run_netlist_bench.sh``          The testbench built on a layout netlist with cell models from the Liberty files
 ================================  ==================================================================================
 
 The layout change is ``flow/eco_spec_stall.tcl``. It first checks that the DEF that it loads is release 2.0's
@@ -117,6 +119,8 @@ Target                          What it does
 ``make eco-tests``              The six directed runs on the patched copy, in CI (about 20 s)
 ``make eco-tests-fault``        Each directed run on every bad copy that it must catch (about 5 minutes)
 ``make eco-tests-release2``     Release 2.0's testbench runs and ``make tests`` on the patched copy
+``make eco-tests-netlist``      The six directed runs on release 2.1's layout netlist, without timing; on release
+                                2.0's netlist each must fail (``make eco-tests-netlist-fault``)
 ``make eco-start-check-fault``  The ECO run on a changed start DEF, which must stop
 ``make eco-signoff``            Sign-off of release 2.1 and the own checks on its layout
 ``make eco-release``            The same with ``--release``, then the checks of release 2.1's views, the mask list,

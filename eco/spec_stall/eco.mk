@@ -238,7 +238,7 @@ eco-signoff: eco-synth $(ECO_GDS) $(ECO_REPORT) eco-handoff
 # Release sign-off of release 2.1, then the own checks, the checks of its views, the mask list,
 # the start check and the tests of the change on the patched copy
 ECO_RELEASE_CHECKS := eco-check-own eco-check-views eco-mask-list eco-mask-list-fault eco-start-check-fault \
-  eco-tests eco-tests-fault eco-tests-release2 eco-handoff-ir
+  eco-tests eco-tests-fault eco-tests-release2 eco-tests-netlist eco-tests-netlist-fault eco-handoff-ir
 
 eco-release: eco-synth $(ECO_GDS) $(ECO_REPORT) eco-handoff
 	@status=0; rm -f build/eco_release_checks.log; \
@@ -251,3 +251,4 @@ eco-release: eco-synth $(ECO_GDS) $(ECO_REPORT) eco-handoff
 	echo "eco-release: sign-off, own checks, view checks, mask list and tests of the change passed"
 
 -include eco/$(ECO_NAME)/checks.mk
+-include eco/$(ECO_NAME)/netlist.mk
