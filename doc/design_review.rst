@@ -8,7 +8,7 @@ and the testbench run or model check that covers each finding. Testbench runs ar
 value, and cases by their folder in ``tests/cases``. Rows E1 to E6 work through, in the same way, the cases where the
 change of release 1.1 (a write clears DROPS and MAX_PIVOT) meets other requests, and the timing of its strobe. Rows
 S1 to S9 list the hazards of release 2.0's base respin (a fixed outline and pins, and spare cells), each with the
-check or run that covers it.
+check or run that covers it. The hazards of release 2.1's metal-only ECO are in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +375,124 @@ Each is kept in the same form, with the run or test that covers it.
      - A 7 x 5 grid leaves at most about 19 um from a grid point. A group that falls on a macro moves to the
        nearest rows with room.
      - The largest-distance item of ``make check-spares``.
+
+Release 2.1: metal-only ECO
+---------------------------
+
+Release 2.1 adds EVENTS[5] SPEC_STALL and the ID revision to release 2.0 with spare cells and new wiring alone.
+Its plan was reviewed from the requirements, the architecture and release 2.0 as released, and the rows M1 to M5
+are that review's findings. Rows M6 to M14 are the other hazards of the change and those found while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A core reset held with ``spec_valid`` high: the ready flop leaves reset low, so at the first edge after
+       the release ``spec_valid`` is high and ``spec_ready`` low, which logic built from those two and the reset
+       takes for a stall. An EVENTS read in the first cycle after the reset would return SPEC_STALL set.
+     - high
+     - The set term also needs a full snapshot buffer (``full[0] | full[1]``). Outside reset ``spec_ready`` is low
+       only while the buffer being filled is full, and after the release both buffers are empty.
+     - Run ``stall_core_reset`` (``spec_valid`` high through the reset and after it, EVENTS read in the first APB
+       cycle after the release, in functional and test mode), and the planted fault ``reset_edge``.
+   * - M2
+     - Release 2.0's testbench expects ID 0x4246_0001 and compares EVENTS with a full mask at the end of each
+       scenario while ``spec_valid`` stays high through the stalls around harvests, so 12 of its 13 runs fail on
+       the patched RTL.
+     - high
+     - The patched testbench changes only the ID value and predicts bit 5 from the ports at every edge. The
+       unpatched testbench still runs on release 2.0's RTL.
+     - The sign-off's bench of release 2.1 (12 runs on the patched RTL) and ``make eco-tests-release2`` (13 runs
+       and ``make tests``); CI's bench on release 2.0's RTL.
+   * - M3
+     - The netlist, SPEF and GDS are build outputs that are never committed, and a GDS carries its write dates,
+       so a ``[[rebuilt]]`` entry for it fails on every rebuild.
+     - high
+     - As for release 2.0: the LEF, Liberty, SDC and bump map are committed in ``handoff/release_2.1`` with
+       ``[[rebuilt]]`` entries, the IR report is committed after the run, and the netlist, SPEF and dateless GDS
+       digest stand in ``doc/release.rst``.
+     - The rebuilt check of release 2.1's release run.
+   * - M4
+     - CI took 20.4 minutes on release 2.0, at its aim, and the change's tests and planted faults take about
+       6 minutes more.
+     - medium
+     - Only the six directed runs join CI (``make eco-tests``, 18 s), in the bench's parallel group. The patched
+       bench, coverage, mutants and the planted faults run in ``make eco-release``.
+     - CI's time on a clean checkout, in ``runs/eco_spec_stall.rst``.
+   * - M5
+     - The ECO loads release 2.0's final DEF while a check on the GDS would pass a DEF changed after the GDS was
+       written, and the frozen comparison would then start from it too.
+     - medium
+     - The ECO script hashes the DEF that it loads, which is also the ``[frozen]`` start, against the SHA-256 of
+       release 2.0's release run (that DEF rebuilds byte for byte), and stops otherwise.
+     - ``make eco-start-check-fault`` (a DEF with one byte changed stops the ECO).
+   * - M6
+     - ``spec_valid`` has 450 ps of input delay and about 70 ps of slack on its paths into the spectrum input. A
+       branch to the register file on the south edge would add over 100 um to that net.
+     - medium
+     - The stall term is formed in group c1r1 beside the spectrum input's flops, and ``spec_valid`` reaches it
+       through a spare BUFx8 13 um from the port's input buffer, so the input net gains one short branch.
+     - ``reports/7_eco_spec_valid_setup.rpt`` (+262.8 ps into the event register at SS) and the sign-off's setup
+       slack, equal to release 2.0's.
+   * - M7
+     - Hold on the new paths cannot be mended with a new buffer, since the ECO adds no cell.
+     - medium
+     - Every path into the event register passes three spare gates or more, and every path into the response
+       register adds a spare gate to logic that already met hold.
+     - ``reports/7_eco_paths.rpt`` (hold at FF 58 ps or more through every spare cell taken) and the sign-off's
+       hold slack.
+   * - M8
+     - The spare flop that holds the event keeps its spare name and has QN alone, so equiv and rtl could fail to
+       pair it with ``u_regs.events[5]`` of the resynthesized RTL.
+     - medium
+     - The flop stores the event true, as synthesis does. A trial renaming a register of release 2.0's layout
+       showed both checks pairing it by behaviour, even when stored inverted, and failing when it was miswired.
+     - The sign-off's equiv and rtl checks of release 2.1.
+   * - M9
+     - The router moves and reroutes neighbouring wires, the clock trunks and wires on M7 of a changed net.
+     - high
+     - Every unchanged net is held as special wiring while the change is routed, on M2 to M4 only. A net that only
+       gains a load keeps every wire, M7 included, and gets a branch.
+     - The frozen check (M7 to M9 and their vias, clock tree), ``nets_rerouted`` (51, as planned), and the mask
+       list (V1 to M4 alone).
+   * - M10
+     - A spare cell connected by mistake, or a used cell left floating, would pass unnoticed in a metal-only
+       change.
+     - medium
+     - The ECO writes the list of cells it used, and the spare check holds every other spare to release 2.0's
+       rules.
+     - ``make eco-check-spares`` and ``eco-check-spares-fault`` (one more spare wired and not listed).
+   * - M11
+     - Where the router covered its lent wire piece from both sides, the branch and the piece closed a loop. The
+       flow's extraction accepted it, and the sign-off's parasitics check reported two nets open.
+     - high
+     - The assembly keeps one of the router's segments along each lent piece, so that each branch joins its net
+       as a tree.
+     - The sign-off's parasitics check (3 of 3 after the fix).
+   * - M12
+     - The database read from the DEF lists the supply pins first, so the abstract of release 2.1 differed from
+       release 2.0's in the order of its pins.
+     - low
+     - The ECO's database gives VDD and VSS the place after the signal pins that they have in release 2.0's.
+     - ``check-abstract-reference`` in ``make eco-check-views`` (equal below the title line).
+   * - M13
+     - The sign-off allows at most 12 testbench runs, and 18 were planned for release 2.1's bench.
+     - low
+     - The six directed runs stay outside the sign-off's bench, in ``make eco-tests`` (CI) and
+       ``eco-tests-fault``, as release 1.1's did.
+     - The sign-off's design check.
+   * - M14
+     - The timing views of release 2.1 come from the flow's extraction of the reassembled wiring, in which the
+       mean clock arrival of ``core_clk`` at SS rose from 212.8 to 217.3 ps with the clock tree unchanged, so the
+       delivered SDC names other reference registers and the models move by a few ps.
+     - low
+     - None in the block: the sign-off, which extracts both releases from their DEFs alike, gives the same
+       worst slack in every mode and corner but setup at FF (282.5 to 281.6 ps, on a ``spec_valid`` path).
+       ``doc/integration.rst`` names the new references and the largest port change.
+     - The rebuilt check of release 2.1's SDC.

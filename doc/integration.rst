@@ -17,7 +17,34 @@ Its die, pins, M7 bands and bump map are release 1.1's, and its abstract equals 
 every other view of release 2.0 together: the GDS, the netlist and the parasitics carry a new placement, clock tree
 and routing and the spare cells, and the timing models are written again from that layout. The port timing moves
 with the new clock tree, so time the top again with the new models. The small views of release 1.1 stay in
-``handoff/release_1.1`` as the reference of the abstract comparison. Everything below describes release 2.0.
+``handoff/release_1.1`` as the reference of the abstract comparison. Everything below describes release 2.0, and
+the next section what release 2.1 changes.
+
+Release 2.1
+-----------
+
+Release 2.1 adds EVENTS[5] SPEC_STALL and the revision in ID (doc/interface.rst) to release 2.0 as a metal-only
+ECO: 22 of release 2.0's spare cells are reconnected, and no cell is added, removed, moved or resized. Its views
+come from ``make eco-handoff`` in ``build/eco/spec_stall/handoff``, and the small ones are committed in
+``handoff/release_2.1``. For the SoC top:
+
+* Masks. Release 2.1 changes the shapes of V1, M2, V2, M3, V3 and M4 alone (``make eco-mask-list``, which
+  compares the two GDS files layer by layer). Every base layer, from the wells to V0 and the threshold-voltage
+  layers, and M1 and M5 to M9 with their vias are those of release 2.0, so release 2.0's base masks serve.
+* Abstract. ``handoff/release_2.1/bfe_top.lef`` equals release 2.0's below its title line: pins, M7 bands,
+  obstructions and supply straps are unchanged, and so is the bump map.
+* Timing models. The Liberty files are written again from release 2.1's layout. The ECO loads ``spec_valid``'s
+  input buffer with a 14 um branch and a spare buffer, and in the flow's flat timing the setup slack of
+  ``spec_valid`` fell from 100.3 to 86.2 ps at SS, the largest change of any port. The sign-off's slack of the
+  block is unchanged. Time the top again with the new models.
+* Constraints. The delivered SDC takes for each clock the register nearest its mean clock arrival as the
+  reference of the port budgets. In the flow's extraction of release 2.1 the mean arrival of ``core_clk`` at SS is
+  217.3 ps (212.8 ps in release 2.0) and that of ``apb_clk`` 58.5 ps (58.0 ps), so the references are now
+  ``u_eigensolver.u_lane.product[1][37]`` and ``u_apb_bridge.write_data[14]`` in place of
+  ``u_front_end.u_spec_input.buffer[207]`` and ``u_apb_bridge.request``. Nothing else in the file changed.
+* GDS, netlist and SPEF. Their checksums are in the release notes. The netlist holds the 22 spare cells in use
+  under their spare names, with the event register as ``spare_registers1_SDFHx1_0``.
+* Test. The scan chains are release 2.0's, with the event register in its place on its chain.
 
 Spare cells
 -----------

@@ -1,13 +1,13 @@
 Own checks
 ==========
 
-The sign-off command judges function, timing, layout and power, but it does not trace the scan chains, simulate
-the block from an unknown state, count cells by threshold flavour, scale the IR drop to the hand-off load, measure
-the memory clocks' lead or judge the spare cells. Six short scripts of the project cover these targets, and two
-more check the hand-off views against the layout. Each prints its progress as it runs and exits non-zero on a
-miss, and also when it cannot run (a missing netlist, report or tool, a crash or a time-out). Each is also seen to
-fail on a bad input, and those demonstrations are kept as make targets that pass only when the check fails for the
-expected reason.
+The sign-off command judges function, timing, layout and power, but it does not trace the scan chains, simulate the
+block from an unknown state, count cells by threshold flavour, scale the IR drop to the hand-off load, measure the
+memory clocks' lead or judge the spare cells. Six short scripts of the project cover these targets, two more check
+the hand-off views against the layout, and one lists the masks that release 2.1's ECO changes. Each prints its
+progress as it runs and exits non-zero on a miss, and also when it cannot run (a missing netlist, report or tool, a
+crash or a time-out). Each is also seen to fail on a bad input, and those demonstrations are kept as make targets
+that pass only when the check fails for the expected reason.
 
 Running the checks
 ------------------
@@ -199,6 +199,42 @@ the spare cells. ``check-slvt`` gives the SLVT share with and without them, and 
 check exits with 1 on a failed item and with 2 when a DEF or the placement list is missing. It cannot see
 dont_touch, which DEF does not carry, so it judges the effect: the spare cells unchanged in place and cell, their
 inputs still on the tie cells and their outputs unloaded.
+
+Release 2.1's ECO
+-----------------
+
+``make eco-check-own`` runs the checks above on release 2.1's layout in the patched copy: the scan shift on the
+ECO's netlist with release 2.0's chain report (the event register shifts in its place on its chain), the
+four-state reset on the patched RTL, its synthesis and the ECO's netlist, the SLVT share, the IR report of release
+2.1's sign-off run and the memory clock leads of the ECO's report. The spare check then reads the list of cells
+that the ECO used (``SPARE_USED``, the ECO's ``reports/eco_spares.txt``) and adds three items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Passes when
+   * - ``spare.used.list``
+     - The list has its header, every line names a spare cell of the given cell and group, and no name repeats
+   * - ``spare.used.connected``
+     - Every listed cell is connected and every one of its inputs is driven
+   * - ``spare.used.unlisted``
+     - No spare cell outside the list is connected, a tie counting as connected when it reaches a pin outside the
+       spare cells
+
+The listed cells leave the rules for unused cells (tied inputs, unloaded outputs, flop D on a tie), and every other
+item, the counts and places among them, still covers all 1,036 cells. The check prints the cells left by type and
+by group. ``eco-check-spares-fault`` wires one more spare gate's input to a function net and passes only when
+``spare.used.unlisted`` fails on that cell alone.
+
+``scripts/mask_list.py`` (``make eco-mask-list``) compares release 2.0's GDS with release 2.1's layer by layer on
+the flattened top cell, in four processes, and lists every layer whose shapes differ, with the kit's layer names.
+It fails when a base layer (the wells, fins, active, select, gate, local interconnect, V0 and the threshold-voltage
+layers) or any of M7, V7, M8, V8 and M9 is among them, or any layer outside M1 to M6 and V1 to V6, and it fails
+when a file or layer cannot be read. ``eco-mask-list-fault`` adds a box on the gate layer to a copy of release
+2.1's GDS and passes only when the list fails on that layer. ``make eco-start-check-fault`` runs the ECO on a copy
+of release 2.0's final DEF with one byte changed and passes only when the ECO stops at its first step.
 
 Timing models against the block
 -------------------------------

@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of Pomfret-BFE is commit ``905f44a``. It adds EVENTS[5] SPEC_STALL and the revision in ID to release
+2.0 (doc/interface.rst marks both as release 2.1's) as a metal-only ECO on release 2.0's final layout. The change
+uses 22 of release 2.0's spare cells and new wiring on M2 to M4 alone. No cell is added, removed, moved or resized,
+and the clock tree, the base layers, M5 to M9 and the abstract are release 2.0's. Release 2.0's RTL, testbench,
+constraints and flow stay as they are, and the RTL, testbench and model changes are patches in ``eco/spec_stall``
+that make applies to a copy, so ``make release`` on the same commit still builds and signs off release 2.0.
+
+``make eco-release`` on a fresh clone of that commit, with an empty build folder and the locked limits beside the
+clone, synthesized release 2.0's RTL, ran its flow to the final DEF, which equalled release 2.0's byte for byte
+(the ECO stops otherwise), synthesized the patched copy, ran the ECO, wrote release 2.1's views and ran ``signoff
+run signoff/bfe_spec_stall.toml --release`` once. The verdict was SIGNOFF PASS with nothing open (31 checks passed,
+the lock check and the record among them; antenna, levels and faults not applicable), with the frozen goals met (no
+cell added, removed, moved or resized, 51 rerouted nets as planned). The own checks on release 2.1's layout, the
+checks of its views and of its abstract against release 2.0's, the mask list, the start check's fault case and the
+tests of the change passed after it. The run took 46.7 minutes on 8 threads, release 2.0's flow included. ``make
+release`` on the same clone then signed off release 2.0 again in 24 minutes: SIGNOFF PASS under ``--release`` (30
+checks passed, the record of release 2.0 matched), with its own checks, view checks, spare check and IR report
+passing. ``runs/eco_spec_stall.rst`` keeps the plan, the spare cells used and left, the mask list and the run's
+report lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup, func, SS / TT / FF
+     - slack >= 0 at 1.0 GHz
+     - +45.9 / +212.1 / +281.6 ps
+   * - Setup, shift, SS / TT / FF
+     - slack >= 0 at 100 MHz
+     - +765.3 / +842.5 / +883.3 ps
+   * - Hold, both modes, SS / TT / FF
+     - slack >= 0 with 8 ps uncertainty
+     - +30.4 / +19.7 / +11.7 ps
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0
+   * - Rerouted nets
+     - at most 51, as planned
+     - 51
+   * - Masks changed
+     - none below M1, none of M7 to M9 and their vias
+     - V1, M2, V2, M3, V3, M4
+   * - Spare cells
+     - taken only from release 2.0's
+     - 22 used, 1,014 left
+   * - Static IR drop, VDD / VSS, at 56.2 mW
+     - 2.4% per rail
+     - 1.32% / 1.43%
+   * - The same at 1.25 times the power
+     - 3% per rail
+     - 1.65% / 1.79%
+   * - DRC / LVS / router
+     - no violation
+     - 0 / pass / 0
+   * - Mutants, all / control
+     - 85% / 70%
+     - 90% / 85%
+   * - Coverage, lines / branches
+     - 90% / 90%
+     - 99.4% / 98.7%
+
+The small views are committed in ``handoff/release_2.1`` and were held equal to the rebuilt ones by the release
+run's ``rebuilt`` check. The large views are build outputs of ``make eco-handoff`` in
+``build/eco/spec_stall/handoff``. To rebuild release 2.1, run ``make eco-release`` on a checkout of ``905f44a`` with
+the locked limits beside it, or ``make eco-layout eco-handoff`` for the layout and views alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - SHA-256
+   * - ``bfe_top.gds``
+     - ``4e3e98f8ee92f6146d825e6fdfc4e43db9fc9a0fb6245bc5c2a443e5af39181b`` (without header dates)
+   * - ``bfe_top.v``
+     - ``a273edb1d4909e61e743f867c0af64737987320d56818b310403c00bbc402ec6``
+   * - ``bfe_top.spef``
+     - ``f7b33decfb8428ac603e2cd1464711d84a99aeb46634cfdf04f385b4156add1f``
+   * - ``bfe_top.lef``
+     - ``4e39ce759641c2e62cfc1ef6f6d6adeed20f2ebff0e9c79c77d734d5c20600e2``
+   * - ``bfe_top_SS.lib``
+     - ``36783ec59c399ccba23da1508d97e7560bd46e026d5182fac5dfbd34549066b0``
+   * - ``bfe_top_TT.lib``
+     - ``87bebb6aee2e0b55a111edc4edd6e84012a853f185853f0e3f74a06974ae6332``
+   * - ``bfe_top_FF.lib``
+     - ``5d0fd4cdcc5ebfc0cf44cc9bfcd60b41e637c8907767940e3840d11ed16c62f3``
+   * - ``bfe_top.sdc``
+     - ``9077b723b8ddc57cea80f883694c51509b75b55e8a2257c843791b774337e404``
+   * - ``bumps.csv``
+     - ``d8a0eec7762587c17498db0780c888717987db7eeffc0e47b5c432bf5b04d368``
+   * - ``7_final.def``
+     - ``9b80f7a57461741dedafd386328b0c50909b4222352ced3edce9aa48f6258b83`` (the ECO's DEF, which the sign-off reads)
+
+The commits after ``905f44a`` add the directed runs on the layout netlists (which passed on release 2.1's netlist
+and failed on release 2.0's, on the same layout), documents, the picture, the run record and the IR report, and
+change nothing that the ECO or the sign-off reads.
+
 Release 2.0
 -----------
 

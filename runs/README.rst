@@ -108,3 +108,21 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - 0 (14 edges above the adjusted capacity)
      - 0
      - die 33,203 um2, 1,036 spare cells
+   * - ``eco_spec_stall.rst``, release 2.1, workspace ``--record`` run
+     - workspace with the files of ``ba318be``
+     - ECO sign-off, PASS
+     - +45.9 ps
+     - 0
+     - +11.7 ps
+     - 0 (changed nets routed on M2 to M4)
+     - 0
+     - 22 spare cells reconnected, 51 nets rerouted, no cell changed
+   * - ``eco_spec_stall.rst``, release 2.1
+     - ``905f44a``, clean checkout
+     - ECO release sign-off, PASS
+     - +45.9 ps
+     - 0
+     - +11.7 ps
+     - 0 (changed nets routed on M2 to M4)
+     - 0
+     - 22 spare cells reconnected, 51 nets rerouted, no cell changed

@@ -240,3 +240,295 @@ storing the inverse behind two inverters, and both failed, naming ``u_regs.rdata
 was moved onto another event's net. The checks pair registers by name first and then by their behaviour from the
 reset state, so the spare keeps its name and the RTL patch needs no special register name. The event is stored
 true all the same, as synthesis stores it.
+
+Release run
+-----------
+
+``make eco-release`` ran on a fresh clone of ``905f44a`` beside the locked limits, with an empty build folder and
+8 threads. It synthesized release 2.0's RTL, ran release 2.0's flow to its final DEF, whose SHA-256 equalled the
+committed digest (d5d76316...), so the ECO went on. It then synthesized the patched copy, ran the ECO, wrote
+release 2.1's database, netlist, SPEF, GDS and views, and ran ``signoff run signoff/bfe_spec_stall.toml
+--release`` once, followed by the own checks on release 2.1's layout, the checks of its views, the mask list, the
+start check's fault case and the tests of the change. It took 46.7 minutes on 8 threads, release 2.0's flow
+included, and ended with ``eco-release: sign-off, own checks, view checks, mask list and tests of the change
+passed``.
+
+``make release`` on the same clone then signed off release 2.0 again in 24 minutes: ``SIGNOFF PASS bfe: 30 passed;
+not applicable: frozen, antenna, levels, faults``, with release 2.0's record matched (setup +45.9 ps at SS, hold
++11.7 ps at FF) and its own checks, view checks, spare check (28 of 28) and IR report passing. Its rebuilt LEF is
+byte-equal to the committed one.
+
+A first release run, on ``018ea78``, passed everything but the mask list and its fault case, which failed because
+the ECO's release target built release 2.0's final DEF but not its GDS, and the list refused the missing file.
+``905f44a`` made both GDS files prerequisites of the list, and the run above was made on a fresh clone of it.
+
+::
+
+    ECO: start is release 2.0's final DEF (build/flow/6_final.def, SHA-256 d5d76316...)
+    ECO: 44 nets carry the synchronized core reset at its running polarity
+    ECO: reset taken from net1844, 4.6 um from its reader
+    ECO: 21 new nets, 11 nets routed again whole, 19 nets that keep their wiring and gain a branch (2 of them with M7 wiring)
+    ECO: 82159 nets held as special wiring in 1 s
+    ECO: router faults left: 0, and 157 between a net and its own branch at the lent piece
+    Assemble: 32 nets routed whole, 19 branches joined to their nets, 0 vias added
+    Finish: 1014 unused spare cells and their tie nets held, 22 spare cells in use
+    Finish: the change adds 542.1 um of signal wire
+    SIGNOFF PASS bfe-spec-stall: 31 passed; not applicable: antenna, levels, faults
+
+The 157 router faults between a net and its own branch lie where the branch meets the piece that its net lent it:
+with the piece taken out of the held wiring, the router sees the held wire beside it as another net. Once the DEF is
+assembled the piece is back, and the sign-off's routing, DRC and LVS checks, which read the assembled DEF and GDS,
+pass. The ECO's DEF is byte-equal to that of the workspace run that wrote the record (SHA-256 9b80f7a5...).
+
+After the release, ``1546e75`` added the six directed runs on the layout netlists, with cell models from the
+Liberty files and no timing. On release 2.1's netlist, byte-equal to the release run's, all six passed (``make
+eco-tests-netlist``, 130 s with four runs side by side), and on release 2.0's final netlist each failed on a failing
+check, ID reading 0x4246_0001 and EVENTS bit 5 staying 0 after the stalls (``make eco-tests-netlist-fault``, 112 s).
+
+Predicted and measured
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Plan
+     - Goal
+     - Release run
+   * - cells_added / removed / moved / resized
+     - 0 / 0 / 0 / 0
+     - at most 0 each
+     - 0 / 0 / 0 / 0
+   * - nets_rerouted
+     - 51 (21 new, 11 whole, 19 with a branch)
+     - at most 51
+     - 51
+   * - Spare cells taken
+     - 22 (21 gates, 1 flop)
+     - 
+     - 22, in 6 groups
+   * - Frozen items (ports, pins, pin order, outline, placement, base layers, clock tree, M7, V7, M8, V8, M9)
+     - unchanged
+     - 0 changes
+     - 12 of 12 with 0 changes
+   * - Masks changed
+     - M2 to M4 and the vias below them
+     - none below M1, none of M7 to M9
+     - V1, M2, V2, M3, V3, M4
+
+The mask list of the release run:
+
+::
+
+    layer    purpose    gds     class     polygons    area_um2 texts
+    M2       drawing    20/0    routing        482      1.5444     0
+    V1       drawing    21/0    routing        145      0.0470     0
+    V2       drawing    25/0    routing        227      0.0735     0
+    M3       drawing    30/0    routing        668      4.7697     0
+    V3       drawing    35/0    routing        227      0.0981     0
+    M4       drawing    40/0    routing        340      5.4891     0
+    Mask list: 6 layers differ (M2 drawing, V1 drawing, V2 drawing, M3 drawing, V3 drawing, M4 drawing)
+    Mask list: PASS, every layer that differs lies in M1 to M6 and V1 to V6
+    Mask list: 103 s
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The straight-line distance is from the cell's centre to the farthest logic that it joins. The routed length is that
+of the net that the cell drives (for the event register, the branch that its chain net gained).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 12 14
+
+   * - Cell
+     - Type
+     - Group
+     - Distance
+     - Routed
+   * - ``spare_registers1_SDFHx1_0``
+     - SDFH
+     - registers1
+     - 7.2 um
+     - 23.3 um
+   * - ``spare_registers1_NOR2x1_0``
+     - NOR2
+     - registers1
+     - 2.6 um
+     - 0.9 um
+   * - ``spare_registers1_OAI21x1_0``
+     - OAI21
+     - registers1
+     - 4.6 um
+     - 1.5 um
+   * - ``spare_registers1_INVx2_0``
+     - INV
+     - registers1
+     - 3.5 um
+     - 4.1 um
+   * - ``spare_spectrum0_BUFx8_0``
+     - BUFx8
+     - spectrum0
+     - 12.6 um
+     - 57.7 um
+   * - ``spare_c1r1_NAND2x1_0``
+     - NAND2
+     - c1r1
+     - 7.8 um
+     - 1.1 um
+   * - ``spare_c1r1_AND3x1_0``
+     - AND3
+     - c1r1
+     - 55.0 um
+     - 54.0 um
+   * - ``spare_responder0_AND4x1_0``
+     - AND4
+     - responder0
+     - 11.8 um
+     - 21.2 um
+   * - ``spare_registers1_AND4x1_0``
+     - AND4
+     - registers1
+     - 8.3 um
+     - 19.3 um
+   * - ``spare_registers0_INVx2_2``
+     - INV
+     - registers0
+     - 8.3 um
+     - 0.7 um
+   * - ``spare_registers0_AND3x1_0``
+     - AND3
+     - registers0
+     - 20.6 um
+     - 19.8 um
+   * - ``spare_registers1_NOR2x1_1``
+     - NOR2
+     - registers1
+     - 4.2 um
+     - 0.9 um
+   * - ``spare_registers1_NAND2x1_0``
+     - NAND2
+     - registers1
+     - 18.5 um
+     - 1.5 um
+   * - ``spare_registers1_NOR3x1_0``
+     - NOR3
+     - registers1
+     - 16.8 um
+     - 1.7 um
+   * - ``spare_registers0_AND2x2_1``
+     - AND2
+     - registers0
+     - 8.0 um
+     - 22.2 um
+   * - ``spare_registers1_NAND3x1_0``
+     - NAND3
+     - registers1
+     - 19.0 um
+     - 22.6 um
+   * - ``spare_registers1_INVx2_1``
+     - INV
+     - registers1
+     - 3.2 um
+     - 22.3 um
+   * - ``spare_registers1_NAND2x1_1``
+     - NAND2
+     - registers1
+     - 19.1 um
+     - 21.1 um
+   * - ``spare_registers0_NOR2x1_1``
+     - NOR2
+     - registers0
+     - 19.4 um
+     - 8.5 um
+   * - ``spare_registers0_AND2x2_0``
+     - AND2
+     - registers0
+     - 19.3 um
+     - 10.6 um
+   * - ``spare_registers0_OR2x2_0``
+     - OR2
+     - registers0
+     - 20.3 um
+     - 9.3 um
+   * - ``spare_c2r0_OR2x2_0``
+     - OR2
+     - c2r0
+     - 18.1 um
+     - 17.7 um
+
+The stall gate's 55 um to the event register is more than twice the 25 um that the spare plan keeps between a cell
+and its nearest group. The plan's distance is the reach of a gate into the logic around it. Here the event is read
+at the register file on the south edge and formed beside the spectrum input 55 um away, so one of the two ends
+needs the long net whichever group is used. The 19 existing nets that gained a branch grew by 2.7 to 23.3 um each,
+and the change adds 542.1 um of signal wire in all.
+
+Left after the ECO, of 1,036 (``make eco-check-spares``): 92 AND2, 45 AND3, 45 AND4, 47 AO22, 47 AOI21, 46 BUFx8,
+138 INV, 91 NAND2, 46 NAND3, 91 NOR2, 46 NOR3, 46 OAI21, 45 OR2, 48 SDFH (45 on ``core_clk``, 3 on ``apb_clk``),
+47 XOR2 and the 94 ties. Groups registers0 (16 of 22 left), registers1 (11), c1r1 (20), spectrum0, responder0 and
+c2r0 (21 each) gave cells, and the other 41 groups are untouched. ``doc/layout_release_2.1.png`` marks them.
+
+Timing
+~~~~~~
+
+Release 2.0's figures are those of its release run, release 2.1's those of the release run above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Slack
+     - Release 2.0
+     - Release 2.1
+   * - Setup, func, SS / TT / FF
+     - +45.9 / +212.1 / +282.5 ps
+     - +45.9 / +212.1 / +281.6 ps
+   * - Setup, shift, SS / TT / FF
+     - +765.5 / +842.7 / +883.5 ps
+     - +765.3 / +842.5 / +883.3 ps
+   * - Hold, func and shift, SS / TT / FF
+     - +30.4 / +19.7 / +11.7 ps
+     - +30.4 / +19.7 / +11.7 ps
+
+The worst paths of the block are not the change's. On the flow's extraction of release 2.1, the paths through the
+spare cells taken have at least +43.2 ps of setup at SS (into ``rdata[5]`` through the OR2 of group c2r0) and at
+least +58.1 ps of hold at FF (``reports/7_eco_paths.rpt``). ``spec_valid`` reaches the event register with +262.8
+ps at SS. The worst ``spec_valid`` path into the spectrum input has +92.4 ps in the flow's report, and the flat
+timing of ``make check-liberty`` gives the port +86.2 ps at SS, against +100.3 ps for release 2.0: the branch and
+the spare buffer's input cost the input buffer's net about 10 ps, and the rest is the reference clock arrival,
+which the flow's extraction of the reassembled wiring puts 4.5 ps later. The plan had expected a few ps.
+
+IR drop
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Rail
+     - At 56.2 mW
+     - At 1.25 times
+     - Limit at 1.25 times
+   * - VDD
+     - 1.32%
+     - 1.65%
+     - 3%
+   * - VSS
+     - 1.43%
+     - 1.79%
+     - 3%
+
+The power and the drop are release 2.0's to the figure shown: the workload and the grid are unchanged, and the
+change adds 22 small cells' switching.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The directed runs on the layout netlist run without timing. The timed behaviour of the new paths rests on the
+  sign-off's static timing.
+* The spare distance rule stays a straight-line measure, and the routed lengths above stand beside it.
+* As for release 2.0, no flat hold check at an SoC top was run, and ASAP7 has no antenna rules or LVS deck.
+* The flow's extraction of the assembled DEF reads the clock arrivals 4.5 ps later than that of release 2.0's own
+  database, which moves the references of the delivered SDC and the timing models by a few ps, while the sign-off
+  reads both releases alike. The cause was not traced further.
