@@ -285,6 +285,10 @@ Liberty files and no timing. On release 2.1's netlist, byte-equal to the release
 eco-tests-netlist``, 130 s with four runs side by side), and on release 2.0's final netlist each failed on a failing
 check, ID reading 0x4246_0001 and EVENTS bit 5 staying 0 after the stalls (``make eco-tests-netlist-fault``, 112 s).
 
+CI (``.ci/run``, which calls ``make ci``) ran on a fresh clone of ``dda657f`` with an empty HOME and passed in 1,147 s
+(19.1 minutes), with the six directed runs of the change (``make eco-tests``, 72 s there) in the bench's parallel
+group. Release 2.0's CI took 20.4 minutes, so no step had to leave CI.
+
 Predicted and measured
 ~~~~~~~~~~~~~~~~~~~~~~
 
