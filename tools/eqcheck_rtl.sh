@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Equivalence of the synthesized netlist against release 1.1's RTL
+# Equivalence of the synthesized netlist against release 2.1's RTL
 set -euo pipefail
 
 netlist=${1:-build/synth/bfe_top.synth.v}
 work=${2:-build/equiv_rtl}
-release=${RELEASE_COMMIT:-88fdda87d9513fe9b4c7f09088668ca15754be54}
+release=${RELEASE_COMMIT:-905f44adfc29a76d49802becb6682a88458359b5}
 budget=${EQCHECK_BUDGET_S:-3600}
 threads=${EQCHECK_THREADS:-8}
 
@@ -18,14 +18,14 @@ rm -rf "$work/in" "$work/out" "$work/release" "$work/synth_release"
 mkdir -p "$work/in" "$work/out" "$work/release"
 echo "eqcheck_rtl: working in $work"
 
-# Rebuild release 1.1's RTL: the sources of that commit with its RTL patch applied
-echo "eqcheck_rtl: release 1.1 RTL from commit $release"
+# Rebuild release 2.1's RTL: the sources of that commit with its RTL patch applied
+echo "eqcheck_rtl: release 2.1 RTL from commit $release"
 if ! git -C "$root" cat-file -e "$release^{commit}" 2>/dev/null; then
   echo "eqcheck_rtl: FAIL, commit $release is not in this clone (a shallow clone lacks it)"
   exit 4
 fi
 git -C "$root" archive "$release" rtl design.json | tar -x -C "$work/release"
-git -C "$root" show "$release:eco/clear_statistics/rtl.patch" \
+git -C "$root" show "$release:eco/spec_stall/rtl.patch" \
   | patch -p1 -s --no-backup-if-mismatch -d "$work/release"
 mapfile -t sources < <(cd "$work/release" && python3 -c \
   'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
@@ -55,10 +55,10 @@ echo "eqcheck_rtl: writing the reference"
 (cd "$work/release" && gatesyn ref --top bfe_top --lib "$work/in/SEQ_LVT_SS.lib" "${macro_libs[@]}" \
   --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}")
 
-# Synthesize release 1.1's RTL as the project does, for its stages alone
-echo "eqcheck_rtl: synthesizing release 1.1's RTL for hints"
+# Synthesize release 2.1's RTL as the project does, for its stages alone
+echo "eqcheck_rtl: synthesizing release 2.1's RTL for hints"
 gatesyn tools/synth.tcl out="$work/synth_release" "${sources[@]/#/rtl=$work/release/}" > "$work/synth_release.log" 2>&1 \
-  || { tail -20 "$work/synth_release.log"; echo "eqcheck_rtl: FAIL, synthesis of release 1.1 failed"; exit 5; }
+  || { tail -20 "$work/synth_release.log"; echo "eqcheck_rtl: FAIL, synthesis of release 2.1 failed"; exit 5; }
 grep '^synth: .* cells' "$work/synth_release.log"
 
 # Copy the netlist with scan_out turned into an inner wire and without tap cells
@@ -80,18 +80,6 @@ if count != 1:
 body, taps = re.subn(r"^\s*TAPCELL_\w+\s+[^;]*;\n", "", body, flags=re.M)
 print(f"eqcheck_rtl: dropped {taps} tap cells")
 
-# Name the product registers by element and bit, partial[2][8] of 27 bits, as release 1.1's synthesis does.
-# The checker finds no relation to the unpacked array of release 1.1 on its own, and the names let the
-# hints of that synthesis reach these registers.
-def element_name(match):
-    entry, rest = divmod(int(match.group(2)), 8 * 27)
-    product, bit = divmod(rest, 27)
-    return f"{match.group(1)}[{entry}][{product}][{bit}]$_DFF_P_"
-
-body, renamed = re.subn(r"(\\u_front_end\.u_accumulator\.partial)\[(\d+)\]\$_DFF_P_", element_name, body)
-if renamed != 432:
-    sys.exit(f"eqcheck_rtl: found {renamed} product registers, not 432")
-print(f"eqcheck_rtl: named {renamed} product registers by element")
 open(sys.argv[2], "w").write(text[:start] + head + body)
 EOF
 
@@ -102,7 +90,7 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
   echo "eqcheck_rtl: the reference holds x, so it may take any value there"
 fi
 
-# Copy the stages of release 1.1's synthesis as hints
+# Copy the stages of release 2.1's synthesis as hints
 cp -r "$work/synth_release/stages" "$work/in/stages"
 
 # Write the job
@@ -134,7 +122,7 @@ echo "eqcheck_rtl: proving, at most $budget s"
 status=0
 (cd "$work" && eqcheck --config job.yaml) || status=$?
 case $status in
-  0) echo "eqcheck_rtl: PASS, the netlist equals release 1.1's RTL" ;;
+  0) echo "eqcheck_rtl: PASS, the netlist equals release 2.1's RTL" ;;
   1) echo "eqcheck_rtl: FAIL, a difference was found (see $work/out/eqcheck.log)" ;;
   2) echo "eqcheck_rtl: FAIL, undecided within the budget (see $work/out/eqcheck.log)" ;;
   *) echo "eqcheck_rtl: FAIL, exit $status (see $work/out/eqcheck.log)" ;;

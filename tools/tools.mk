@@ -6,7 +6,7 @@
 #   SIM_CMD        four-state simulator; add sources, -f lists and --top
 #   VERILATE_CMD   the simulator's Verilator front end for two-state builds
 #   EQUIV_CMD      equivalence of a placed netlist with the RTL; add the netlist
-#   EQUIV_RTL_CMD  equivalence of a netlist with release 1.1's RTL; add the netlist and a work folder
+#   EQUIV_RTL_CMD  equivalence of a netlist with release 2.1's RTL; add the netlist and a work folder
 #   PNR_EXE        the place-and-route executable, as OPENROAD_EXE of the layout flow
 #   PNR_THREADS    threads for place and route
 #   PNR_CTS_OPTIONS  the place-and-route tool's own options of its clock tree builder
