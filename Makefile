@@ -138,13 +138,12 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 gds: $(FINAL_GDS)
 
 # Run the whole sign-off of both modes at every corner on a layout and views rebuilt from
-# the sources, then the own checks, then the same for release 2.1's ECO, and fail when any fails
+# the sources, then the own checks, and fail when either fails
 signoff: $(FINAL_GDS) handoff-views
 	@status=0; \
 	$(SIGNOFF_CMD) run signoff/bfe.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-own 2>&1 | tee build/check_own.log || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see build/signoff.log, build/check_own.log and build/eco_signoff.log"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see build/signoff.log and build/check_own.log"; fi; \
 	exit $$status
 
 # Run the release sign-off once on a layout and views rebuilt from the sources, then the own
@@ -204,4 +203,3 @@ include flow/abstract_check.mk
 include flow/handoff_checks.mk
 include tests/tests.mk
 include signoff/spares.mk
-include eco/spec_stall/eco.mk

@@ -23,10 +23,9 @@ ci-early: $(PLACED_ODB)
 	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
 
 # Run the mutants beside the planted faults of the statistics clear, with each one's output kept
-# together, because the two take most of CI's time and each uses about half of the cores. The
-# directed tests of release 2.1 take the first free slot.
+# together, because the two take most of CI's time and each uses about half of the cores
 ci-signoff:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench tests-fault eco-tests
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench tests-fault
 
 ci: ci-model ci-signoff tests place ci-equiv ci-early check-floorplan check-floorplan-fault
 	@echo "CI: every step passed"

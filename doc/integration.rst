@@ -25,11 +25,11 @@ Release 2.1
 
 Release 2.1 adds EVENTS[5] SPEC_STALL and the revision in ID (doc/interface.rst) to release 2.0 as a metal-only
 ECO: 22 of release 2.0's spare cells are reconnected, and no cell is added, removed, moved or resized. Its views
-come from ``make eco-handoff`` in ``build/eco/spec_stall/handoff``, and the small ones are committed in
+came from ``make eco-handoff`` on commit ``905f44a`` in ``build/eco/spec_stall/handoff``, and the small ones are committed in
 ``handoff/release_2.1``. For the SoC top:
 
-* Masks. Release 2.1 changes the shapes of V1, M2, V2, M3, V3 and M4 alone (``make eco-mask-list``, which
-  compares the two GDS files layer by layer). Every base layer, from the wells to V0 and the threshold-voltage
+* Masks. Release 2.1 changes the shapes of V1, M2, V2, M3, V3 and M4 alone (``make eco-mask-list`` on commit
+  ``905f44a``, which compares the two GDS files layer by layer). Every base layer, from the wells to V0 and the threshold-voltage
   layers, and M1 and M5 to M9 with their vias are those of release 2.0, so release 2.0's base masks serve.
 * Abstract. ``handoff/release_2.1/bfe_top.lef`` equals release 2.0's below its title line: pins, M7 bands,
   obstructions and supply straps are unchanged, and so is the bump map.

@@ -200,14 +200,11 @@ check exits with 1 on a failed item and with 2 when a DEF or the placement list 
 dont_touch, which DEF does not carry, so it judges the effect: the spare cells unchanged in place and cell, their
 inputs still on the tie cells and their outputs unloaded.
 
-Release 2.1's ECO
------------------
+Spare cells used by an ECO
+--------------------------
 
-``make eco-check-own`` runs the checks above on release 2.1's layout in the patched copy: the scan shift on the
-ECO's netlist with release 2.0's chain report (the event register shifts in its place on its chain), the
-four-state reset on the patched RTL, its synthesis and the ECO's netlist, the SLVT share, the IR report of release
-2.1's sign-off run and the memory clock leads of the ECO's report. The spare check then reads the list of cells
-that the ECO used (``SPARE_USED``, the ECO's ``reports/eco_spares.txt``) and adds three items:
+Given the list of spare cells that an ECO used (``SPARE_USED``: a header ``instance master group distance_um`` and
+a line a cell), the spare check adds three items:
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +221,10 @@ that the ECO used (``SPARE_USED``, the ECO's ``reports/eco_spares.txt``) and add
        spare cells
 
 The listed cells leave the rules for unused cells (tied inputs, unloaded outputs, flop D on a tie), and every other
-item, the counts and places among them, still covers all 1,036 cells. The check prints the cells left by type and
-by group. ``eco-check-spares-fault`` wires one more spare gate's input to a function net and passes only when
-``spare.used.unlisted`` fails on that cell alone.
-
-``scripts/mask_list.py`` (``make eco-mask-list``) compares release 2.0's GDS with release 2.1's layer by layer on
-the flattened top cell, in four processes, and lists every layer whose shapes differ, with the kit's layer names.
-It fails when a base layer (the wells, fins, active, select, gate, local interconnect, V0 and the threshold-voltage
-layers) or any of M7, V7, M8, V8 and M9 is among them, or any layer outside M1 to M6 and V1 to V6, and it fails
-when a file or layer cannot be read. ``eco-mask-list-fault`` adds a box on the gate layer to a copy of release
-2.1's GDS and passes only when the list fails on that layer. ``make eco-start-check-fault`` runs the ECO on a copy
-of release 2.0's final DEF with one byte changed and passes only when the ECO stops at its first step.
+item, the counts and places among them, still covers all spare cells. ``check-spares-fault-unlisted`` wires one more
+spare gate's input to a function net of an ECO's layout and passes only when ``spare.used.unlisted`` fails on that
+cell alone. Release 2.1's ECO ran these items (31 of 31 passed, and the fault target failed as it must, on commit
+``905f44a``); its ECO scripts, mask list and start check left the mainline with the change and stay in that commit.
 
 Timing models against the block
 -------------------------------

@@ -545,6 +545,73 @@ check, as after a build error or a crash. It takes about 6 minutes on six thread
    * - The block model ignores a write to DROPS (``model_kept``)
      - ``model/check_statistics.py``
 
+Spectrum stall and revision
+---------------------------
+
+Release 2.1 added EVENTS[5] SPEC_STALL and the revision in ID (0x4246_0002), as doc/interface.rst specifies. The
+testbench expects that ID and models EVENTS.SPEC_STALL from the ports at every ``core_clk`` edge. A stall sets the
+event, a core reset clears it from edge 2 of the reset to the first edge after the release, and that first edge, at
+which ``spec_ready`` is still low, is not a stall. A write of 1 clears the event unless a stall falls on the same
+edge. From the ports the testbench knows only that an access reaches the register file between its setup phase and
+its end, so the model keeps the values that the event can take after each edge. A read of EVENTS whose window holds
+a change is then compared on its other bits only. Every comparison of EVENTS with a full mask, at the end of each
+scenario and in the register checks, takes bit 5 from this model. The unit testbench of the register file expects
+the new ID and has SPEC_STALL as a sixth event in its event test. The reference model gives the new ID; it has no
+port timing and never sets SPEC_STALL, as if the channelizer never stalled.
+
+Six runs check the change. ``make test-stall`` runs them, writing into ``build/tests/stall``, and ``make tests``
+includes it. They are not in the sign-off list of ``design.json``, which already holds twelve runs.
+
+====================  ===========================================================================================
+Run                   What it checks
+====================  ===========================================================================================
+``stall_harvest``     While a harvest holds both snapshot buffers full and snapshots arrive, a word is offered at
+                      the edges around the edge at which a read of EVENTS reaches the register file. The read
+                      returns SPEC_STALL for a stall up to the edge before, not for one at that edge or later, and
+                      the event stays set after the word is withdrawn.
+``stall_clear``       A write of 1 to bit 5 clears the event (also at 0x00F and with every bit written), writes of
+                      0 or of the other bits leave it, and during a harvest a stall at the edge of the clearing
+                      write leaves the event set while a stall one edge earlier does not.
+``stall_none``        Words sent only while ``spec_ready`` is high leave the event clear, through hundreds of
+                      edges with ``spec_ready`` low, with HOLD set and during a harvest. The same traffic with
+                      words waiting then sets it.
+``stall_core_reset``  A core reset in mid-burst with the event set, ``spec_valid`` high through the reset and the
+                      first edges after it, and a read of EVENTS in the first APB cycle after the release, which
+                      must read 0. This is done once in functional mode and once in test mode.
+``stall_apb_reset``   APB resets alone, in mid-read and idle while snapshots arrive, leave the event set and leave
+                      it clear, each read in the first APB cycle after the reset, and stalls during an APB reset
+                      set it.
+``id_revision``       ID reads 0x4246_0002 (revision 2) after reset, after writes to it and in the first APB cycle
+                      after each reset alone.
+====================  ===========================================================================================
+
+The testbench cannot see the edge at which an access reaches the register file. ``stall_harvest`` and
+``stall_clear`` therefore find that edge from EVENTS.TAG15, which the interface specification sets at the edge
+after the word tagged 15 is taken. They sweep such a word across a read of EVENTS, or across a write of 1 to TAG15,
+with every access started from an idle bridge at the same phase of the two clocks, so that each access reaches the
+register file the same number of edges after its setup phase (13 edges at the rated clocks, for reads and writes
+alike). A stall must then act as a TAG15 event set at the same edge.
+
+Each run is seen to fail on a planted fault. The faults are patches in ``tests/cases/stall_faults``, each marked
+``deliberate test bug`` in its first line, and ``make tests-fault-stall`` runs them as ``make tests-fault`` runs those
+of the clear (about 5 minutes). ``apb_regs`` is the unit testbench of the register file with seed 1.
+
+====================  ==================================================  ==========================================
+Fault                 Change                                              Caught by
+====================  ==================================================  ==========================================
+``no_stall``          release 2.0's RTL: no event, old ID                 every one of the six runs
+``not_sticky``        the event follows the stall and does not hold       ``apb_regs``, every run but
+                                                                          ``id_revision``
+``without_valid``     set while both buffers are full, with or without a  ``stall_harvest``, ``stall_clear``,
+                      word offered                                        ``stall_none``, ``stall_apb_reset``
+``reset_edge``        the first edge after a core reset counts as a       ``stall_core_reset``
+                      stall
+``old_id``            ID reads 0x4246_0001                                ``apb_regs``, ``id_revision``
+``apb_reset_clears``  an APB reset alone clears the event                 ``stall_apb_reset``
+``clear_wins``        a clear wins over a stall at the same edge          ``apb_regs``, ``stall_clear``
+``set_late``          the event is set one edge after the stall           ``stall_harvest``, ``stall_clear``
+====================  ==================================================  ==========================================
+
 Known misses
 ------------
 

@@ -69,6 +69,7 @@ module bfe_top #(
 
   logic evt_tag15;
   logic evt_short_burst;
+  logic evt_spec_stall;
   logic evt_snap_cap;
   logic [15:0] drop_words;
   logic [15:0] drop_snapshots;
@@ -148,6 +149,7 @@ module bfe_top #(
     .error           (reg_error),
     .evt_tag15       (evt_tag15),
     .evt_short_burst (evt_short_burst),
+    .evt_spec_stall  (evt_spec_stall),
     .evt_snap_cap    (evt_snap_cap),
     .drop_words      (drop_words),
     .drop_snapshots  (drop_snapshots),
@@ -196,6 +198,7 @@ module bfe_top #(
     .busy            (),
     .evt_tag15       (evt_tag15),
     .evt_short_burst (evt_short_burst),
+    .evt_spec_stall  (evt_spec_stall),
     .evt_snap_cap    (evt_snap_cap),
     .clear_drops     (clear_drops),
     .drop_words      (drop_words),

@@ -26,6 +26,7 @@ module front_end
   output logic         busy,
   output logic         evt_tag15,
   output logic         evt_short_burst,
+  output logic         evt_spec_stall,
   output logic         evt_snap_cap,
   input  logic         clear_drops,
   output logic [15:0]  drop_words,
@@ -50,6 +51,7 @@ module front_end
     .snap_release    (snap_release),
     .evt_tag15       (evt_tag15),
     .evt_short_burst (evt_short_burst),
+    .evt_spec_stall  (evt_spec_stall),
     .clear_drops     (clear_drops),
     .drop_words      (drop_words)
   );

@@ -17,6 +17,7 @@ module spec_input
 
   output logic                      evt_tag15,
   output logic                      evt_short_burst,
+  output logic                      evt_spec_stall,
   input  logic                      clear_drops,
   output logic [15:0]               drop_words
 );
@@ -130,5 +131,10 @@ module spec_input
   // events
   assign evt_tag15 = tag15_seen;
   assign evt_short_burst = |short_words;
+
+  // A word offered while ready is low is a stall. The ready flop is cleared at reset, so in the
+  // first cycle after the release ready is low with both buffers empty, and that cycle is not
+  // counted. Otherwise ready is low only while the buffer being filled is full.
+  assign evt_spec_stall = spec_valid & ~spec_ready & (full[0] | full[1]);
 
 endmodule

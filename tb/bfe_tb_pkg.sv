@@ -23,7 +23,7 @@ package bfe_tb_pkg;
   localparam logic [11:0] ADDR_MIC_POS = 12'h080;
   localparam logic [11:0] ADDR_EIGENVALUE = 12'h0C0;
 
-  localparam logic [31:0] ID_VALUE = 32'h4246_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4246_0002;
 
   // event bits
   localparam int EVENT_TAG15 = 0;
@@ -31,6 +31,7 @@ package bfe_tb_pkg;
   localparam int EVENT_SNAP_CAP = 2;
   localparam int EVENT_EIG_DONE = 3;
   localparam int EVENT_MAP_DONE = 4;
+  localparam int EVENT_SPEC_STALL = 5;
 
   // design constants
   localparam int NUM_MICS = 16;

@@ -21,7 +21,7 @@ test-map-count:
 test-spec-ready:
 	BENCH_BUILD=$(TESTS_OUT)/spec_ready bash tests/run_bench.sh workload snapshot_gaps bin_order
 
-tests: test-word-range test-drop-saturation test-map-count test-spec-ready test-clear
+tests: test-word-range test-drop-saturation test-map-count test-spec-ready test-clear test-stall
 
 # Tests of the statistics clear
 
@@ -68,25 +68,26 @@ test-clear:
 	if [ -n "$$failed" ]; then echo "test-clear: FAIL:$$failed"; exit 1; fi; \
 	echo "test-clear: all passed"
 
-# Run each test of the clear on every planted fault that it must catch, print the first failing check of
-# each, and fail if a test passes there or fails without a failing check (a build error or a crash)
-tests-fault:
-	@base=$(abspath $(CLEAR_FAULT_OUT)); rm -rf $$base; mkdir -p $$base; missed=""; start=$$(date +%s); \
-	claims="$(CLEAR_FAULT_CLAIMS)"; claimed=" $${claims//[=,]/ } "; \
-	for test in $(CLEAR_TESTS); do \
-	  case "$$claimed" in *" $$test "*) ;; *) echo "tests-fault: $$test must fail on some fault"; exit 1;; esac; \
+# Run each test on every planted fault that it must catch, print the first failing check of each, and fail
+# if a test passes there or fails without a failing check (a build error or a crash).
+# Arguments: target name, output folder, claims (FAULT=TEST,TEST ...), tests, folder of the fault patches.
+define fault_run
+@base=$(abspath $(2)); rm -rf $$base; mkdir -p $$base; missed=""; start=$$(date +%s); \
+	claims="$(3)"; claimed=" $${claims//[=,]/ } "; \
+	for test in $(4); do \
+	  case "$$claimed" in *" $$test "*) ;; *) echo "$(1): $$test must fail on some fault"; exit 1;; esac; \
 	done; \
-	for patch in $(CLEAR_FAULT_DIR)/*.patch; do \
+	for patch in $(5)/*.patch; do \
 	  fault=$$(basename $$patch .patch); \
-	  case " $(CLEAR_FAULT_NAMES) " in *" $$fault "*) ;; *) echo "tests-fault: $$fault lists no test"; exit 1;; esac; \
-	  head -1 $$patch | grep -q 'deliberate test bug' || { echo "tests-fault: $$patch is not marked"; exit 1; }; \
+	  case " $(foreach claim,$(3),$(firstword $(subst =, ,$(claim)))) " in *" $$fault "*) ;; *) echo "$(1): $$fault lists no test"; exit 1;; esac; \
+	  head -1 $$patch | grep -q 'deliberate test bug' || { echo "$(1): $$patch is not marked"; exit 1; }; \
 	done; \
-	for claim in $(CLEAR_FAULT_CLAIMS); do \
+	for claim in $(3); do \
 	  fault=$${claim%%=*}; tests=$${claim#*=}; tests=$${tests//,/ }; copy=$$base/$$fault; mkdir -p $$copy/src; \
 	  echo "== $$fault: $$tests"; \
-	  [ -f $(CLEAR_FAULT_DIR)/$$fault.patch ] || { echo "tests-fault: $(CLEAR_FAULT_DIR)/$$fault.patch is missing"; exit 1; }; \
+	  [ -f $(5)/$$fault.patch ] || { echo "$(1): $(5)/$$fault.patch is missing"; exit 1; }; \
 	  rsync -a --exclude=/build --exclude=/.git ./ $$copy/src/; \
-	  patch -p1 -s --no-backup-if-mismatch -d $$copy/src < $(CLEAR_FAULT_DIR)/$$fault.patch || exit 1; \
+	  patch -p1 -s --no-backup-if-mismatch -d $$copy/src < $(5)/$$fault.patch || exit 1; \
 	  runs=""; \
 	  for test in $$tests; do case $$test in bench/*) runs="$$runs $${test#bench/}";; esac; done; \
 	  if [ -n "$$runs" ]; then \
@@ -122,17 +123,58 @@ tests-fault:
 	    fi; \
 	  done; \
 	done; \
-	echo "tests-fault: $$(( $$(date +%s) - start )) s, copies and logs in $$base"; \
-	if [ -n "$$missed" ]; then echo "tests-fault: FAIL, not caught:$$missed"; exit 1; fi; \
-	echo "tests-fault: every test failed on each of its planted faults"
+	echo "$(1): $$(( $$(date +%s) - start )) s, copies and logs in $$base"; \
+	if [ -n "$$missed" ]; then echo "$(1): FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "$(1): every test failed on each of its planted faults"
+endef
 
-# Equivalence with release 1.1
+# The tests of the statistics clear on their planted faults
+tests-fault:
+	$(call fault_run,tests-fault,$(CLEAR_FAULT_OUT),$(CLEAR_FAULT_CLAIMS),$(CLEAR_TESTS),$(CLEAR_FAULT_DIR))
+
+# Tests of the spectrum stall event and the revision
+
+STALL_OUT ?= $(TESTS_OUT)/stall
+STALL_FAULT_OUT ?= $(TESTS_OUT)/stall_faults
+STALL_FAULT_DIR := tests/cases/stall_faults
+STALL_BENCH_RUNS := stall_harvest stall_clear stall_none stall_core_reset stall_apb_reset id_revision
+STALL_TESTS := apb_regs $(addprefix bench/,$(STALL_BENCH_RUNS))
+
+# Tests that must fail on each planted fault of tests/cases/stall_faults. A test is apb_regs (the unit
+# testbench of the register file, seed 1) or bench/RUN.
+STALL_FAULT_CLAIMS := \
+  no_stall=bench/stall_harvest,bench/stall_clear,bench/stall_none,bench/stall_core_reset,bench/stall_apb_reset,bench/id_revision \
+  not_sticky=apb_regs,bench/stall_harvest,bench/stall_clear,bench/stall_none,bench/stall_core_reset,bench/stall_apb_reset \
+  without_valid=bench/stall_harvest,bench/stall_clear,bench/stall_none,bench/stall_apb_reset \
+  reset_edge=bench/stall_core_reset \
+  old_id=apb_regs,bench/id_revision \
+  apb_reset_clears=bench/stall_apb_reset \
+  clear_wins=apb_regs,bench/stall_clear \
+  set_late=bench/stall_harvest,bench/stall_clear
+
+.PHONY: test-stall tests-fault-stall
+
+# Run the six testbench runs of the stall event and the revision
+test-stall:
+	@out=$(abspath $(STALL_OUT)); rm -rf $$out; mkdir -p $$out; start=$$(date +%s); \
+	BENCH_BUILD=$$out/bench bash tests/run_bench.sh $(STALL_BENCH_RUNS) 2>&1 | tee $$out/bench.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "test-stall: $$(( $$(date +%s) - start )) s, logs in $$out"; \
+	if [ $$status -ne 0 ]; then echo "test-stall: FAIL"; exit 1; fi; \
+	echo "test-stall: all passed"
+
+# The tests of the stall event and the revision on their planted faults
+tests-fault-stall:
+	$(call fault_run,tests-fault-stall,$(STALL_FAULT_OUT),$(STALL_FAULT_CLAIMS),$(STALL_TESTS),$(STALL_FAULT_DIR))
+
+
+# Equivalence with release 2.1
 
 EQUIV_RTL_OUT ?= build/equiv_rtl
 
 .PHONY: equiv-rtl
 
-# Prove the synthesized netlist of this RTL equal to release 1.1's RTL, which is rebuilt from the history. The
+# Prove the synthesized netlist of this RTL equal to release 2.1's RTL, which is rebuilt from the history. The
 # sign-off command proves the final netlist equal to this RTL and to the synthesized one, which closes the chain.
 equiv-rtl: $(SYNTH_NETLIST)
 	$(EQUIV_RTL_CMD) $(SYNTH_NETLIST) $(EQUIV_RTL_OUT)

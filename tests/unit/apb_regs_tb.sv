@@ -3,7 +3,7 @@
 
 module apb_regs_tb;
 
-  localparam logic [31:0] ID_VALUE = 32'h4246_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4246_0002;
   localparam int TIMEOUT_CYCLES = 64;
 
   // register byte addresses
@@ -57,6 +57,7 @@ module apb_regs_tb;
   logic reg_error;
   logic evt_tag15;
   logic evt_short_burst;
+  logic evt_spec_stall;
   logic evt_snap_cap;
   logic [15:0] drop_words;
   logic [15:0] drop_snapshots;
@@ -91,11 +92,12 @@ module apb_regs_tb;
   logic [31:0] watch_value;
   logic watch_seen;
   logic apb_abort_enable;
-  logic [4:0] inject_event;
-  logic [4:0] inject_active;
+  logic [5:0] inject_event;
+  logic [5:0] inject_active;
   int inject_count;
   logic tag15_input;
   logic short_burst_input;
+  logic spec_stall_input;
   logic snap_cap_input;
   logic eig_done_input;
   logic map_done_input;
@@ -170,6 +172,7 @@ module apb_regs_tb;
     .error           (reg_error),
     .evt_tag15       (tag15_input),
     .evt_short_burst (short_burst_input),
+    .evt_spec_stall  (spec_stall_input),
     .evt_snap_cap    (snap_cap_input),
     .drop_words      (drop_words),
     .drop_snapshots  (drop_snapshots),
@@ -201,6 +204,7 @@ module apb_regs_tb;
   assign snap_cap_input = evt_snap_cap || inject_active[2];
   assign eig_done_input = eig_done || inject_active[3];
   assign map_done_input = map_done || inject_active[4];
+  assign spec_stall_input = evt_spec_stall || inject_active[5];
 
   // core clock with a random start phase
   initial begin
@@ -254,7 +258,7 @@ module apb_regs_tb;
       inject_active <= inject_event;
       inject_count <= inject_count + 1;
     end else begin
-      inject_active <= 5'b0;
+      inject_active <= 6'b0;
     end
   end
 
@@ -510,6 +514,7 @@ module apb_regs_tb;
       0: evt_tag15 = 1'b1;
       1: evt_short_burst = 1'b1;
       2: evt_snap_cap = 1'b1;
+      5: evt_spec_stall = 1'b1;
       default: map_done = 1'b1;
     endcase
     @(posedge core_clk);
@@ -517,6 +522,7 @@ module apb_regs_tb;
     evt_tag15 = 1'b0;
     evt_short_burst = 1'b0;
     evt_snap_cap = 1'b0;
+    evt_spec_stall = 1'b0;
     map_done = 1'b0;
   endtask
 
@@ -631,29 +637,30 @@ module apb_regs_tb;
     for (int e = 0; e < 4; e++) begin
       pulse_event(e);
     end
+    pulse_event(5);
     raise_eig_done('0, '0);
     eig_done = 1'b0;
-    model[3] = 32'h1F;
+    model[3] = 32'h3F;
     model[13] = model[13] + 1;
-    apb_read(A_EVENTS, 32'h1F, 1'b0);
+    apb_read(A_EVENTS, 32'h3F, 1'b0);
     apb_write(A_EVENTS, 32'h0000_0005, 1'b0);
-    apb_read(A_EVENTS, 32'h1A, 1'b0);
+    apb_read(A_EVENTS, 32'h3A, 1'b0);
     apb_write(A_EVENTS, 32'hFFFF_FFE0, 1'b0);
     apb_read(A_EVENTS, 32'h1A, 1'b0);
 
     // A clear that meets a new event in the same cycle leaves it set.
-    for (int e = 0; e < 5; e++) begin
-      inject_event = 5'b00001 << e;
-      apb_write(A_EVENTS, 32'h1F, 1'b0);
-      inject_event = 5'b0;
+    for (int e = 0; e < 6; e++) begin
+      inject_event = 6'b000001 << e;
+      apb_write(A_EVENTS, 32'h3F, 1'b0);
+      inject_event = 6'b0;
       check(inject_count == 1, $sformatf("event %0d injected %0d times with the clear", e, inject_count));
       inject_count = 0;
-      apb_read(A_EVENTS, {27'h0, 5'b00001 << e}, 1'b0);
+      apb_read(A_EVENTS, {26'h0, 6'b000001 << e}, 1'b0);
       if (e == 4) begin
         model[13] = model[13] + 1;
       end
     end
-    apb_write(A_EVENTS, 32'h1F, 1'b0);
+    apb_write(A_EVENTS, 32'h3F, 1'b0);
     apb_read(A_EVENTS, 32'h0, 1'b0);
     model[3] = 32'h0;
 
@@ -1212,8 +1219,8 @@ module apb_regs_tb;
     watch_value = 32'h0;
     watch_seen = 1'b0;
     apb_abort_enable = 1'b1;
-    inject_event = 5'b0;
-    inject_active = 5'b0;
+    inject_event = 6'b0;
+    inject_active = 6'b0;
     inject_count = 0;
     freeze_armed = 1'b0;
     freeze = 1'b0;
@@ -1230,6 +1237,7 @@ module apb_regs_tb;
     pwdata = '0;
     evt_tag15 = 1'b0;
     evt_short_burst = 1'b0;
+    evt_spec_stall = 1'b0;
     evt_snap_cap = 1'b0;
     drop_words = 16'h0;
     drop_snapshots = 16'h0;

@@ -1,144 +1,0 @@
-include = ["signoff/bfe.limits.toml", "flow/feed_points.toml"]
-name = "bfe-spec-stall"
-design = "build/eco/spec_stall/design.json"
-
-[files]
-synth = "build/eco/spec_stall/src/build/synth/bfe_top.synth.v"
-def = "build/eco/spec_stall/flow/7_final.def"
-gds = "build/eco/spec_stall/flow/7_final.gds"
-
-# Release 2.1 is a metal-only change of release 2.0's final layout: no cell is added, removed,
-# moved or resized, fill and decoupling cells included, and the clock tree, M7 to M9 and the
-# vias between them stay as they are.
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M7", "V7", "M8", "V8", "M9"]
-reason = "the SoC takes release 2.0's base layers for its tapeout, and the top's M7 bands and the power grid sit on M7 to M9"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The plan routes 51 nets: 21 new nets at the outputs of the spare cells taken, 11 nets that
-# lose a pin and are routed again whole (the response bits' old data nets and the tie nets
-# of the groups used), and 19 existing nets that keep their wiring and gain a branch. The
-# router holds every other wire, so the margin is 0.
-[[goal]]
-figure = "nets_rerouted"
-max = 51
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# scan data pins in functional mode: the chains stand still, so the shift budget
-# of 40% of the period is kept on the core and APB clocks
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_pct = [0.0, 40.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_pct = [0.0, 40.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has the ports but no chains"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "the registers are 32-bit words, so the byte offset is not decoded; the slave starts a transfer on apb_psel and raises apb_pready no earlier than four apb_clk cycles later, inside the access phase, so apb_penable carries nothing it needs"
-
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request"]
-reason = "the APB request enters core_clk through the responder's two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.address", "u_apb_bridge.write", "u_apb_bridge.write_data"]
-reason = "address and write data are held in apb_clk flops while the request is high, and core_clk takes them only after the synchronized request rises"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.u_responder.acknowledge"]
-reason = "the acknowledge enters apb_clk through the bridge's two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.u_responder.read_data", "u_apb_bridge.u_responder.error"]
-reason = "read data and the error flag are held in core_clk flops while the acknowledge is high, and apb_clk takes them only after the synchronized acknowledge rises"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "each reset pin feeds only two-flop synchronizers, one per receiving clock, which assert and release it in that clock"
-
-# hand-off views of release 2.1, committed by make eco-handoff-commit and built by make eco-handoff
-[[rebuilt]]
-committed = "handoff/release_2.1/bfe_top.lef"
-built = "build/eco/spec_stall/handoff/bfe_top.lef"
-
-[[rebuilt]]
-committed = "handoff/release_2.1/bfe_top_SS.lib"
-built = "build/eco/spec_stall/handoff/bfe_top_SS.lib"
-
-[[rebuilt]]
-committed = "handoff/release_2.1/bfe_top_TT.lib"
-built = "build/eco/spec_stall/handoff/bfe_top_TT.lib"
-
-[[rebuilt]]
-committed = "handoff/release_2.1/bfe_top_FF.lib"
-built = "build/eco/spec_stall/handoff/bfe_top_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/release_2.1/bfe_top.sdc"
-built = "build/eco/spec_stall/handoff/bfe_top.sdc"
-
-[[rebuilt]]
-committed = "handoff/release_2.1/bumps.csv"
-built = "build/eco/spec_stall/handoff/bumps.csv"
