@@ -2,10 +2,13 @@
 
 set out_dir build/synth
 set lanes ""
+set sdc_file constraints/func.sdc
 set sources {}
 foreach word $argv {
   if {[regexp {^out=(.+)$} $word -> value]} {
     set out_dir $value
+  } elseif {[regexp {^sdc=(.+)$} $word -> value]} {
+    set sdc_file $value
   } elseif {[regexp {^lanes=([0-9]+)$} $word -> value]} {
     set lanes $value
   } elseif {[regexp {^rtl=(.+)$} $word -> value]} {
@@ -66,7 +69,8 @@ if {$lanes ne ""} {
 }
 read_rtl -top bfe_top -ignore_assertions {*}$rtl_options $sources
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
+puts "synth: constraints $sdc_file"
 
 # Drop the reset pins' exceptions here alone, so that they are timed as core-clock inputs.
 # As asynchronous inputs they may get a consensus term in the test bypass of a reset synchronizer,

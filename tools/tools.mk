@@ -1,7 +1,7 @@
 # Tool commands for the Makefile
 #
 # Variables for the Makefile:
-#   SYNTH_CMD      synthesis of bfe_top; add out=DIR or lanes=N
+#   SYNTH_CMD      synthesis of bfe_top at the layout's constraints; add out=DIR or lanes=N
 #   SYNTH_NETLIST  the synthesized netlist that the layout flow reads
 #   SIM_CMD        four-state simulator; add sources, -f lists and --top
 #   VERILATE_CMD   the simulator's Verilator front end for two-state builds
@@ -14,7 +14,7 @@
 
 THREADS ?= 8
 
-SYNTH_CMD := gatesyn tools/synth.tcl
+SYNTH_CMD = gatesyn tools/synth.tcl sdc=$(SDC_FILE)
 SYNTH_NETLIST := build/synth/bfe_top.synth.v
 
 SIM_CMD := poppy sim --threads $(THREADS)
