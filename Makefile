@@ -30,6 +30,7 @@ FINAL_DEF := $(RESULTS_DIR)/6_final.def
 FINAL_GDS := $(RESULTS_DIR)/6_final.gds
 
 .PHONY: all synth floorplan place cts route eco finish gds signoff release check-floorplan check-floorplan-fault early picture \
+  path-classes \
   bench model FORCE
 .DELETE_ON_ERROR:
 
@@ -45,7 +46,7 @@ endef
 
 # Run one stage script, keep its log and show its progress lines
 define run_stage
-	$(PNR_EXE) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log | { grep -E '^(Floorplan|Power grid|Scan|Placement|Clock tree|Routing|Extraction|ECO|Finish|Timing)|ERROR|^Error' || true; }
+	$(PNR_EXE) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log | { grep -E '^(Floorplan|Power grid|Scan|Placement|Clock tree|Routing|Extraction|ECO|Finish|Timing|Path classes)|ERROR|^Error' || true; }
 endef
 
 # synthesis
@@ -137,23 +138,30 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 
 gds: $(FINAL_GDS)
 
-# Run the whole sign-off of both modes at every corner on a layout and views rebuilt from
-# the sources, then the own checks, and fail when either fails
+# sign-off configurations of the two grades, the 1.2 GHz grade first, which the layout was built for
+SIGNOFF_CONFIGS := bfe_fast bfe
+
+# Run the whole sign-off of both modes at every corner of both grades on one layout and views
+# rebuilt from the sources, then the own checks, and fail when any fails
 signoff: $(FINAL_GDS) handoff-views
 	@status=0; \
-	$(SIGNOFF_CMD) run signoff/bfe.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF_CMD) run signoff/$$config.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_$$config.log || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-own 2>&1 | tee build/check_own.log || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see build/signoff.log and build/check_own.log"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see build/signoff_*.log and build/check_own.log"; fi; \
 	exit $$status
 
-# Run the release sign-off once on a layout and views rebuilt from the sources, then the own
-# checks, the checks of the views against the layout and the IR report, and fail when any fails
+# Run the release sign-off of both grades once on a layout and views rebuilt from the sources, then
+# the own checks, the checks of the views against the layout and the IR report, and fail when any fails
 RELEASE_CHECKS := check-own check-liberty check-liberty-fault check-abstract check-abstract-fault \
   check-abstract-reference check-abstract-reference-fault check-spares handoff
 
 release: $(FINAL_GDS) handoff-views
 	@status=0; \
-	$(SIGNOFF_CMD) run signoff/bfe.toml --release 2>&1 | tee build/release.log || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF_CMD) run signoff/$$config.toml --release 2>&1 | tee build/release_$$config.log || status=1; \
+	done; \
 	for target in $(RELEASE_CHECKS); do \
 	  echo "== $$target" | tee -a build/release_checks.log; \
 	  $(MAKE) --no-print-directory $$target 2>&1 | tee -a build/release_checks.log || { status=1; failed="$$failed $$target"; }; \
@@ -172,9 +180,16 @@ check-floorplan-fault: $(PLACED_ODB)
 	! FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(RESULTS_DIR)/fault/3_place.def \
 	  $(OPENROAD_BIN) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fault.log
 
+# Path classes at placement: each register class's worst slack and its endpoints under the aim (ps),
+# the port paths against their budgets, cells, area and SLVT share
+PATH_CLASS_AIM ?= 85
+path-classes: $(PLACED_ODB)
+	PATH_CLASS_AIM=$(PATH_CLASS_AIM) PATH_CLASS_REPORT=$(RESULTS_DIR)/reports/3_place_classes.rpt \
+	  $(call run_stage,flow/path_classes.tcl,3_place_classes)
+
 # constraints and taps before routing
 early: $(PLACED_ODB)
-	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF)
+	$(SIGNOFF_CMD) run signoff/bfe_fast.toml --early $(PLACED_DEF)
 
 PICTURE_DIR := build/picture
 

@@ -10,9 +10,10 @@ ci-model:
 	python3 model/check_imaging.py
 	python3 model/check_float.py
 
-# design, bench, coverage and mutants on the RTL
+# design, bench, coverage and mutants on the RTL at the 1.2 GHz grade's period, then design and bench at 1.0 GHz
 ci-bench:
-	$(SIGNOFF_CMD) run signoff/bfe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-bench
+	$(SIGNOFF_CMD) run signoff/bfe_fast.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-bench
+	$(SIGNOFF_CMD) run signoff/bfe.toml --only lock,design,bench --out $(CI_OUT)/signoff-bench-1g0
 
 # the last netlist of the flow through placement against the RTL
 ci-equiv: $(PLACED_ODB)
@@ -20,7 +21,7 @@ ci-equiv: $(PLACED_ODB)
 
 # constraints and taps on the placed database
 ci-early: $(PLACED_ODB)
-	$(SIGNOFF_CMD) run signoff/bfe.toml --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
+	$(SIGNOFF_CMD) run signoff/bfe_fast.toml --early $(PLACED_DEF) --out $(CI_OUT)/signoff-early
 
 # Run the mutants beside the planted faults of the statistics clear, with each one's output kept
 # together, because the two take most of CI's time and each uses about half of the cores

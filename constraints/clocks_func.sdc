@@ -1,7 +1,7 @@
 # Functional clocks
 
-# Create the core and APB clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# Create the core clock at the grade's period and the APB clock
+create_clock -name core_clk -period $core_func_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 # Set jitter and skew margins

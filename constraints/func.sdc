@@ -1,16 +1,6 @@
-# Functional mode
+# Functional mode of the 1.0 GHz grade
 
-set constraints_dir [file dirname [info script]]
-set shift_mode 0
+# The core clock's functional period in ps. The clocks, the port budgets and the crossing bound derive from it.
+set core_func_period 1000
 
-source $constraints_dir/clocks_func.sdc
-
-# Hold scan_en low, because the scan flops take functional data in this mode.
-set_case_analysis 0 [get_ports scan_en]
-
-# Hold test_mode low, because reset synchronizers and clock gates act as in the application.
-set_case_analysis 0 [get_ports test_mode]
-
-source $constraints_dir/derates.sdc
-source $constraints_dir/io.sdc
-source $constraints_dir/exceptions.sdc
+source [file dirname [info script]]/func_mode.sdc

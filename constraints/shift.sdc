@@ -1,21 +1,6 @@
-# Scan shift mode
+# Scan shift mode of the 1.0 GHz grade
 
-set constraints_dir [file dirname [info script]]
-set shift_mode 1
+# The core clock's functional period in ps, from which the crossing bound derives. Shift runs at 10 ns on every clock.
+set core_func_period 1000
 
-source $constraints_dir/clocks_shift.sdc
-
-# Hold scan_en high, because the flops pass data along their chains in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
-# Hold test_mode high, because reset synchronizers are bypassed and clock gates held open while shifting.
-set_case_analysis 1 [get_ports test_mode]
-
-# Hold both resets inactive, because the chains shift with the block out of reset, and in test mode the
-# bypassed synchronizers would otherwise carry the reset pins straight to spec_ready and map_tvalid.
-set_case_analysis 1 [get_ports core_rst_n]
-set_case_analysis 1 [get_ports apb_rst_n]
-
-source $constraints_dir/derates.sdc
-source $constraints_dir/io.sdc
-source $constraints_dir/exceptions.sdc
+source [file dirname [info script]]/shift_mode.sdc

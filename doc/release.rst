@@ -172,8 +172,9 @@ report, and change nothing that the flow or the sign-off reads.
      - 90% / 90%
      - 99.4% / 98.7%
 
-The small views are committed in ``handoff/`` and were held equal to the rebuilt ones by the release run's
-``rebuilt`` check. ``handoff/ir_drop.txt`` gives the drop of the release run at 1x and 1.25x. The large views are
+The small views were committed in ``handoff/`` and were held equal to the rebuilt ones by the release run's
+``rebuilt`` check; they now stand in ``handoff/release_2.0``. Its ``ir_drop.txt`` gives the drop of the release
+run at 1x and 1.25x. The large views are
 build outputs of ``make handoff`` in ``build/handoff``.
 
 .. list-table::

@@ -38,8 +38,9 @@ check-abstract-fault:
 	  echo "Abstract fault: FAIL, the check's mismatches differ from the damage (expected <, found >)"; exit 1; \
 	fi
 
-# The abstract of this release must equal the reference that the SoC top has wired, below each file's title line
-REFERENCE_LEF ?= $(PIN_REFERENCE_LEF)
+# The abstract of this release must equal the reference that the SoC top has wired, below each file's title line.
+# Release 3.0 drops into release 2.1's slot.
+REFERENCE_LEF ?= handoff/release_2.1/bfe_top.lef
 
 .PHONY: check-abstract-reference check-abstract-reference-fault
 

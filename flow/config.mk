@@ -30,9 +30,10 @@ export FAST_LIB_FILES = $(foreach vt,R L SL,\
                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# constraints
-export SDC_FILE = constraints/func.sdc
-export SHIFT_SDC_FILE = constraints/shift.sdc
+# constraints: the layout is built and repaired at the 1.2 GHz grade, and signed off at both grades
+export SDC_FILE = constraints/func_fast.sdc
+export SHIFT_SDC_FILE = constraints/shift_fast.sdc
+SDC_FILE_1G0 = constraints/func.sdc
 
 # parallel steps
 export NUM_CORES = $(or $(PNR_THREADS),4)

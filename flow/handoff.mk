@@ -4,11 +4,14 @@ HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_NAME := $(HANDOFF_DIR)/$(DESIGN_NAME)
-HANDOFF_SPEF_SOURCE := $(RESULTS_DIR)/6_final.spef
-HANDOFF_SIGNOFF := build/signoff/bfe
+# Parasitics of the final layout as the sign-off extracts them, so that the views and the sign-off read the
+# same extraction. Its three corner files are equal, because the kit has one set of extraction rules.
+HANDOFF_EXTRACT_DIR := build/signoff/extract
+HANDOFF_SPEF_SOURCE := $(HANDOFF_EXTRACT_DIR)/parasitics/SS.spef
+HANDOFF_SIGNOFF := build/signoff/bfe-fast
 
 # committed copies of the small views, which the sign-off holds equal to those just built
-HANDOFF_COMMITTED := handoff
+HANDOFF_COMMITTED := handoff/release_3.0
 
 # libraries of each corner
 HANDOFF_LIBS_SS = $(SLOW_LIB_FILES)
@@ -16,11 +19,12 @@ HANDOFF_LIBS_TT = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 HANDOFF_LIBS_FF = $(FAST_LIB_FILES)
 
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
-HANDOFF_SMALL := $(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_NAME).sdc $(HANDOFF_DIR)/bumps.csv
+HANDOFF_SMALL := $(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_NAME).sdc $(HANDOFF_NAME)_fast.sdc $(HANDOFF_DIR)/bumps.csv
 HANDOFF_LARGE := $(HANDOFF_NAME).gds $(HANDOFF_NAME).v $(HANDOFF_NAME).spef
 HANDOFF_IR := $(HANDOFF_DIR)/ir_drop.txt
 
-HANDOFF_SCRIPT_INPUTS := $(FINAL_DEF) flow/handoff_views.tcl scripts/tidy_view.py $(SDC_FILES) flow/config.mk
+HANDOFF_SCRIPT_INPUTS := $(FINAL_DEF) $(HANDOFF_SPEF_SOURCE) flow/handoff_views.tcl scripts/tidy_view.py $(SDC_FILES) \
+  flow/config.mk
 
 .PHONY: handoff handoff-views handoff-commit
 
@@ -52,16 +56,21 @@ handoff-commit: $(HANDOFF_SMALL) $(HANDOFF_IR)
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $^ $(HANDOFF_COMMITTED)/
 
-# Run the view script in a session of its own: corner, views to write, log name
+# Run the view script in a session of its own: corner, views to write, log name, and the constraints
+# (the layout's by default)
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "Handoff: $(2) at $(1)"
 	@HANDOFF_CORNER=$(1) HANDOFF_VIEWS="$(2)" HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-	HANDOFF_DIR=$(HANDOFF_DIR)/raw HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(FINAL_ODB) \
-	HANDOFF_SDC=$(SDC_FILE) HANDOFF_SPEF=$(HANDOFF_SPEF_SOURCE) \
+	HANDOFF_DIR=$(HANDOFF_DIR)/raw$(4) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(FINAL_ODB) \
+	HANDOFF_SDC=$(or $(5),$(SDC_FILE)) HANDOFF_SPEF=$(HANDOFF_SPEF_SOURCE) \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl 2>&1 \
 	  | tee $(HANDOFF_DIR)/$(3).log | { grep -E '^Handoff|ERROR|^Error' || true; }
 endef
+
+# the sign-off's extraction of the final layout
+$(HANDOFF_SPEF_SOURCE): $(FINAL_DEF)
+	$(SIGNOFF_CMD) run signoff/bfe_fast.toml --only parasitics --out $(HANDOFF_EXTRACT_DIR)
 
 # timing model, one corner a session
 $(HANDOFF_NAME)_%.lib: $(HANDOFF_SCRIPT_INPUTS)
@@ -69,12 +78,18 @@ $(HANDOFF_NAME)_%.lib: $(HANDOFF_SCRIPT_INPUTS)
 	$(call handoff_session,$*,liberty,views_$*)
 	python3 scripts/tidy_view.py lib $(HANDOFF_DIR)/raw/$(notdir $@) $@
 
-# abstract and delivered constraints
-$(HANDOFF_NAME).lef $(HANDOFF_NAME).sdc &: $(HANDOFF_SCRIPT_INPUTS)
+# abstract and the constraints of the 1.2 GHz grade, which the layout was built with
+$(HANDOFF_NAME).lef $(HANDOFF_NAME)_fast.sdc &: $(HANDOFF_SCRIPT_INPUTS)
 	@mkdir -p $(HANDOFF_DIR)/raw
 	$(call handoff_session,SS,abstract constraints,views_top)
 	python3 scripts/tidy_view.py lef $(HANDOFF_DIR)/raw/$(DESIGN_NAME).lef $(HANDOFF_NAME).lef
-	python3 scripts/tidy_view.py sdc $(HANDOFF_DIR)/raw/$(DESIGN_NAME).sdc $(HANDOFF_NAME).sdc
+	python3 scripts/tidy_view.py sdc $(HANDOFF_DIR)/raw/$(DESIGN_NAME).sdc $(HANDOFF_NAME)_fast.sdc
+
+# constraints of the 1.0 GHz grade
+$(HANDOFF_NAME).sdc: $(HANDOFF_SCRIPT_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/raw_1g0
+	$(call handoff_session,SS,constraints,views_sdc_1g0,_1g0,$(SDC_FILE_1G0))
+	python3 scripts/tidy_view.py sdc $(HANDOFF_DIR)/raw_1g0/$(DESIGN_NAME).sdc $@
 
 # layout, netlist and parasitics as the flow wrote them
 $(HANDOFF_NAME).gds: $(FINAL_GDS)

@@ -16,8 +16,8 @@ foreach lib $::env(HANDOFF_LIB_FILES) {
 read_db $::env(HANDOFF_ODB)
 puts "Handoff $corner: read $::env(HANDOFF_ODB) with [llength $::env(HANDOFF_LIB_FILES)] libraries"
 
-# Time on the parasitics that the flow extracted from the final layout. The kit has one set
-# of extraction rules, so every corner reads the same file.
+# Time on the sign-off's extraction of the final layout. The kit has one set of extraction
+# rules, so every corner reads the same file.
 read_spef $::env(HANDOFF_SPEF)
 puts "Handoff $corner: parasitics from $::env(HANDOFF_SPEF)"
 

@@ -19,7 +19,7 @@ runs=(
   "+test=half_amplitude"
   "+test=drop_saturation"
 )
-period_ns=1.0
+period_ns=${BENCH_PERIOD_NS:-1.0}
 
 simulator=verilator
 if [ "${1:-}" = "--sim" ]; then
