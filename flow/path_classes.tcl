@@ -84,9 +84,9 @@ dict for {key figures} $classes {
   if {![dict exists $units $unit]} {
     dict set units $unit [list 0 1e9 0]
   }
-  lassign [dict get $units $unit] total_count total_worst total_under
-  dict set units $unit [list [expr {$total_count + $count}] [expr {min($total_worst, $worst)}] \
-    [expr {$total_under + $under}]]
+  lassign [dict get $units $unit] unit_count unit_worst unit_under
+  dict set units $unit [list [expr {$unit_count + $count}] [expr {min($unit_worst, $worst)}] \
+    [expr {$unit_under + $under}]]
 }
 set rows [lmap {unit figures} $units {concat $unit $figures}]
 foreach row [lsort -real -index 2 $rows] {
