@@ -373,4 +373,7 @@ from the model (shifts from −10 to +19, 1, 2 and 6 sweeps, the zero matrix),
 drives the harvest with gaps in the second pass, reads every eigenvector word in
 a random order and resets the cluster in the middle of a solve before starting
 a bin in the first cycle after the reset. It runs in Verilator and in the
-four-state simulator and prints ``FIGURE pivot_cycles 105``.
+four-state simulator and prints ``FIGURE pivot_cycles 105``. It then drives the
+rotation lane alone with 3,000 operations from the model's lane function, back
+to back and with idle cycles, new coefficients every 1 to 12 operations and the
+ends of the coefficient and operand ranges, which a solve never reaches.

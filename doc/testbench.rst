@@ -559,8 +559,8 @@ scenario and in the register checks, takes bit 5 from this model. The unit testb
 the new ID and has SPEC_STALL as a sixth event in its event test. The reference model gives the new ID; it has no
 port timing and never sets SPEC_STALL, as if the channelizer never stalled.
 
-Six runs check the change. ``make test-stall`` runs them, writing into ``build/tests/stall``, and ``make tests``
-includes it. They are not in the sign-off list of ``design.json``, which already holds twelve runs.
+Six runs check the change. ``make test-stall`` runs them at both grades, writing into ``build/tests/stall``, and
+``make tests`` includes it. They are not in the sign-off list of ``design.json``, which already holds twelve runs.
 
 ====================  ===========================================================================================
 Run                   What it checks
@@ -591,6 +591,12 @@ after the word tagged 15 is taken. They sweep such a word across a read of EVENT
 with every access started from an idle bridge at the same phase of the two clocks, so that each access reaches the
 register file the same number of edges after its setup phase (13 edges at the rated clocks, for reads and writes
 alike). A stall must then act as a TAG15 event set at the same edge.
+
+That count holds only while the two clocks keep a whole ratio, so that every access starts at the same phase.
+At the 1.0 GHz grade the rated clocks do (1.0 and 10 ns). At the 1.2 GHz grade ``make test-stall`` runs the six at
+0.832 and 9.984 ns, a ratio of 12. At 0.832 and 10 ns the phase moves from access to access, and ``stall_harvest``
+and ``stall_clear`` then fail on release 2.1's RTL as on the grade's, because the access that finds the edge and
+the swept one reach the register file a different number of edges after their setup phases.
 
 Each run is seen to fail on a planted fault. The faults are patches in ``tests/cases/stall_faults``, each marked
 ``deliberate test bug`` in its first line, and ``make tests-fault-stall`` runs them as ``make tests-fault`` runs those

@@ -20,6 +20,7 @@ runs=(
   "+test=drop_saturation"
 )
 period_ns=${BENCH_PERIOD_NS:-1.0}
+clock_args="+period_ns=$period_ns${BENCH_APB_PERIOD_NS:+ +apb_period_ns=$BENCH_APB_PERIOD_NS}"
 
 simulator=verilator
 if [ "${1:-}" = "--sim" ]; then
@@ -64,9 +65,9 @@ for run in "${runs[@]}"; do
   log="$build/${name//[=,]/_}.log"
   run_start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    "$build/obj/bench" $run +period_ns=$period_ns > "$log" 2>&1
+    "$build/obj/bench" $run $clock_args > "$log" 2>&1
   else
-    "$hook" "$build/files.f" bfe_tb $run +period_ns=$period_ns > "$log" 2>&1
+    "$hook" "$build/files.f" bfe_tb $run $clock_args > "$log" 2>&1
   fi
   status=$?
   seconds=$(awk -v end="$(date +%s.%N)" -v begin="$run_start" 'BEGIN { print end - begin }')

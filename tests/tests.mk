@@ -154,11 +154,16 @@ STALL_FAULT_CLAIMS := \
 
 .PHONY: test-stall tests-fault-stall
 
-# Run the six testbench runs of the stall event and the revision
+# Run the six testbench runs of the stall event and the revision at both grades. The runs find the edge at
+# which an access reaches the register file from another access started at the same phase of the two clocks,
+# so the clocks keep a whole ratio: 1.0 and 10 ns, and 0.832 and 9.984 ns for the 1.2 GHz grade.
 test-stall:
-	@out=$(abspath $(STALL_OUT)); rm -rf $$out; mkdir -p $$out; start=$$(date +%s); \
+	@out=$(abspath $(STALL_OUT)); rm -rf $$out; mkdir -p $$out; start=$$(date +%s); status=0; \
 	BENCH_BUILD=$$out/bench bash tests/run_bench.sh $(STALL_BENCH_RUNS) 2>&1 | tee $$out/bench.log; \
-	status=$${PIPESTATUS[0]}; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	BENCH_BUILD=$$out/bench_fast BENCH_PERIOD_NS=0.832 BENCH_APB_PERIOD_NS=9.984 \
+	  bash tests/run_bench.sh $(STALL_BENCH_RUNS) 2>&1 | tee $$out/bench_fast.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	echo "test-stall: $$(( $$(date +%s) - start )) s, logs in $$out"; \
 	if [ $$status -ne 0 ]; then echo "test-stall: FAIL"; exit 1; fi; \
 	echo "test-stall: all passed"

@@ -63,6 +63,50 @@ def expected_lines(sweeps, words):
     return lines
 
 
+LANE_OPERATIONS = 3000
+COEFFICIENT_EDGES = [-(1 << 17), (1 << 17) - 1, -(1 << 16), 1 << 16, -1, 0, 1]
+OPERAND_EDGES = [-(1 << 27), (1 << 27) - 1, -1, 0, 1]
+
+
+def lane_lines():
+    """Lane operations with their coefficients, operands and model results, one per line.
+
+    The fields are flags (bit 0 column q, 1 identity coefficients, 2 swapped banks, 3 eigenvector
+    banks, 4 new coefficients, 5 idle cycle before), c, w_re, w_im, C and W, then the result.
+    Coefficients and operands include the ends of their ranges, which a solve never reaches.
+    """
+    rng = np.random.default_rng(2025)
+
+    def pick(edges, bits):
+        if rng.integers(4) == 0:
+            return int(edges[rng.integers(len(edges))])
+        return int(rng.integers(-(1 << (bits - 1)), 1 << (bits - 1)))
+
+    lines = []
+    remaining = 0
+    coefficient = (0, 0, 0)
+    identity = False
+    for _ in range(LANE_OPERATIONS):
+        flags = 0
+        if remaining == 0:
+            remaining = int(rng.integers(1, 13))
+            identity = rng.integers(8) == 0
+            coefficient = tuple(pick(COEFFICIENT_EDGES, 18) for _ in range(3))
+            flags |= 16
+        remaining -= 1
+        column_q = int(rng.integers(2))
+        flags |= column_q | (2 if identity else 0) | (4 * int(rng.integers(2))) | (8 * int(rng.integers(2)))
+        if rng.integers(6) == 0:
+            flags |= 32
+        c_operand = (pick(OPERAND_EDGES, 28), pick(OPERAND_EDGES, 28))
+        w_operand = (pick(OPERAND_EDGES, 28), pick(OPERAND_EDGES, 28))
+        used = (1 << 16, 0, 0) if identity else coefficient
+        real, imag = eigen.lane(column_q, used, c_operand, w_operand)
+        fields = [flags, *coefficient, *c_operand, *w_operand, real, imag]
+        lines.append("".join(f"{field & 0xFFFFFFFF:08x}" for field in fields))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, default=REPO / "build" / "eigen" / "vectors")
@@ -77,6 +121,8 @@ def main():
         (args.out / f"expect_{index}.hex").write_text("\n".join(expected_lines(sweeps, words)) + "\n")
         print(f"gen_eigen_vectors: case {index} {name}, {sweeps} sweeps")
     (args.out / "cases.hex").write_text(f"{len(cases):08x}\n")
+    (args.out / "lane.hex").write_text("\n".join(lane_lines()) + "\n")
+    print(f"gen_eigen_vectors: {LANE_OPERATIONS} lane operations")
     print(f"gen_eigen_vectors: {len(cases)} cases in {args.out}")
     return 0
 

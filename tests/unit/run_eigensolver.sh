@@ -30,4 +30,15 @@ echo "run_eigensolver: four-state simulation"
 $sim --timescale 1ns/1ps -f tests/unit/eigensolver.f --top eigensolver_tb +vectors="$vectors" | tee "$out/sim_run.log"
 grep -q "eigensolver_tb: PASS" "$out/sim_run.log"
 
+echo "run_eigensolver: lane arithmetic, Verilator"
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$out/lane_verilator" -f tests/unit/rotation_lane.f --top-module rotation_lane_tb -o rotation_lane_tb \
+  > "$out/lane_build.log" 2>&1 || { tail -20 "$out/lane_build.log"; exit 1; }
+"$out/lane_verilator/rotation_lane_tb" +vectors="$vectors" | tee "$out/lane_verilator_run.log"
+grep -q "rotation_lane_tb: PASS" "$out/lane_verilator_run.log"
+
+echo "run_eigensolver: lane arithmetic, four-state simulation"
+$sim --timescale 1ns/1ps -f tests/unit/rotation_lane.f --top rotation_lane_tb +vectors="$vectors" | tee "$out/lane_sim_run.log"
+grep -q "rotation_lane_tb: PASS" "$out/lane_sim_run.log"
+
 echo "run_eigensolver: PASS"
