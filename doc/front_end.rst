@@ -152,6 +152,58 @@ words on 32 consecutive edges.
 spec_ready is the register gated by rst_n, so it is 0 in every cycle in which rst_n is 0 and in
 the first cycle after rst_n rises.
 
+Decode at the ports
+-------------------
+
+The spectrum ports leave 55% of the core period, less the setup uncertainty, inside the block
+(428 ps at 0.833 ns). spec_valid and spec_bin cannot be registered before the decode, because
+spec_ready and EVENTS.SPEC_STALL must answer a transfer at the next edge. spec_input therefore forms
+every term that comes from registered state early in the cycle, and the ports meet these terms only
+at the last gates before each flop. The terms carry the keep attribute, because synthesis sees more
+time on the port paths than placement does and would otherwise fold them into the state logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - Next value
+   * - ready, full, fill
+     - The value for a completed snapshot or for the buffer kept, chosen by complete. complete is
+       spec_valid AND last_match, and last_match is spec_bin equal to burst_bin AND closing
+       (spec_ready with count at 15).
+   * - burst_count
+     - count + 1 when a word is taken, count otherwise
+   * - cut_seen
+     - A word is taken whose tag differs from burst_bin
+   * - tag15_seen
+     - A word tagged 15 is taken
+   * - write_pending
+     - A word with a valid tag is taken
+   * - burst_bin
+     - The tag of the word taken
+   * - write_word
+     - spec_data, at every edge
+
+burst_count holds the count as if the last word taken had gone on with its burst, and the two flags
+correct it in the next cycle. count is 0 after a word tagged 15, 1 after a cut, and burst_count
+otherwise. The words of a cut burst are burst_count − 1, so evt_short_burst and drop_words keep
+their cycles. The tag comparison thus reaches only cut_seen and the last-word term.
+
+A word is written into its buffer one edge after its transfer, from write_word. Its position is
+count − 1, and its buffer is the one that fill names, or the other one if count has wrapped to 0
+because the word completed the snapshot. burst_bin holds the tag of the burst for the comparison
+and is copied into the buffer's tag with each word. Only registers drive the enables of the 1,152
+buffer flops.
+
+Because of this write, word 15 of a snapshot reaches its buffer at the end of the first cycle in
+which snap_valid is 1, one edge later than snap_valid and snap_bin. The accumulator takes its
+operands in word order and first needs microphone 15 for word 7, entries (0, 14) and (0, 15), at
+least seven cycles after the snapshot is offered, so the late write is never seen. If you change the
+accumulator to take its operands earlier, keep microphone 15 out of the first cycle of a snapshot.
+The unit testbench fails if the accumulator issues a read that takes a microphone whose write is
+still pending.
+
 Matrix format
 -------------
 
@@ -182,6 +234,11 @@ Word w of bin b is global word g = 68·b + w. It is stored in bank g mod 4 at ad
 Because 68 is a multiple of 4, the bank is w mod 4 for every bin and the address is 17·b + w div 4.
 The 15 bins fill addresses 0 to 254 of each bank, 1020 of the 1024 words, and address 255 is never
 used.
+
+For a bin below 16, 17·b is the bin number written twice, {b, b}. The read of word 0 of a stream
+takes this address straight from the bin tag, and the addresses of the later words are counted on
+from it in a register, one step after every fourth word. No adder therefore lies between the bin
+tag of the buffered snapshot and the address registers.
 
 Accumulation pipeline
 ---------------------
@@ -224,7 +281,8 @@ products, and the second stage adds them with the upper one shifted by 9 bits.
 
 When snapshots are waiting, their streams follow each other without a gap, one snapshot every 68
 cycles. When the accumulator is idle, it issues the first read of a snapshot in the cycle after
-the transfer of its last word.
+the transfer of its last word. That word is written into the buffer at the end of the same cycle,
+which is early enough for the reads (see Decode at the ports).
 
 Bank interlock
 --------------
@@ -326,10 +384,13 @@ Verification
 ------------
 
 The Python model bfe.front gives the framing, the accumulated words, the cap, the restart and the
-bin choice bit for bit. The unit testbench of the front end runs six tests. It replays each
+bin choice bit for bit. The unit testbench of the front end runs seven tests. It replays each
 simulation log through the model and compares every harvested word of both passes, each harvested
-bin, the drop counters and the event counts. It runs with Verilator from a random start state and
-with the simulator in four states, and the two logs must be equal.
+bin, the drop counters and the event counts. The testbench also checks the address of every bank
+read against the bank map. It runs with Verilator from a random start state and with the simulator
+in four states, and the two logs must be equal. In every test it also checks
+each snapshot read issued while the last word of that snapshot is still being written, and the
+stream test must contain such reads.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +413,9 @@ with the simulator in four states, and the two logs must be equal.
    * - hold
      - cfg_hold, cyclic bin order, an eigensolver that stays idle, a ready bin ahead of waiting
        snapshots
+   * - clear
+     - Clears of drop_words and drop_snapshots one edge before, at and one edge after a count, for
+       a word tagged 15, a cut burst and a snapshot dropped at the cap, alone and behind another
 
 Run the tests with ``tests/unit/run_front_end.sh``, which takes the simulator's command from the
 project's tool settings.

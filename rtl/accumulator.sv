@@ -99,6 +99,7 @@ module accumulator
   logic                last_word;
   logic [3:0]          stream_bin;
   logic [7:0]          read_address;
+  logic [7:0]          next_address;
   logic                fresh;
   logic                available;
   logic                capture;
@@ -160,8 +161,10 @@ module accumulator
   assign snap_release = snapshot_drop || (accumulate_issue && last_word);
 
   // global word 68*bin + word sits in bank word mod 4 at address 17*bin + word/4
+  // 17*bin is {bin, bin} for a bin below 16. Word 0 takes it straight from the bin and later words
+  // count on from it, so that the late snap_bin meets no adder.
   assign stream_bin = harvest_run ? harv_bin : snap_bin;
-  assign read_address = {stream_bin, 4'd0} + 8'(stream_bin) + 8'(read_word[6:2]);
+  assign read_address = (read_word == 7'd0) ? {stream_bin, stream_bin} : next_address;
 
   // capture read data
   assign fresh = |(bank_enable & ~bank_write);
@@ -269,6 +272,18 @@ module accumulator
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       if (issue && (read_bank == 2'(bank))) begin
         bank_address[bank] <= read_address;
+      end
+    end
+  end
+
+  // address of the words after word 0
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      if (read_word == 7'd0) begin
+        next_address <= {stream_bin, stream_bin};
+      end
+      else if (read_word[1:0] == 2'd3) begin
+        next_address <= next_address + 8'd1;
       end
     end
   end

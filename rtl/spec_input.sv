@@ -28,26 +28,43 @@ module spec_input
   // control state
   logic [1:0] full;
   logic       fill;
-  logic [3:0] count;
   logic       ready;
+  logic [3:0] burst_count;
+  logic       cut_seen;
   logic       tag15_seen;
-  logic [3:0] short_words;
+  logic [3:0] burst_bin;
+
+  // buffer write, one edge behind the transfer
+  logic        write_pending;
+  logic [35:0] write_word;
+  logic        write_fill;
+  logic [3:0]  write_position;
 
   // snapshot buffers
   logic [1:0][3:0]                    buffer_bin;
   logic [1:0][NUM_MICS-1:0][35:0]     buffer;
 
-  logic        accept;
-  logic        invalid_tag;
-  logic        same_bin;
-  logic [3:0]  position;
-  logic        store;
-  logic        complete;
+  // port decode
+  // Synthesis sees more time on the port paths than placement does and would merge these terms
+  // into the state logic. They are kept as nets, so that spec_valid and the tag comparison meet
+  // the terms from registered state only at the last gates before each flop.
+  (* keep *) logic accept;
+  (* keep *) logic invalid_tag;
+  (* keep *) logic same_bin;
+  (* keep *) logic last_match;
+  (* keep *) logic complete;
+
+  // next values from registered state
+  (* keep *) logic [3:0] count;
+  (* keep *) logic [3:0] count_same;
+  (* keep *) logic       closing;
+  (* keep *) logic [1:0] full_kept;
+  (* keep *) logic [1:0] full_switched;
+  (* keep *) logic       ready_kept;
+  (* keep *) logic       ready_switched;
+
+  logic [3:0]  short_words;
   logic        head;
-  logic [1:0]  full_next;
-  logic        fill_next;
-  logic        ready_kept;
-  logic        ready_switched;
   logic [16:0] drop_sum;
 
   // handshake
@@ -56,13 +73,34 @@ module spec_input
   assign spec_ready = ready & rst_n;
   assign accept = spec_valid & spec_ready;
 
-  // place the word in its burst
+  // count the words of the burst
+  // burst_count holds the count as if the last word taken had gone on with its burst, and the
+  // flags of a cut and of a word tagged 15 correct it a cycle later. The tag comparison then
+  // reaches only cut_seen and the last-word term.
+  always_comb begin
+    count = burst_count;
+    if (cut_seen) begin
+      count = 4'd1;
+    end
+    if (tag15_seen) begin
+      count = 4'd0;
+    end
+  end
+  assign count_same = count + 4'd1;
+
+  // words of a cut burst
+  assign short_words = cut_seen ? burst_count - 4'd1 : 4'd0;
+
+  // compare the tag
+  // Compare with burst_bin rather than with the buffer's own tag, which is written an edge late.
   assign invalid_tag = spec_bin == INVALID_BIN;
-  assign same_bin = spec_bin == buffer_bin[fill];
-  assign position = same_bin ? count : 4'd0;
-  assign store = accept & ~invalid_tag;
+  assign same_bin = spec_bin == burst_bin;
+
+  // complete a snapshot
   // A burst at word 15 already holds a valid tag, so a word that matches it is never tagged 15.
-  assign complete = accept & same_bin & (count == LAST_MIC);
+  assign closing = spec_ready & (count == LAST_MIC);
+  assign last_match = closing & same_bin;
+  assign complete = spec_valid & last_match;
 
   // offer the oldest complete buffer
   // Only three buffer states occur: none full, the other buffer full, or both full with fill
@@ -72,21 +110,17 @@ module spec_input
   assign snap_bin = buffer_bin[head];
   assign snap_data = buffer[head];
 
-  // buffer states after this cycle
+  // buffer states after this cycle, with the buffer kept or switched, chosen late by complete
   always_comb begin
-    full_next = full;
+    full_kept = full;
     if (snap_release) begin
-      full_next[head] = 1'b0;
+      full_kept[head] = 1'b0;
     end
-    if (complete) begin
-      full_next[fill] = 1'b1;
-    end
-    fill_next = fill ^ complete;
+    full_switched = full_kept;
+    full_switched[fill] = 1'b1;
   end
-
-  // readiness for the next cycle, chosen late by complete
-  assign ready_kept = ~(full[fill] & ~(snap_release & (head == fill)));
-  assign ready_switched = ~(full[~fill] & ~(snap_release & (head == ~fill)));
+  assign ready_kept = ~full_kept[fill];
+  assign ready_switched = ~full_kept[~fill];
 
   // count dropped words
   assign drop_sum = {1'b0, drop_words} + 17'(short_words) + 17'(tag15_seen);
@@ -96,21 +130,26 @@ module spec_input
     if (!rst_n) begin
       full <= 2'b00;
       fill <= 1'b0;
-      count <= 4'd0;
       ready <= 1'b0;
+      burst_count <= 4'd0;
+      cut_seen <= 1'b0;
       tag15_seen <= 1'b0;
-      short_words <= 4'd0;
+      burst_bin <= INVALID_BIN;
+      write_pending <= 1'b0;
       drop_words <= 16'd0;
     end
     else begin
-      full <= full_next;
-      fill <= fill_next;
+      full <= complete ? full_switched : full_kept;
+      fill <= complete ? ~fill : fill;
       ready <= complete ? ready_switched : ready_kept;
-      if (accept) begin
-        count <= invalid_tag ? 4'd0 : position + 4'd1;
-      end
+      burst_count <= accept ? count_same : count;
+      cut_seen <= accept & ~same_bin;
       tag15_seen <= accept & invalid_tag;
-      short_words <= (accept & ~same_bin) ? count : 4'd0;
+      // burst_bin also takes the tag of a dropped word tagged 15, which leaves count at 0.
+      if (accept) begin
+        burst_bin <= spec_bin;
+      end
+      write_pending <= accept & ~invalid_tag;
       // A clear wins over a drop counted at the same edge.
       if (clear_drops) begin
         drop_words <= 16'd0;
@@ -120,11 +159,25 @@ module spec_input
     end
   end
 
-  // store the word
+  // hold the word for its buffer write
   always_ff @(posedge clk) begin
-    if (store) begin
-      buffer[fill][position] <= spec_data;
-      buffer_bin[fill] <= spec_bin;
+    write_word <= spec_data;
+  end
+
+  // find the place of the held word
+  // Its transfer advanced count past its position, and switched fill if it completed the
+  // snapshot, which left count at 0.
+  assign write_position = count - 4'd1;
+  assign write_fill = fill ^ (count == 4'd0);
+
+  // store the word
+  // The write lands one edge after the transfer, so that no port drives the enables of the buffer
+  // flops. Word 15 of a snapshot is therefore written one edge after snap_valid rises, and the
+  // accumulator first reads microphone 15 at word 7 of the snapshot.
+  always_ff @(posedge clk) begin
+    if (write_pending) begin
+      buffer[write_fill][write_position] <= write_word;
+      buffer_bin[write_fill] <= burst_bin;
     end
   end
 

@@ -162,6 +162,8 @@ def main():
                         help="require snapshot-to-snapshot gaps 0 to N-1 and a harvest between snapshots")
     parser.add_argument("--require-period", action="store_true",
                         help="require back-to-back snapshots every 68 cycles")
+    parser.add_argument("--require-late-write", action="store_true",
+                        help="require a snapshot read issued while its last word is still being written")
     arguments = parser.parse_args()
 
     replay = Replay()
@@ -182,6 +184,8 @@ def main():
         period = replay.figures.get("snapshot_cycles", [0])[0]
         if period != EXPECTED_PERIOD:
             replay.miss(0, f"snapshot period {period}, {EXPECTED_PERIOD} required")
+    if arguments.require_late_write and replay.figures.get("late_write_issues", [0])[0] == 0:
+        replay.miss(0, "no snapshot read was issued while its last word was being written")
     for gap in range(arguments.require_gaps):
         if replay.gaps.get(gap, (0, 0))[0] == 0:
             replay.miss(0, f"no snapshot followed another after a gap of {gap} cycles")

@@ -182,6 +182,7 @@ module front_end_tb;
   longint       bank_read_cycle [4][256];
   int           latency_min = 1000;
   int           latency_max = 0;
+  int           late_write_issues = 0;
 
   initial begin
     for (int gap = 0; gap < 16; gap++) begin
@@ -387,6 +388,18 @@ module front_end_tb;
       if (dut.u_accumulator.issue) begin
         last_issue_cycle = cycle;
       end
+
+      // check reads of the offered buffer while its last word is still being written
+      if (dut.u_accumulator.accumulate_issue && dut.u_spec_input.write_pending &&
+          dut.u_spec_input.write_fill == dut.u_spec_input.head) begin
+        logic [3:0] pending;
+        pending = dut.u_spec_input.write_position;
+        late_write_issues++;
+        if (pending == dut.u_accumulator.row0 || pending == dut.u_accumulator.column0 ||
+            pending == dut.u_accumulator.row1 || pending == dut.u_accumulator.column1) begin
+          bench_error($sformatf("microphone %0d read before its buffer write", pending));
+        end
+      end
       for (int bank = 0; bank < 4; bank++) begin
         logic [7:0] address;
         address = dut.u_accumulator.bank_address[bank];
@@ -399,6 +412,19 @@ module front_end_tb;
           latency_min = latency < latency_min ? latency : latency_min;
           latency_max = latency > latency_max ? latency : latency_max;
         end
+      end
+    end
+  end
+
+  // check each read address against the bank map, 17 * bin + word / 4
+  always @(negedge clk) begin
+    if (rst_n && dut.u_accumulator.issue) begin
+      int expected;
+      expected = 17 * int'(dut.u_accumulator.stream_bin) + int'(dut.u_accumulator.read_word[6:2]);
+      if (int'(dut.u_accumulator.read_address) != expected) begin
+        bench_error($sformatf("read of bin %0d word %0d at address %0d, the bank map gives %0d",
+                              dut.u_accumulator.stream_bin, dut.u_accumulator.read_word,
+                              dut.u_accumulator.read_address, expected));
       end
     end
   end
@@ -1037,6 +1063,7 @@ module front_end_tb;
     $display("FIGURE snapshot_cycles %0d", snapshot_period_min);
     $display("FIGURE read_write_latency %0d %0d", latency_min, latency_max);
     $display("FIGURE harvests %0d", harvest_count);
+    $display("FIGURE late_write_issues %0d", late_write_issues);
     $display("FIGURE snapshots %0d", snapshot_count);
     $display("FIGURE cycles %0d", cycle);
     $display("END");

@@ -34,7 +34,7 @@ check_log() {
   local log=$2
   local options=()
   if [ "$name" = stream ]; then
-    options=(--require-gaps 8 --require-period)
+    options=(--require-gaps 8 --require-period --require-late-write)
   fi
   if "$python" "$root/tests/unit/check_front_end.py" "${options[@]}" "$log"; then
     echo "PASS $name ($log)"
