@@ -342,8 +342,9 @@ limited,
 
 and its real and imaginary parts are squared six bits a cycle, so one 24 by 7
 bit multiplier serves a lane. The operand and its digit are registered a cycle
-before the multiplier, and the product is registered at the digit's weight.
-The squares of the lane's ``E`` eigenvectors are added exactly into
+before the multiplier, and the 31-bit product is registered as it is, with
+its digit's place. The adder into the lane sum shifts it to the digit's
+weight. The squares of the lane's ``E`` eigenvectors are added exactly into
 the 50-bit lane sum.
 
 The widths never overflow:
@@ -485,5 +486,14 @@ last and user bit with the model. The runs cover:
   from the first cycle after the reset,
 * the AXI4-Stream hold rule and ``map_tvalid`` low in reset.
 
-With ``--bad`` one expected word of each set is corrupted, and every run must
-fail.
+The script also runs the lane testbench ``tests/unit/proj_lane_tb.sv`` in both
+simulators. It writes 40 passes of one to eight eigenvectors into a lane's
+memory, with every coefficient and phasor field drawn on its own up to the
+limits above (coefficients :math:`\pm(2^{17}-1)`, their sum
+:math:`\pm(2^{18}-2)`, phasor parts :math:`\pm 2^{16}` and their sums and
+differences :math:`\pm 2^{17}`), and compares each lane sum with a direct
+computation of the products, the 39-bit accumulation, the limit and the
+squares.
+
+With ``--bad`` one expected word of each set and one expected lane sum are
+corrupted, and every run must fail.

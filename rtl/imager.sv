@@ -54,8 +54,10 @@ module imager #(
   logic        capture_first;
   logic        capture_last;
   logic        capture_final;
+  logic [2:0]  started;
+  logic        transfer_held;
+  logic [2:0]  transferred;
   logic [2:0]  outstanding;
-  logic        transfer;
 
   logic [3:0]  map_bin;
   logic signed [5:0] map_shift;
@@ -129,9 +131,25 @@ module imager #(
   end
 
   // issue the pixels of the map
-  assign transfer = map_tvalid && map_tready;
   assign start_pixel = issuing && !all_started && next_ready && outstanding < 3'(CREDITS)
                        && (!issue_enable || issue_address == 7'(PASS - 1));
+
+  // Register each transfer and count it a cycle later, and subtract the registered one
+  // from the count, so that the count is exact in every cycle while map_tready only meets
+  // one gate on its way to a flop.
+  assign outstanding = started - transferred - 3'(transfer_held);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_held <= 1'b0;
+      transferred <= '0;
+    end else begin
+      transfer_held <= map_tvalid && map_tready;
+      if (transfer_held) begin
+        transferred <= transferred + 3'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,11 +162,10 @@ module imager #(
       issue_y <= '0;
       issue_enable <= 1'b0;
       issue_address <= '0;
-      outstanding <= '0;
+      started <= '0;
     end else begin
       map_start <= 1'b0;
       eig_release <= 1'b0;
-      outstanding <= outstanding + 3'(start_pixel) - 3'(transfer);
       if (scale_done) begin
         map_pending <= 1'b1;
       end
@@ -162,6 +179,7 @@ module imager #(
         issue_y <= '0;
       end
       if (start_pixel) begin
+        started <= started + 3'd1;
         issue_enable <= 1'b1;
         issue_address <= '0;
         if (issue_x == map_width - 8'd1) begin

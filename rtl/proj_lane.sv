@@ -25,9 +25,12 @@ module proj_lane (
   logic signed [18:0] coef_sum;
   logic signed [17:0] coef_re;
   logic signed [17:0] coef_im;
-  logic signed [17:0] steer_re;
-  logic signed [18:0] steer_sum;
-  logic signed [18:0] steer_diff;
+  logic signed [17:0] steer_re_low;
+  logic signed [17:0] steer_re_high;
+  logic signed [18:0] steer_sum_low;
+  logic signed [18:0] steer_sum_high;
+  logic signed [18:0] steer_diff_low;
+  logic signed [18:0] steer_diff_high;
 
   logic signed [27:0] common_low;
   logic signed [26:0] common_high;
@@ -48,7 +51,9 @@ module proj_lane (
   logic signed [23:0] square_operand_held;
   logic signed [6:0]  square_digit_held;
   logic [1:0]  square_place;
-  logic signed [49:0] square_part;
+  logic signed [30:0] square_part;
+  logic [1:0]  square_part_place;
+  logic signed [49:0] square_placed;
   logic [2:0]  square_step;
   logic        squaring;
   logic        square_held;
@@ -81,24 +86,33 @@ module proj_lane (
     .rdata     (read_data)
   );
 
-  // capture coefficient and phasor
+  // capture the coefficients
   always_ff @(posedge clk) begin
     coef_sum <= read_data[54:36];
     coef_re <= read_data[35:18];
     coef_im <= read_data[17:0];
-    steer_re <= phasor[55:38];
-    steer_sum <= phasor[37:19];
-    steer_diff <= phasor[18:0];
+  end
+
+  // Capture each phasor part twice, one copy for each half product, so that no flop drives
+  // both multipliers. A single copy loads some twenty gates, and its buffer tree at placement
+  // costs the products their margin.
+  always_ff @(posedge clk) begin
+    steer_re_low <= phasor[55:38];
+    steer_re_high <= phasor[55:38];
+    steer_sum_low <= phasor[37:19];
+    steer_sum_high <= phasor[37:19];
+    steer_diff_low <= phasor[18:0];
+    steer_diff_high <= phasor[18:0];
   end
 
   // form the six products of conj(g) w, split at bit 9 of the coefficient
   always_ff @(posedge clk) begin
-    common_low <= steer_re * $signed({1'b0, coef_sum[8:0]});
-    common_high <= steer_re * $signed(coef_sum[18:9]);
-    diff_low <= steer_diff * $signed({1'b0, coef_im[8:0]});
-    diff_high <= steer_diff * $signed(coef_im[17:9]);
-    sum_low <= steer_sum * $signed({1'b0, coef_re[8:0]});
-    sum_high <= steer_sum * $signed(coef_re[17:9]);
+    common_low <= steer_re_low * $signed({1'b0, coef_sum[8:0]});
+    common_high <= steer_re_high * $signed(coef_sum[18:9]);
+    diff_low <= steer_diff_low * $signed({1'b0, coef_im[8:0]});
+    diff_high <= steer_diff_high * $signed(coef_im[17:9]);
+    sum_low <= steer_sum_low * $signed({1'b0, coef_re[8:0]});
+    sum_high <= steer_sum_high * $signed(coef_re[17:9]);
   end
 
   // join the products into the terms of re and im
@@ -157,18 +171,22 @@ module proj_lane (
     square_place <= square_step[1:0];
   end
 
-  // multiply and place the part at its digit
+  // Multiply, and place the part at its digit only in the sum. A shift behind the product
+  // would load every product bit four times at the end of the multiplier.
   always_ff @(posedge clk) begin
-    square_part <= 50'(square_operand_held * square_digit_held) <<< (6 * square_place);
+    square_part <= square_operand_held * square_digit_held;
+    square_part_place <= square_place;
   end
+
+  assign square_placed = 50'(square_part) <<< (6 * square_part_place);
 
   // add the parts into the lane sum
   always_ff @(posedge clk) begin
     if (square_add) begin
       if (sum_clear) begin
-        lane_sum <= square_part;
+        lane_sum <= square_placed;
       end else begin
-        lane_sum <= lane_sum + square_part;
+        lane_sum <= lane_sum + square_placed;
       end
     end
   end

@@ -52,6 +52,7 @@ module steering (
   logic [19:0] theta_bank_a [16];
   logic [19:0] theta_bank_b [16];
   logic        select_b;
+  logic        select_head;
   logic [4:0]  fill_count;
   logic        theta_valid;
   logic [19:0] new_theta;
@@ -66,10 +67,13 @@ module steering (
   logic signed [12:0] offset;
   logic signed [27:0] offset_scaled;
 
+  logic [37:0] table_entry;
   logic [2:0]  table_octant;
   logic signed [16:0] table_delta;
   logic [18:0] table_cos;
   logic [18:0] table_sin;
+  logic [13:0] table_cos_high;
+  logic [13:0] table_sin_high;
 
   logic [2:0]  split_octant;
   logic [18:0] split_cos;
@@ -268,14 +272,18 @@ module steering (
 
   assign next_ready = fill_count[4];
 
+  // Keep a copy of the bank select for the head multiplexer alone, because the select
+  // itself loads both banks' inputs and gates.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_b <= 1'b0;
+      select_head <= 1'b0;
       fill_count <= '0;
     end else if (map_start) begin
       fill_count <= '0;
     end else if (swap) begin
       select_b <= !select_b;
+      select_head <= !select_head;
       fill_count <= '0;
     end else if (theta_valid) begin
       fill_count <= fill_count + 5'd1;
@@ -283,7 +291,7 @@ module steering (
   end
 
   // fold the phase of the active bank's head into the first octant
-  assign theta = select_b ? theta_bank_b[0] : theta_bank_a[0];
+  assign theta = select_head ? theta_bank_b[0] : theta_bank_a[0];
   assign octant = theta[19:17];
   assign position = theta[16:0] ^ {17{octant[0]}};
   assign offset = {!position[11], position[10:0], 1'b1};
@@ -327,10 +335,16 @@ module steering (
     endcase
   endfunction
 
+  assign table_entry = sine_table(position[16:12]);
+
+  // Register the table values twice, one copy for each half product, so that no flop
+  // drives both multipliers.
   always_ff @(posedge clk) begin
     table_octant <= octant;
     table_delta <= 17'(offset_scaled >>> 11);
-    {table_cos, table_sin} <= sine_table(position[16:12]);
+    {table_cos, table_sin} <= table_entry;
+    table_cos_high <= table_entry[37:24];
+    table_sin_high <= table_entry[18:5];
   end
 
   // multiply by the remaining angle, split at bit 9 of it
@@ -342,9 +356,9 @@ module steering (
     split_cos <= table_cos;
     split_sin <= table_sin;
     cos_low <= $signed({1'b0, table_cos[18:5]}) * $signed({1'b0, table_delta[8:0]});
-    cos_high <= $signed({1'b0, table_cos[18:5]}) * $signed(table_delta[16:9]);
+    cos_high <= $signed({1'b0, table_cos_high}) * $signed(table_delta[16:9]);
     sin_low <= $signed({1'b0, table_sin[18:5]}) * $signed({1'b0, table_delta[8:0]});
-    sin_high <= $signed({1'b0, table_sin[18:5]}) * $signed(table_delta[16:9]);
+    sin_high <= $signed({1'b0, table_sin_high}) * $signed(table_delta[16:9]);
     split_square <= 9'(delta_square >>> 9);
   end
 

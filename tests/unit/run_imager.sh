@@ -7,8 +7,10 @@ cd "$root"
 out=build/imager
 # With --bad, one expected word is corrupted and every run must fail.
 bad=""
+lane_bad=""
 if [ "${1:-}" = "--bad" ]; then
   bad="--bad"
+  lane_bad="+bad"
 fi
 passed=0
 failed=0
@@ -24,6 +26,9 @@ files=(rtl/bfe_pkg.sv rtl/bfe_clock_gate.sv rtl/rf_128x64.sv
        rtl/proj_lane.sv rtl/steering.sv rtl/map_out.sv rtl/scaling.sv rtl/imager.sv
        tests/unit/imager_tb.sv)
 printf '%s\n' "${files[@]}" > "$out/files.f"
+lane_files=(rtl/bfe_clock_gate.sv rtl/rf_128x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv
+            rtl/proj_lane.sv tests/unit/proj_lane_tb.sv)
+printf '%s\n' "${lane_files[@]}" > "$out/lane_files.f"
 
 record() {
   if [ "$1" -eq 0 ]; then
@@ -55,6 +60,19 @@ for lanes in 2 3 4; do
   done
 done
 
+# The lane testbench draws coefficient and phasor fields over their whole ranges.
+echo "run_imager: building the lane testbench in Verilator"
+if ! verilator --binary --timing -j 4 --top-module proj_lane_tb -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    -Mdir "$out/obj_lane" -o proj_lane_tb -f "$out/lane_files.f" > "$out/build_lane.log" 2>&1; then
+  record 1 "Verilator build of the lane testbench (see $out/build_lane.log)"
+else
+  echo "run_imager: Verilator lane $lane_bad"
+  "$out/obj_lane/proj_lane_tb" $lane_bad > "$out/verilator_lane.log" 2>&1
+  status=$?
+  grep -E "PASS|FAIL|Error|ERROR" "$out/verilator_lane.log"
+  record $status "Verilator lane $lane_bad"
+fi
+
 # The four-state simulator's command comes from the tool settings, unless SIMULATOR gives one.
 simulator=${SIMULATOR:-$(make -s --no-print-directory -f tools/tools.mk -f - print-sim THREADS=4 \
   <<< 'print-sim: ; @echo $(SIM_CMD)' 2>/dev/null)}
@@ -73,6 +91,11 @@ else
       record $status "four-state LANES=$lanes $args"
     done
   done
+  echo "run_imager: four-state lane $lane_bad"
+  $simulator -f "$out/lane_files.f" --top-module proj_lane_tb $lane_bad > "$out/four_state_lane.log" 2>&1
+  status=$?
+  grep -E "PASS|FAIL|Error|ERROR" "$out/four_state_lane.log"
+  record $status "four-state lane $lane_bad"
 fi
 
 echo "imager: $passed passed, $failed failed"
