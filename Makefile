@@ -30,7 +30,7 @@ FINAL_DEF := $(RESULTS_DIR)/6_final.def
 FINAL_GDS := $(RESULTS_DIR)/6_final.gds
 
 .PHONY: all synth floorplan place cts route eco finish gds signoff release check-floorplan check-floorplan-fault early picture \
-  path-classes \
+  path-classes check-extract-fault \
   bench model FORCE
 .DELETE_ON_ERROR:
 
@@ -155,7 +155,7 @@ signoff: $(FINAL_GDS) handoff-views
 # Run the release sign-off of both grades once on a layout and views rebuilt from the sources, then
 # the own checks, the checks of the views against the layout and the IR report, and fail when any fails
 RELEASE_CHECKS := check-own check-liberty check-liberty-fault check-abstract check-abstract-fault \
-  check-abstract-reference check-abstract-reference-fault check-spares handoff
+  check-abstract-reference check-abstract-reference-fault check-spares check-extract-fault handoff
 
 release: $(FINAL_GDS) handoff-views
 	@status=0; \
@@ -179,6 +179,17 @@ check-floorplan-fault: $(PLACED_ODB)
 	$(OPENROAD_BIN) -no_init -exit tests/cases/floorplan_fault.tcl 2>&1 | tee $(LOGS)/floorplan_fault.log
 	! FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(RESULTS_DIR)/fault/3_place.def \
 	  $(OPENROAD_BIN) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fault.log
+
+# the flow's extraction on a database read from the final DEF without the layer resistances, which must stop
+EXTRACT_FAULT_DIR := $(RESULTS_DIR)/fault
+check-extract-fault: $(FINAL_DEF)
+	@mkdir -p $(EXTRACT_FAULT_DIR)
+	FAULT_ODB=$(EXTRACT_FAULT_DIR)/def_only.odb $(PNR_EXE) -exit tests/cases/extract_fault/def_only.tcl 2>&1 \
+	  | tee $(LOGS)/extract_fault.log | grep '^Fault'
+	! EXTRACT_ODB=$(EXTRACT_FAULT_DIR)/def_only.odb EXTRACT_SPEF=$(EXTRACT_FAULT_DIR)/def_only.spef \
+	  $(PNR_EXE) -exit flow/extract.tcl > $(LOGS)/extract_fault_run.log 2>&1
+	grep -q 'Extraction: .* has no resistance for M1, M2' $(LOGS)/extract_fault_run.log
+	@echo "extract fault: the extraction stopped on the database without layer resistance, as it must"
 
 # Path classes at placement: each register class's worst slack and its endpoints under the aim (ps),
 # the port paths against their budgets, cells, area and SLVT share

@@ -105,8 +105,11 @@ export MEMORY_CLOCK_WIRE_DELAY = 0.2
 export MEMORY_CLOCK_TRIM_BUFFER = BUFx4_ASAP7_75t_L
 export MEMORY_CLOCK_RELAY_BUFFER = BUFx12_ASAP7_75t_L
 
-# timing repair, in ps
-export SETUP_MARGIN = 10
+# Timing repair, in ps. Placement repairs setup to the aim that the clock trees and routing are
+# expected to use up, and the repairs after the tree and on the global routes keep setup, hold
+# repair included, 40 ps above zero (runs/release_3_0.rst).
+export SETUP_MARGIN = 40
+export PLACE_SETUP_MARGIN = 85
 export HOLD_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 13

@@ -370,10 +370,10 @@ read_constraints
 estimate_parasitics -placement
 report_stage 4_cts_before_repair $reports
 
-# repair the new nets, then setup at the slow corner and hold at the fast corner
+# repair the new nets, then setup at the slow corner and hold at the fast corner, keeping the setup margin
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 puts "Clock tree: repaired and legal"

@@ -9,6 +9,19 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_db $::env(EXTRACT_ODB)
 
+# Stop on a database whose routing layers or cuts have no resistance, as one read from a DEF with the
+# kit's LEF alone has: the extractor then guesses every net's resistance about a third too high.
+set missing {}
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL" || [$layer getResistance] <= 0} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  error "Extraction: $::env(EXTRACT_ODB) has no resistance for [join $missing {, }]"
+}
+
 # Stop the stage when the extractor refuses the layout, so that no later step times estimates
 # as if they were extracted wires
 define_process_corner -ext_model_index 0 X

@@ -8,7 +8,7 @@ HANDOFF_NAME := $(HANDOFF_DIR)/$(DESIGN_NAME)
 # same extraction. Its three corner files are equal, because the kit has one set of extraction rules.
 HANDOFF_EXTRACT_DIR := build/signoff/extract
 HANDOFF_SPEF_SOURCE := $(HANDOFF_EXTRACT_DIR)/parasitics/SS.spef
-HANDOFF_SIGNOFF := build/signoff/bfe-fast
+HANDOFF_SIGNOFF := build/signoff/bfe_fast
 
 # committed copies of the small views, which the sign-off holds equal to those just built
 HANDOFF_COMMITTED := handoff/release_3.0

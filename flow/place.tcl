@@ -35,6 +35,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# repair setup to the placement aim on placed wires, ahead of the clock tree
+estimate_parasitics -placement
+puts [format "Timing: before setup repair, setup WNS %.1f ps, TNS %.1f ps at the slow corner" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max]]
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 puts "Placement: legal"
 

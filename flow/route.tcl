@@ -53,11 +53,11 @@ puts "Routing: global route done"
 estimate_parasitics -global_routing
 report_stage 5_global_route_before_repair $reports
 
-# repair on the global routes, then route the changed nets again
+# repair on the global routes, hold keeping the setup margin, then route the changed nets again
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion.rpt
 check_placement -verbose
