@@ -270,7 +270,11 @@ dict for {net_name members} $late_groups {
     continue
   }
   set parent_net [[[$driver getInst] findITerm A] getNet]
-  set error [tcl::mathfunc::max {*}[lmap stage $members {stage_error [lindex $stage 1]}]]
+  set errors {}
+  foreach stage $members {
+    dict set errors [lindex $stage 1] [stage_error [lindex $stage 1]]
+  }
+  set error [tcl::mathfunc::max {*}[dict values $errors]]
 
   # place the relay halfway between the driver and the middle of the stages
   lassign [pin_location $driver $dbu] driver_x driver_y
@@ -291,11 +295,24 @@ dict for {net_name members} $late_groups {
   }
   global_connect
   estimate_parasitics -placement
+
+  # Send back to their tap the stages that the relay takes further from the target, since
+  # a group can hold stages late by different amounts, and keep the relay for the rest.
+  set relayed_members {}
+  foreach stage $members {
+    if {[stage_error [lindex $stage 1]] < [dict get $errors [lindex $stage 1]]} {
+      lappend relayed_members $stage
+    } else {
+      [lindex $stage 0] disconnect
+      [lindex $stage 0] connect $tap_net
+    }
+  }
+  estimate_parasitics -placement
   set relayed_error [tcl::mathfunc::max {*}[lmap stage $members {stage_error [lindex $stage 1]}]]
-  if {$relayed_error < $error} {
+  if {[llength $relayed_members] > 0 && $relayed_error < $error} {
     incr relayed
-    puts [format "Clock tree: %d memory clocks of %s moved to a relay from %s, worst error %.1f ps before and %.1f ps after" \
-      [llength $members] $net_name [$parent_net getName] $error $relayed_error]
+    puts [format "Clock tree: %d of %d memory clocks of %s moved to a relay from %s, worst error %.1f ps before and %.1f ps after" \
+      [llength $relayed_members] [llength $members] $net_name [$parent_net getName] $error $relayed_error]
     continue
   }
   foreach stage $members {
