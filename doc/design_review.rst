@@ -8,7 +8,8 @@ and the testbench run or model check that covers each finding. Testbench runs ar
 value, and cases by their folder in ``tests/cases``. Rows E1 to E6 work through, in the same way, the cases where the
 change of release 1.1 (a write clears DROPS and MAX_PIVOT) meets other requests, and the timing of its strobe. Rows
 S1 to S9 list the hazards of release 2.0's base respin (a fixed outline and pins, and spare cells), each with the
-check or run that covers it. The hazards of release 2.1's metal-only ECO are in the last table.
+check or run that covers it. The hazards of release 2.1's metal-only ECO, and the findings and hazards of release
+3.0's 1.2 GHz grade, are in the last two tables.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +497,118 @@ are that review's findings. Rows M6 to M14 are the other hazards of the change a
        worst slack in every mode and corner but setup at FF (282.5 to 281.6 ps, on a ``spec_valid`` path).
        ``doc/integration.rst`` names the new references and the largest port change.
      - The rebuilt check of release 2.1's SDC.
+
+
+Release 3.0: the 1.2 GHz grade
+------------------------------
+
+Release 3.0 builds the block again for ``core_clk`` at 0.833 ns with release 2.1's function, in release 2.1's slot,
+and signs one layout off at both grades. Its plan was reviewed from the requirements, the architecture with the
+plan, the locked limits and testbench, and release 2.1 as released. Rows G1 to G5 are that review's findings.
+Rows G6 to G14 are the grade's other hazards and those found while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A register on ``spec_valid`` before the decode makes the choice of ``spec_ready``'s next value a cycle late:
+       with both buffers full the port keeps ``spec_ready`` high a cycle too long, and SPEC_STALL sets a cycle
+       late.
+     - high
+     - ``spec_valid`` meets only a final gate: ``complete`` is ``spec_valid`` AND a last-word term from registered
+       state, and picks the next ready, full and fill among values computed a cycle ahead. Only ``spec_data`` is
+       registered, and each buffer word is written an edge later.
+     - The locked bench's handshake and SPEC_STALL checks (the sign-off's bench at 0.832 ns, ``make test-stall``
+       at both grades), ``make tests-fault-stall``, and the spectrum port paths at SS in the release run.
+   * - G2
+     - An accumulator read-to-write distance of 4 holds every fourth word, so a snapshot takes about 84 cycles
+       against the bench's 68.
+     - medium
+     - The distance stays 3. No stage was added on either side: the one new register is the bank address
+       counter, which changes no cycle.
+     - The bench's snapshot cycle count (all runs) and the front end's unit test with its new bank address check.
+   * - G3
+     - The 1.2 GHz configuration's power workload would run at 1.0 ns from the shared design file.
+     - medium
+     - ``signoff/bfe_fast.toml`` has its own design file, ``design_fast.json``, whose core clock has a target of
+       0.833 ns and a simulated period of 0.832 ns (G6).
+     - The power item of the 1.2 GHz release run.
+   * - G4
+     - The crossing bound is the literal 1000 in the exceptions, so the 1.2 GHz SDC keeps 1 ns.
+     - medium
+     - The crossing bound is the grade's functional core period, set by each grade's top constraint file, in both
+       modes.
+     - The constrained item (``max_delays_ns`` 0.833 and 1.0) of both release runs, and the two SDCs in
+       ``handoff/release_3.0``.
+   * - G5
+     - A placement aim of 40 ps is below what clock trees and routing take, so the routed layout fails setup.
+     - high
+     - The aim is 85 ps: the first full pass measured the loss again. Placement now repairs to it, and the later
+       repairs keep a 40 ps setup margin, hold repair included.
+     - ``runs/release_3_0.rst`` (placed and signed-off slack of each decisive run).
+   * - G6
+     - The testbench toggles ``core_clk`` every half period at a 1 ps resolution, so at 0.833 ns the clock runs
+       at 0.834 ns while the bench's phase arithmetic assumes 0.833 ns; after thousands of cycles an input change
+       lands on an edge and ``apb_reset`` fails (``spec_ready`` seen high at the edge of a reset).
+     - high
+     - The 1.2 GHz configuration simulates ``core_clk`` at 0.832 ns, exact at 1 ps and 0.1% faster than the
+       grade, within the sign-off's 1% between the workload's period and the constraints'.
+     - ``apb_reset`` at 0.833 ns (fails), 0.832 and 0.834 ns (pass), on release 2.1's RTL and the grade's; the
+       sign-off's bench of the 1.2 GHz configuration.
+   * - G7
+     - The stall runs find the edge at which an access reaches the register file from an access started at the
+       same phase of both clocks, which holds only at a whole clock ratio. At 0.832 and 10 ns, ``stall_harvest``
+       and ``stall_clear`` fail on release 2.1's RTL and on the grade's.
+     - medium
+     - At the 1.2 GHz grade the six run at 0.832 and 9.984 ns (a ratio of 12, as 1.0 and 10 ns have 10).
+     - ``make test-stall``.
+   * - G8
+     - Release 2.1's views came from a database read from a DEF with the kit's LEF alone, which holds no layer or
+       cut resistance: every net extracted about 36% more resistive, the clock 4.3 ps later at SS.
+     - medium
+     - The views and the model check read the sign-off's own extraction of the final layout, and the flow's
+       extraction stops on a database without resistance.
+     - ``runs/release_3_0.rst`` (release 2.1 rebuilt and extracted both ways), ``make check-extract-fault``, and
+       the rebuilt and Liberty checks of the release run.
+   * - G9
+     - Synthesis aims at 93% of the period and builds any path with room slower until it reaches that, so no RTL
+       change can leave 85 ps at placement; tighter aims built the rotation lane slower than estimated, or took
+       SLVT over 32%.
+     - high
+     - Placement repairs setup to 85 ps on the placed wires, with SLVT barred in the flow.
+     - ``make path-classes`` in each run, ``runs/release_3_0.rst``.
+   * - G10
+     - Hold repair on the global routes may spend setup slack down to the repair's margin, and took a layout placed
+       at +94.8 ps down to +19.6 ps.
+     - high
+     - Hold repair after the tree and on the global routes keeps the setup margin of 40 ps.
+     - The flow's stage reports and the release run's setup slack.
+   * - G11
+     - Pipeline registers and faster cells push the starting utilization out of the fixed core's 52 +- 2% band.
+     - medium
+     - The grade adds 157 flops; the repair at placement sizes cells after the floorplan, where the band is
+       measured. The floorplan stage stops outside the band.
+     - The floorplan log of every synthesis (``runs/release_3_0.rst``).
+   * - G12
+     - A memory clock lead of up to 30 ps is 3.6% of the period on the macros' input setup.
+     - low
+     - None: the paths into the memories keep their setup slack, and the leads stay inside 0 to 30 ps.
+     - ``check-clock-leads`` and the slack item of the release run.
+   * - G13
+     - At the 1.0 GHz flow the folded RTL placed accumulator bank 1's logic on the macro's back side, and the
+       floorplan check failed.
+     - low
+     - The layout is built at the 1.2 GHz grade, where the check passes.
+     - ``check-floorplan`` in CI.
+   * - G14
+     - CI's targets named only the 1.0 GHz configuration, and timing repair at 0.833 ns is slower.
+     - low
+     - CI runs the bench, coverage, mutants and early sign-off under the 1.2 GHz configuration and the bench at
+       1.0 GHz beside them; placement repair adds about a minute.
+     - CI's time on a clean checkout (``README.rst``).

@@ -17,8 +17,38 @@ Its die, pins, M7 bands and bump map are release 1.1's, and its abstract equals 
 every other view of release 2.0 together: the GDS, the netlist and the parasitics carry a new placement, clock tree
 and routing and the spare cells, and the timing models are written again from that layout. The port timing moves
 with the new clock tree, so time the top again with the new models. The small views of release 1.1 stay in
-``handoff/release_1.1`` as the reference of the abstract comparison. Everything below describes release 2.0, and
-the next section what release 2.1 changes.
+``handoff/release_1.1`` as the reference of the abstract comparison. The sections from Spare cells on describe
+release 2.0; the next two say what releases 2.1 and 3.0 change.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz grade of the block: ``core_clk`` at 0.833 ns in functional mode, with release 2.1's
+function (ID 0x4246_0002, EVENTS[5] SPEC_STALL). It is a new layout, synthesized, placed and routed afresh with
+its own spare cells, and it drops into release 2.1's slot. The same layout is also delivered and signed off at the
+1.0 GHz grade. Its small views are in ``handoff/release_3.0``. For the SoC top:
+
+* Abstract. ``bfe_top.lef`` equals release 2.1's below its title line: the die, the pins and their order, the M7
+  bands, the obstructions and the supply straps are unchanged, and so is the bump map. Nothing in the floorplan of
+  the top changes.
+* Period. ``core_clk`` runs at 0.833 ns (1.2 GHz) with the constraints ``bfe_top_fast.sdc``, or at 1.0 ns with
+  ``bfe_top.sdc``. ``apb_clk`` stays at 10 ns and scan shift at 10 ns on both clocks.
+* Port budgets. They stay shares of the core period, so at 0.833 ns the spectrum input and ``spec_ready`` have
+  375 ps outside the block (45%), and ``map_tready`` and the map outputs 417 ps (50%), against 450 and 500 ps at
+  1.0 GHz. The APB and scan budgets are unchanged. The block bounds each reset pin to its first synchronizer
+  stage by one core period of the grade, 833 ps at 1.2 GHz, and the top must give the reset pins the same bound.
+* Timing models. ``bfe_top_SS.lib``, ``_TT.lib`` and ``_FF.lib`` are written from the new layout on the sign-off's
+  own extraction of it, which is also the delivered SPEF. They serve both grades, since a model's arcs do not
+  depend on the period. Earlier releases' models came from the flow's extraction, whose capacitance is 10 to 13%
+  higher; release 2.0's models are up to 8.4 ps and release 2.1's up to 13.2 ps slower than models of the same
+  layouts on the sign-off's extraction (``runs/release_3_0.rst``). Time the top again with the new models.
+* Power. The workload draws 68.8 mW at 1.2 GHz at SS (56.2 mW for release 2.1 at 1.0 GHz), of which 36.1 mW is
+  the memories'.
+* IR report. ``ir_drop.txt`` gives the static drop at the 1.2 GHz workload: VDD 1.60% and VSS 1.71% at 68.8 mW,
+  2.00% and 2.13% at 1.25 times that power, against 3%. The bumps and the grid are release 2.1's.
+* GDS, netlist and SPEF. Their checksums and the GDS's dateless digest are in the release notes.
+* Test. The scan chains are new, 16 as before: chains 0 to 14 hold 795 or 796 ``core_clk`` flops and chain 15 the
+  87 ``apb_clk`` flops, the spare flops included (784 or 785 in release 2.0).
 
 Release 2.1
 -----------

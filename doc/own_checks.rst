@@ -134,7 +134,8 @@ IR drop at the hand-off load
 ----------------------------
 
 The sign-off command's ``ir`` check gives the static drop of each supply net at the workload's power, at the slow
-corner, fed from the bumps of the block. Its items ``drop/VDD`` and ``drop/VSS`` in ``report.json`` hold the drop
+corner, fed from the bumps of the block. The check reads the run of the 1.2 GHz configuration
+(``build/signoff/bfe_fast/report.json``), whose workload runs at the grade's period and draws the most power. Its items ``drop/VDD`` and ``drop/VSS`` in ``report.json`` hold the drop
 of each rail in percent of the supply, and the figure ``ir_drop_pct`` holds the worst of them. Static drop is linear
 in the load current, so the drop at 1.25 times the power is 1.25 times the reported drop. ``scripts/ir_handoff.py``
 reads the report, requires every rail to hold a figure and the worst rail to equal ``ir_drop_pct``, prints each
@@ -254,7 +255,7 @@ closure of M1 to M6 over the die. A pin or band on one side only is a mismatch. 
 mismatches and with 2 when it cannot run: a missing file, a shape it cannot read, a pin or blockage count that
 disagrees with the DEF's declared number, or nothing to compare.
 
-``make check-abstract-reference`` compares the abstract with release 1.1's (``handoff/release_1.1/bfe_top.lef``)
+``make check-abstract-reference`` compares the abstract with release 2.1's (``handoff/release_2.1/bfe_top.lef``)
 below the title line, which carries the release name. Any other difference fails it, because the SoC top has
 wired that abstract and takes a new release only without change.
 
@@ -291,7 +292,11 @@ Fault demonstrations
        shifts the fourth M7 gap by 0.5 um. The check must fail on exactly those items.
    * - ``check-abstract-reference-fault``
      - The same script, with ``--move-only``, moves ``spec_valid`` 1 um north and changes nothing else. The
-       comparison with release 1.1's abstract must fail with exactly the two changed shape lines.
+       comparison with release 2.1's abstract must fail with exactly the two changed shape lines.
+   * - ``check-extract-fault``
+     - ``tests/cases/extract_fault/def_only.tcl`` reads the final DEF with the kit's LEF files alone and writes a
+       database without layer or cut resistance, as release 2.1's views were extracted from. The flow's extraction
+       must stop and name M1 and M2 among the layers without resistance.
    * - ``check-clock-leads-fault``
      - ``tests/cases/clock_leads_outside/memory_clocks.rpt`` is release 1.0's memory clock report, in which
        two pins lead by 30.6 and 33.8 ps at SS and one lags by 3.6 ps at FF. The check must fail on those three

@@ -4,8 +4,8 @@ Pomfret-BFE specification
 Pomfret-BFE forms functional-beamforming maps from the cross-spectral matrices of a 16-microphone array. It takes
 complex spectra from a channelizer, 16 words a snapshot for each of up to 15 frequency bins, adds each snapshot
 into its bin's Hermitian matrix, finds the eigenvalues and eigenvectors of a bin with cyclic complex Jacobi sweeps,
-and streams a map of up to 160 x 120 pixels for that bin. It is one flat block in ASAP7, signed off at 1.0 GHz at
-SS, 0.63 V, 100 C. This document describes the design as built. What you see at the ports and registers is given
+and streams a map of up to 160 x 120 pixels for that bin. It is one flat block in ASAP7, built for 1.2 GHz and
+signed off at SS, 0.63 V, 100 C at two grades on one layout: 1.2 GHz (``core_clk`` at 0.833 ns) and 1.0 GHz. This document describes the design as built. What you see at the ports and registers is given
 in :doc:`interface`, and each unit has its own section:
 
 .. toctree::
@@ -83,7 +83,7 @@ Memories
 
 Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_128x64``, ``rf_128x64``), which is the only module that
 names a macro. The project keeps its own simulation models of the three macros. Each wrapper has a read latency of
-one cycle, and for timing at 1 GHz every SRAM input comes straight from a flop and every read word is captured in
+one cycle, and for timing at 1.2 GHz every SRAM input comes straight from a flop and every read word is captured in
 a flop before any arithmetic.
 
 .. list-table::
@@ -121,7 +121,7 @@ Clocks and resets
      - Scan shift
      - Domain
    * - ``core_clk``
-     - 1.0 ns
+     - 0.833 ns at the 1.2 GHz grade, 1.0 ns at the 1.0 GHz grade
      - 10 ns
      - every unit, the register file and the core side of the APB bridge
    * - ``apb_clk``
@@ -149,12 +149,13 @@ moves both together, and 30 ps is about the spacing of the tree's taps within re
 SS).
 
 A buffered stage leads by about 12 ps less at FF than at SS, because the registers sit behind more tree stages,
-whose delay shrinks more at FF than the one stage and its wire in front of a memory. The stages are therefore aimed
-at 18 ps at both corners and judged by the larger of the two errors, which puts a buffered stage near 24 ps at SS
-and 12 ps at FF. Where every tap within reach of a group of stages is late, as at the accumulator banks, whose clock
+whose delay shrinks more at FF than the one stage and its wire in front of a memory, so a stage inside the window
+at both corners leads by 12 to 30 ps at SS. The stages are therefore aimed at 21 ps at both corners, the middle of
+that band, and judged by the larger of the two errors; a stage is accepted within 9 ps of the aim, so that none
+leads by more than 30 ps at SS. Where every tap within reach of a group of stages is late, as at the accumulator banks, whose clock
 pins lie near the north edge far from the tree's early levels, the group is moved to a relay buffer one level up
-the tree, placed halfway between that level's driver and the stages. A stage that stays early gets a buffer ahead
-of it. Every memory clock pin is checked against the window on the final layout's
+the tree, placed halfway between that level's driver and the stages, and a stage that the relay would take further
+from the aim stays on its tap. A stage that stays early gets a buffer ahead of it. Every memory clock pin is checked against the window on the final layout's
 extracted wires.
 
 APB accesses cross into ``core_clk`` by a four-phase request and acknowledge handshake. Address and write data are
@@ -396,8 +397,8 @@ Main sizes and margins
      - 16 ceil(16/L) cycles
      - 128, 96, 64 cycles at L = 2, 3, 4
    * - Imaging rate
-     - 10^9 / (160 x 120 pixels x 15 bins x pixel-bin cycles)
-     - 27.1, 36.2, 54.3 images/s at L = 2, 3, 4, against 25 required
+     - clock / (160 x 120 pixels x 15 bins x pixel-bin cycles)
+     - 32.6 images/s at 1.2 GHz against 30 required, 27.1 at 1.0 GHz against 25, at L = 2
    * - Map of one bin
      - 19,200 pixels x 128 cycles at L = 2
      - 2,457,600 cycles
@@ -416,9 +417,9 @@ Main sizes and margins
      - 3% at 1.25 times the workload's power, and the drop is linear in the current
      - 2.4% per rail at the workload
    * - SRAM power
-     - 3 mW for each SRAM accessed every cycle, of which the macros' Liberty gives 2.69 mW of clock-pin energy at
-       1 GHz and 0.13 mW of leakage
-     - 0.18 mW added to each macro
+     - 3 mW for each SRAM accessed every cycle at 1 GHz, of which 0.13 mW is leakage, so 3.57 mW at 1.2 GHz; the
+       macros' Liberty gives 2.69 mW of clock-pin energy at 1 GHz (3.23 mW at 1.2 GHz) and the leakage
+     - 0.18 mW added to each macro at 1.0 GHz, 0.22 mW at 1.2 GHz
 
 The testbench's sustained run measures both figures (``FIGURE pixel_bin_cycles`` and ``FIGURE pivot_cycles``) and
 gives 128.0 cycles a pixel-bin and a longest pivot of 105 cycles on the RTL. An assertion fails any pivot over 112

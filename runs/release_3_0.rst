@@ -105,3 +105,160 @@ therefore about 40 ps, and runs of one netlist spread by 30 to 60 ps, so the aim
 of loss and 45 ps, the middle of the spread, which leaves the layout above zero for the widest spread seen
 before repair acts. The design area with the macros grew from 17,972 um2 (57% of the core) at placement to 18,315 um2
 (58%) in the final layout.
+
+Release 2.1's later clock arrivals
+----------------------------------
+
+Release 2.1's record found that the flow's extraction of its layout put the clock arrivals about 4.5 ps later than
+release 2.0's database with the same tree. The cause is how the database was loaded. Release 2.1's final step read
+the assembled DEF into a session with the LEF files alone and wrote the database that the extraction and the views
+read. The kit's technology LEF gives no resistance for any layer or cut, so that database held none, and the
+extraction guessed them from the shapes' sizes (warning LPN-0085 for M1 to M9 and V1 to V9). Release 2.0's
+database carries the layer and cut resistances that every stage of the flow sets after reading the Liberty files
+(M2 0.832 ohm/sq, V1 to V3 17.2 ohm and so on). Release 2.1 was rebuilt from ``905f44a`` (``make THREADS=8
+eco-layout eco-handoff``, views byte-equal to ``handoff/release_2.1``) and both layouts extracted again:
+
+==============================================================  ===============  =============  ============
+SPEF                                                            Clock tree R     All nets R     All nets C
+==============================================================  ===============  =============  ============
+Release 2.0, flow's database                                    0.896 Mohm       22.17 Mohm     67.62 pF
+Release 2.1, as delivered                                       1.234 Mohm       30.20 Mohm     67.68 pF
+Release 2.1, database with the flow's resistances set           0.896 Mohm       22.18 Mohm     67.68 pF
+Release 2.0's DEF loaded as release 2.1's was                   1.234 Mohm       30.19 Mohm     67.62 pF
+Sign-off's own extraction, release 2.0 / 2.1                    0.917 / 0.917    22.62 / 22.63  61.00 / 61.06
+==============================================================  ===============  =============  ============
+
+The loading alone raises every net's resistance by about 36% and moves the core clock's mean arrival at the
+registers from 229.4 to 233.7 ps at SS and from 130.1 to 134.6 ps at FF; with the resistances set, release 2.1's
+arrivals equal release 2.0's within 0.01 ps. The sign-off reads both releases alike (230.1 and 130.8 ps), because
+it extracts from the DEF itself with the cut resistances set.
+
+Release 2.1's delivered SDC and Liberty are affected. Against views written on the sign-off's extraction of the
+same layout, its core clock reference register (``u_eigensolver.u_lane.product[1][37]``) arrives 0.9 ps later at SS
+and 6.3 ps later at FF than the register that those views name (``u_front_end.u_spec_input.buffer[832]``), and its
+timing models are pessimistic by up to 13.2 ps at SS, 10.5 ps at TT and 9.2 ps at FF (``map_tvalid``
+clock-to-output), with ``spec_ready`` clock-to-output 8 to 10.5 ps late and the hold arcs of ``spec_data`` and
+``scan_in`` about 6 ps early. Release 2.0's delivered views differ from views on the sign-off's extraction by up to
+8.4 ps at SS (the core clock's minimum period) and 6.3 ps on the map outputs, because the flow's extraction gives
+10 to 13% more capacitance than the sign-off's; release 2.1 carries that part too, and the loading adds up to 6.9 ps.
+
+From release 3.0 the views and the model check read the sign-off's own extraction of the final layout, the SPEF
+that is delivered, and the flow's extraction step stops when a routing layer or cut of the database it loads has no
+resistance.
+
+RTL changes by path class
+-------------------------
+
+Each unit was changed in a copy of the project and measured alone at placement against the measurement run above
+(``make THREADS=3 place path-classes``, before any setup repair at placement). No change adds a cycle at a port, a
+register or in the pivot loop: the pivot stays at 105 of 112 cycles and the pixel-bin at 128 cycles, so the pivot
+budget table of doc/eigensolver.rst is unchanged. Synthesis draws the whole netlist anew on any change of the RTL,
+and a class that a change did not touch moved by 10 to 30 ps between runs, so one run's figure for a class is good
+to about that much.
+
+=====================  ====================================================  =====================  ==================
+Unit                   Change, and the path that called for it               Class, before (ps)     After (ps)
+=====================  ====================================================  =====================  ==================
+Spectrum input         Port decode one gate deep: ``complete`` is            ready +54.9 (from      ready +118.7,
+                       ``spec_valid`` AND a last-word term and picks the     ``spec_bin``), count   burst count +191.5,
+                       next ready, full and fill among values computed from  +57.9, buffer +58.2    buffer +217.3;
+                       registered state; ``spec_data`` registered and each   (296 under the aim)    worst +98.4
+                       buffer word written one edge later from registered                           (drop_words)
+                       position and buffer; count kept with two flags
+Imager                 ``map_tready``'s transfer registered and counted a    outstanding +65.5      port path +180;
+                       cycle later (``outstanding`` unchanged in every       (``map_tready``, 321   lanes +50.9,
+                       cycle); the square part registered unshifted (17      ps inside); sum_high   steering +41.7
+                       fewer flops a lane); phasor and steering table        +33.6; table_delta
+                       copies and a copy of the table select for their       +78.2; sin_low +49.8
+                       fan-out
+Accumulator            Bank address of word 0 from the bin tag ({bin, bin}   bank_address +79.7     +129.0
+                       for 17 x bin), later words counted on in a register
+=====================  ====================================================  =====================  ==================
+
+Two further changes were built, tested and measured, and not kept:
+
+* The rotation lane's products as radix-4 (Booth) partial products reduced by carry-save adders, with the same three
+  stages (``part_lo`` +37.1 ps, called for by ``factor[0][1]`` to ``part_lo[0][33]``). Alone it placed the lane at
+  +92.0 ps, but in the merged netlist synthesis mapped the adder trees to full-adder cells whose placed slews of 150
+  to 185 ps it had not foreseen, and the lane fell to -11.4 ps (and -30.2 ps at a synthesis aim of 0.85). The
+  original lane placed at +42.5 ps in the same merge, so it stays. Its new unit test (3,000 lane operations from
+  the model, with the ends of the coefficient and operand ranges) is kept and passes on the original lane.
+* The CORDIC units' second micro-rotation formed from the registers, with the shifted terms of the first sum taken
+  apart (vector ``y[11]`` to ``y[11]`` at +21.7 ps, rotate ``x[2][17]`` to ``x[2][19]`` at +22.6 ps). It raised
+  both units to +36.6 and +39.1 ps, lowered other classes of the same units by 10 to 20 ps, and is exact only
+  while the first sum does not wrap, which simulation assertions alone checked. It was not kept.
+
+The accumulator's ``bank_wdata`` (+2.0 ps, from the captured read word through the 32-bit add) and ``partial``
+(+40.1 ps) got no product-side stage: the first path starts at the read data, which the specification captures in
+a flop before any arithmetic and which the read-to-write distance of 3 leaves one cycle to add, and a stage
+ahead of the multipliers (Booth digits registered in the operand stage) moved ``partial`` only to +55.0 ps for
+about 150 um2. Both classes stay under the aim before repair and are met by the repair at placement below.
+
+Synthesis fills every cycle: it aims at 93% of the period with the 5% derate, so a path that has room is built
+slower until it reaches about 687 ps, and a datapath class places at about +20 to +75 ps whatever its depth. The
+merged RTL (spectrum input, imager, accumulator) placed at +21.6 ps before repair, 52.5% starting utilization.
+Three synthesis settings were tried on it and not kept:
+
+=========================================  ==============  ===========  =================  =======================
+Setting                                    Placed WNS, ps  Utilization  SLVT, synthesis    Outcome
+=========================================  ==============  ===========  =================  =======================
+Aim 0.93 (kept)                            +27.9           53.0%        30.4%              lane +42.5, CORDIC +27.9
+Aim 0.85                                   -13.3           52.8%        29.8%              the lane's multipliers
+                                                                                           built slower than the
+                                                                                           estimate
+Aim 0.83 (on the unchanged RTL)            +33.0           52.8%        32.3%              SLVT over 32%
+Full adders and half adders barred         not placed      54.4%        21.0%              outside the 52 +- 2%
+                                                                                           band
+=========================================  ==============  ===========  =================  =======================
+
+Placement repair and the repair margin
+--------------------------------------
+
+Since synthesis cannot leave 85 ps on its own, placement now repairs setup on the placed wires to a margin of
+85 ps before the clock tree (``PLACE_SETUP_MARGIN``), sizing cells and buffering, with SLVT still barred in the
+flow. On the merged RTL it raised the placed worst slack from +21.6 to +94.8 ps, with no endpoint under the aim.
+The first full pass with it (``make THREADS=8 finish``) showed where the rest of the flow spends that slack:
+
+=========================================  ====================  ====================
+Step, setup WNS in ps (flow)               Margin 10 ps          Margin 40 ps
+=========================================  ====================  ====================
+Placement, after repair                    +94.8                 +94.8
+Clock trees, before repair                 +65.6                 +65.6
+Clock trees, after repair                  +58.3                 +58.3
+Global route, before repair                +48.5                 +47.8
+Global route, after repair                 +19.6                 +48.3
+Final                                      +21.1                 +53.7
+Final hold at FF                           +9.6                  +9.8
+=========================================  ====================  ====================
+
+Hold repair on the global routes took setup from +48.5 down to +19.6 ps, to the repair's setup margin of 10 ps,
+because it may spend setup slack down to that margin. With a margin of 40 ps, given to hold repair as well, the
+layout kept +53.7 ps to the end with hold met, so ``SETUP_MARGIN`` is now 40 ps and hold repair takes it as its
+setup floor.
+
+Memory clock leads
+------------------
+
+The first layout with the repairs above left three memory clock pins outside the window of 0 to 30 ps on the
+final layout: accumulator banks 0 and 1 at -1.1 and -0.8 ps at FF, and lane 0's write clock at -8.0 ps at SS and
+-7.9 ps at FF. The write clock's stage is its write gate, about 20 ps slower than a buffer, and every tap within
+reach was late for it; the relay step moved all three late stages of its tap net to a relay a level up and
+dropped the relay, because it took the other two stages too early (worst error 33.2 ps against 26.0 ps). The
+relay step now keeps on the relay only the stages that it brings nearer the target and sends the others back to
+their tap. That relayed the write clock alone (26.0 to 18.6 ps), but left accumulator bank 3 at -0.1 ps at FF.
+
+A buffered stage leads by about 12 ps less at FF than at SS, so a stage inside the window at both corners leads by
+12 to 30 ps at SS. The target of 18 ps with a tolerance of 15 ps accepted stages from 3 to 33 ps, and the taps of
+this tree left most of them late, near 13 ps at SS and 1 ps at FF. A target of 21 ps centres the SS lead in the
+band of 12 to 30 ps, and a tolerance of 9 ps keeps every accepted stage at or below 30 ps at SS, so that an earlier
+one gets a trim buffer:
+
+=================================  =======================  ===========================  ====================
+Target / tolerance                 Pins outside 0 to 30 ps  Leads at SS / FF, ps         Final setup (flow)
+=================================  =======================  ===========================  ====================
+18 / 15, group relay               3                        -8.0 to 28.8 / -7.9 to 16.5  +53.7
+18 / 15, relay by stage            1                        8.1 to 25.9 / -0.1 to 14.4   +51.7
+21 / 15, relay by stage            1 (after the tree)       0.5 to 35.1 / 1.1 to 20.9    not routed
+20 / 10, relay by stage            4                        5.9 to 29.9 / -3.8 to 19.8   +54.9
+21 / 9, relay by stage (kept)      0                        12.9 to 29.3 / 3.4 to 20.4   +55.3
+=================================  =======================  ===========================  ====================

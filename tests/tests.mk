@@ -179,7 +179,8 @@ EQUIV_RTL_OUT ?= build/equiv_rtl
 
 .PHONY: equiv-rtl
 
-# Prove the synthesized netlist of this RTL equal to release 2.1's RTL, which is rebuilt from the history. The
-# sign-off command proves the final netlist equal to this RTL and to the synthesized one, which closes the chain.
+# Prove the synthesized netlist of this RTL equal to release 2.1's RTL, which is rebuilt from the history. It
+# proved commit 51c078f, where release 2.1's change entered the RTL; the 1.2 GHz grade's changes move registers,
+# which the proof does not follow.
 equiv-rtl: $(SYNTH_NETLIST)
 	$(EQUIV_RTL_CMD) $(SYNTH_NETLIST) $(EQUIV_RTL_OUT)
