@@ -1,6 +1,158 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 of Pomfret-BFE is commit ``d7c2571``. It is the 1.2 GHz grade of the block: ``core_clk`` at 0.833 ns
+in functional mode, with release 2.1's function in the RTL (ID reads 0x4246_0002, EVENTS[5] is SPEC_STALL), and it
+takes release 2.1's slot: the same die, core, pins and pin order, M7 bands, power grid entry and bump map, so that
+its abstract equals release 2.1's below the title line. It is a new base, synthesized, placed and routed afresh from
+the RTL frozen at ``13fdc76``, with its own spare cells by release 2.0's rules. The same layout is signed off at
+1.0 GHz as well, so it can take release 2.1's place at either fabric clock. ``runs/release_3_0.rst`` keeps the
+measurement at 0.833 ns, the RTL changes by path class, the attempts that were not kept and the release run's
+figures.
+
+``make release`` on a fresh clone of that commit, with an empty build folder and the locked limits beside the
+clone, synthesized the RTL, ran the flow to GDS, wrote the hand-off views on the sign-off's extraction, and ran
+``signoff run signoff/bfe_fast.toml --release`` and ``signoff run signoff/bfe.toml --release`` once each. Both
+verdicts were SIGNOFF PASS with nothing open (30 checks passed each, the lock check and the record among them;
+frozen, antenna, levels and faults not applicable). The own checks, the checks of the views against the layout and
+against release 2.1's abstract, the spare check, the extraction's fault case and the IR report passed after them.
+The run took 36.5 minutes on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit at 1.2 GHz
+     - Measured at 1.2 GHz
+     - At 1.0 GHz
+   * - Setup, func, SS / TT / FF
+     - slack >= 0 at 0.833 ns (1.0 ns)
+     - +63.8 / +195.4 / +239.7 ps
+     - +186.6 / +280.5 / +323.2 ps
+   * - Setup, shift, SS / TT / FF
+     - slack >= 0 at 100 MHz
+     - +548.4 / +643.4 / +698.5 ps
+     - +715.4 / +810.4 / +865.5 ps
+   * - Hold, both modes, SS / TT / FF
+     - slack >= 0 with 8 ps uncertainty
+     - +28.8 / +19.2 / +12.4 ps
+     - the same
+   * - Throughput
+     - at least 30 images/s (25 at 1.0 GHz)
+     - 32.6 images/s (pixel_bin_cycles 128)
+     - 27.1 images/s
+   * - Jacobi pivot
+     - at most 112 cycles
+     - 105 cycles
+     - the same
+   * - Die area
+     - at most 33,210 um2, release 2.1's outline
+     - 223.182 x 148.770 um, 33,203 um2, abstract equal to release 2.1's
+     - the same
+   * - Cells
+     - at most 100,000
+     - 72,286 at synthesis (11,967 flops), 1,036 spare
+     - the same
+   * - Utilization of the core, starting / final
+     - 52% +- 2 starting
+     - 52.5% / 57.9% without the spare cells
+     - the same
+   * - SLVT share
+     - at most 32%
+     - 15.9% final without the spare cells, 25.9% synthesized
+     - the same
+   * - Spare cells
+     - 0.5% to 1.5% of the function's cell area, within 25 um of every cell
+     - 115.9 um2, 1.08%, largest distance 19.6 um
+     - the same
+   * - Memory clock leads, SS / FF
+     - 0 to 30 ps
+     - 12.9 to 29.3 / 3.4 to 20.4 ps, 12 of 12 pins
+     - the same
+   * - Power at the workload
+     - no limit of its own; it sets the drop
+     - 68.5 mW
+     - 57.3 mW
+   * - Static IR drop, VDD / VSS, at the workload
+     - 2.4% per rail
+     - 1.59% / 1.70%
+     - 1.33% / 1.43%
+   * - The same at 1.25 times the power
+     - 3% per rail
+     - 1.99% / 2.13%
+     - not judged
+   * - DRC / LVS / router
+     - no violation
+     - 0 / pass / 0
+     - the same
+   * - Timing models against flat timing
+     - 3 ps per port group
+     - within 0.8 ps per port, 16 of 16 rows
+     - the same models
+   * - Mutants, all / control
+     - 85% / 70%
+     - 93% / 90%
+     - the same
+   * - Coverage, lines / branches
+     - 90% / 90%
+     - 99.4% / 98.7%
+     - the same
+
+The 1.0 GHz column is the same layout timed by ``signoff/bfe.toml``; its power and drop come from the workload
+run at 1.0 ns. The drop at 1.25 times the power is judged at the 1.2 GHz workload only, and the timing models are
+written from the 1.2 GHz constraints (``bfe_top_fast.sdc``); ``bfe_top.sdc`` gives the 1.0 GHz constraints for the
+same models.
+
+The small views are committed in ``handoff/release_3.0`` and were held equal to the rebuilt ones by the release
+run's ``rebuilt`` check; ``ir_drop.txt`` there gives the drop of the release run at the 1.2 GHz workload at 1x and
+1.25x. The large views are build outputs of ``make handoff`` in ``build/handoff``. The views and the sign-off read
+the same extraction of the final layout, the sign-off's own (``bfe_top.spef``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - SHA-256
+   * - ``bfe_top.gds``
+     - ``08fbbc939b1b47db77f921f1775f3d9d9d806c011387b3821b939f6a31868fbc`` (without header dates)
+   * - ``bfe_top.v``
+     - ``231347761e6d4e581e5ce11e9c1d8b57bbb416f26c43854aba46f92f338c16c2``
+   * - ``bfe_top.spef``
+     - ``482196b79318ff78297ad00e797a11184a748f555c95cddbc9108102e14be5ed`` (without the ``*DATE`` line)
+   * - ``bfe_top.lef``
+     - ``13d01a38f185e68be60b60fb2dd0752debba4398611c0f904d88a149ecde154b``
+   * - ``bfe_top_SS.lib``
+     - ``6b209e10d8f4a7a29f7de8874f350bf1ce92e9b6622babd0db4f5e7b8a7cd12c``
+   * - ``bfe_top_TT.lib``
+     - ``c6b3d5b8bee63e8dbea9fe52d6cb8948aa483ae34f0c298f19d868d96d72d1eb``
+   * - ``bfe_top_FF.lib``
+     - ``b62d91e76b97970cfae71a83a9130ee9370ce10b0eb5635bb6be8d23c5e3513b``
+   * - ``bfe_top.sdc`` (1.0 GHz)
+     - ``5b5df94295e43ed214d73b39bed1be65ac3ae69a2d335b943f9be5cbb15ffe3d``
+   * - ``bfe_top_fast.sdc`` (1.2 GHz)
+     - ``29040a2ec9e9086d739d44cc3c8e96c16629a0df995115b3d6150ffeab60e7e0``
+   * - ``bumps.csv``
+     - ``d8a0eec7762587c17498db0780c888717987db7eeffc0e47b5c432bf5b04d368``
+   * - ``6_final.def``
+     - ``2e126fb6d6ebd892d753bac18bc15469246470f4b707d80dc8b003c28fe5bd4e`` (the final DEF, which the sign-off reads)
+
+The sign-off's extraction writes the time of its run in the SPEF's ``*DATE`` line, so the file's own checksum changes
+with each rebuild; the checksum above leaves that line out (``grep -v '^\*DATE' bfe_top.spef | sha256sum``). The
+LEF is byte-equal to release 2.0's and 2.1's, as the pins, outline, bands and obstructions are theirs.
+
+``make release`` was run twice on fresh clones of ``d7c2571``: first in 36.5 minutes, and again on a new machine,
+with other work beside it, in 48.2 minutes. The second run gave the same verdicts and figures; its netlist, final
+DEF, LEF, Liberty views, SDCs and bump map begin with the same twelve hex digits of SHA-256 as the first run's,
+which is all that was kept of those, and its GDS has the same dateless digest. The first run's SPEF checksum was
+taken with its date line, so the two SPEFs were compared only through the sign-off's figures. The table gives the
+second run's checksums. The commits after ``d7c2571`` add documents, the IR report, the run record and CI's time,
+and change nothing that the flow or the sign-off reads.
+
 Release 2.1
 -----------
 

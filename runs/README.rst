@@ -126,3 +126,48 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - 0 (changed nets routed on M2 to M4)
      - 0
      - 22 spare cells reconnected, 51 nets rerouted, no cell changed
+   * - ``release_3_0.rst``, measurement at 0.833 ns
+     - files of ``8883e1c``
+     - timing sign-off items, PASS
+     - +2.0 ps placed, +30.9 ps signed off
+     - 0
+     - +11.8 ps
+     - 19 tracks above the adjusted capacity
+     - 0
+     - starting utilization 52.5%
+   * - ``release_3_0.rst``, placement repair, margin 10 and 40 ps
+     - working files after ``13fdc76``
+     - final layout (flow)
+     - +94.8 ps placed; +21.1 / +53.7 ps final
+     - 0
+     - +9.6 / +9.8 ps (flow)
+     - 0 after routing
+     - 0
+     - 3 memory clock pins outside the window
+   * - ``release_3_0.rst``, workspace ``--record`` run of both grades
+     - files of ``0f3c65e``
+     - sign-off, PASS at 1.2 and 1.0 GHz
+     - +63.8 ps at 0.833 ns
+     - 0
+     - +12.4 ps
+     - 16 tracks above the adjusted capacity
+     - 0
+     - 12 of 12 memory clock pins in the window
+   * - ``release_3_0.rst``, measurement's layout rebuilt for power
+     - files of ``8883e1c``
+     - final layout, power and drop items, PASS
+     - +26.8 ps (flow)
+     - 0
+     - +9.3 ps (flow)
+     - n/a
+     - n/a
+     - 69.3 mW, drop 1.59% / 1.72%
+   * - ``release_3_0.rst``, release run of release 3.0 (twice)
+     - ``d7c2571``
+     - SIGNOFF PASS under ``--release`` at 1.2 and 1.0 GHz
+     - +63.8 ps at 0.833 ns, +186.6 ps at 1.0 ns
+     - 0
+     - +12.4 ps
+     - 16 tracks above the adjusted capacity
+     - 0
+     - 10,805.6 um2 of cells, 58.8% with the macros

@@ -262,3 +262,98 @@ Target / tolerance                 Pins outside 0 to 30 ps  Leads at SS / FF, ps
 20 / 10, relay by stage            4                        5.9 to 29.9 / -3.8 to 19.8   +54.9
 21 / 9, relay by stage (kept)      0                        12.9 to 29.3 / 3.4 to 20.4   +55.3
 =================================  =======================  ===========================  ====================
+
+Cells, area, SLVT and power by step
+-----------------------------------
+
+Release 2.1's figures come from its own record. The measurement's layout was rebuilt on a clean clone of
+``8883e1c`` (``make THREADS=4 finish gds``, final setup +26.8 ps and hold +9.3 ps in the flow, as in the first
+full pass above) and its power and drop taken by ``signoff run signoff/bfe_fast.toml --only power,ir``, at the
+workload of the 1.2 GHz configuration. The release's figures come from its release run. The final SLVT share is
+that of ``scripts/vt_share.py`` on the final netlist with the spare cells set apart, and the design area is the
+flow's final report, macros and taps included.
+
+=======================================  ===============  =================  ==================
+Figure                                   Releases 2.0,    Measurement        Release 3.0
+                                         2.1 (1.0 GHz)    (``8883e1c``)      (``d7c2571``)
+=======================================  ===============  =================  ==================
+Cells at synthesis, macros left out      70,741 (2.0)     72,929             72,286
+Flops at synthesis                       11,810 (fold)    11,810             11,967
+SLVT at synthesis                        19.4% (2.0)      27.9%              25.9%
+Starting utilization of the core         52.0%            52.5%              52.5%
+Placed setup WNS at SS, before repair    +84.8 ps (2.0)   +2.0 ps            +21.6 ps
+Placed setup WNS at SS, after repair     no repair        no repair          +94.8 ps
+Cells placed and routed, without fill    77,562 (2.0)     79,638             78,693
+Final design area, macros included       not recorded     18,315 um2 (58%)   18,601 um2 (59%)
+SLVT final, without the spare cells      11.3% (2.0)      18.8%              15.9%
+Power at the workload                    56.2 mW          69.3 mW            68.5 mW
+of which leakage at SS                   not recorded     2.21 mW            1.97 mW
+IR drop, VDD / VSS                       1.32% / 1.43%    1.59% / 1.72%      1.59% / 1.70%
+=======================================  ===============  =================  ==================
+
+The measurement's power run gave 69.29 mW and a drop of 1.59% on VDD and 1.72% on VSS, and passed all its
+items. Release 3.0 has 157 more flops than the measurement (the spectrum input's registered ``spec_data`` and
+flags, the imager's copies and registered transfer, less the 34 flops of the unshifted square part) and 643 fewer
+cells at synthesis; its lower SLVT share goes with its lower leakage. The drop at 1.25 times the release's power
+is 2.13% on VSS, against 3%.
+
+Release run
+-----------
+
+``make THREADS=8 release`` on a fresh clone of ``d7c2571`` with an empty build folder and the locked limits beside
+the clone, once in 36.5 minutes and again on a new machine, beside other work, in 48.2 minutes (rc 0 both times,
+same figures). The flow's steps, from its log:
+
+=========================================  ==========  =========
+Step (flow)                                Setup, ps   Hold, ps
+=========================================  ==========  =========
+Placement, before setup repair             +21.6       not timed
+Placement, after repair to 85 ps           +94.8       not timed
+Clock trees, before repair                 +71.8       -39.3
+Clock trees, after repair                  +69.6       +10.0
+Global route, before repair                +52.5       -1.3
+Global route, after repair                 +48.6       +10.0
+ECO stage, after repair                    +55.3       +13.1
+Final                                      +55.3       +13.1
+=========================================  ==========  =========
+
+The sign-off, ``signoff run signoff/bfe_fast.toml --release`` and ``signoff run signoff/bfe.toml --release``,
+gave SIGNOFF PASS with 30 checks passed each (frozen, antenna, levels and faults not applicable), the lock check
+and the record among them:
+
+===========================  ===============================  ===============================
+Figure                       1.2 GHz (``bfe_fast``)           1.0 GHz (``bfe``)
+===========================  ===============================  ===============================
+Setup func SS / TT / FF      +63.8 / +195.4 / +239.7 ps       +186.6 / +280.5 / +323.2 ps
+Setup shift SS / TT / FF     +548.4 / +643.4 / +698.5 ps      +715.4 / +810.4 / +865.5 ps
+Hold func SS / TT / FF       +28.8 / +19.2 / +12.4 ps         +28.8 / +19.2 / +12.4 ps
+Hold shift SS / TT / FF      +28.8 / +19.2 / +12.4 ps         +28.8 / +19.2 / +12.4 ps
+Images/s, pivot cycles       32.6, 105                        27.1, 105
+Power at the workload        68.54 mW                         57.34 mW
+IR drop VDD / VSS, 1x        1.59% / 1.70%                    1.33% / 1.43%
+IR drop VDD / VSS, 1.25x     1.99% / 2.13% (``check-ir``)     not judged
+Core clock port skew, SS     11.5 ps (at most 41.7)           11.5 ps (at most 50)
+===========================  ===============================  ===============================
+
+The port paths at SS (setup) and FF (hold) in ps, at 1.2 GHz from ``check-liberty``'s flat timing on the sign-off's
+extraction (the worst port of each group, with clock reconvergence pessimism removed as the sign-off does), and
+at 1.0 GHz from the sign-off's own endpoint tables (``timing/func/*/sta.tsv``; the worst endpoint whose worst path
+starts or ends at a port of the group, which is no lower than the group's worst path):
+
+=====================================  ==================  ==================
+Port group                             1.2 GHz             1.0 GHz
+=====================================  ==================  ==================
+Spectrum input, setup at SS            +95.0               +186.6
+``spec_ready``, setup at SS            +179.7 (tables)     +271.5
+``map_tready``, setup at SS            +116.3 (map group)  +199.5
+``map_tvalid``, ``map_tdata``, SS      +147.9 (tables)     +231.4
+Spectrum ports, hold at FF             +19.3               the same layout
+Map ports, hold at FF                  +27.8               the same layout
+=====================================  ==================  ==================
+
+After the sign-off, the release target ran the own checks (scan shift through all 16 chains, four-state reset,
+SLVT, IR at 1.25 times the 1.2 GHz workload, memory clock leads, each with its fault case), ``check-liberty``
+(16 of 16 rows within 3 ps, the largest difference of one port 0.8 ps) with its fault case, ``check-abstract``
+and ``check-abstract-reference`` (equal to release 2.1's LEF below the title line) with their fault cases,
+``check-spares`` (28 of 28, with its two fault cases), the extraction's fault case and the IR report
+(``handoff/release_3.0/ir_drop.txt``); all passed.
