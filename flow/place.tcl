@@ -40,7 +40,14 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Timing: before setup repair, setup WNS %.1f ps, TNS %.1f ps at the slow corner" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
+# Hold the scan enable tree as the scan step built it (at most 24 loads a net), because the
+# functional constraints hold scan_en low and the repair would otherwise rebuild the tree with
+# no regard to shift: it once left one net with 36 loads.
+set enable_nets [scan_enable_tree_nets]
+set_dont_touch [get_nets $enable_nets]
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+unset_dont_touch [get_nets $enable_nets]
+puts "Placement: setup repaired with the [llength $enable_nets] nets of the scan enable tree held"
 detailed_placement
 check_placement -verbose
 puts "Placement: legal"

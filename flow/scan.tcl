@@ -217,6 +217,24 @@ proc scan_buffer_tree {root_net iterms buffer_master fanout} {
   puts "Scan: [$root_net getName] drives [llength $iterms] pins through $buffers buffers in $level levels"
 }
 
+# Nets of the scan enable tree: the net of scan_en and every net behind a buffer on it
+proc scan_enable_tree_nets {} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  set nets {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+        lappend pending [scan_net_of [$inst findITerm Y]]
+      }
+    }
+  }
+  return $nets
+}
+
 proc scan_stitch_chains {report_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
