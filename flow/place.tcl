@@ -40,14 +40,15 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Timing: before setup repair, setup WNS %.1f ps, TNS %.1f ps at the slow corner" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
-# Hold the scan enable tree as the scan step built it (at most 24 loads a net), because the
-# functional constraints hold scan_en low and the repair would otherwise rebuild the tree with
-# no regard to shift: it once left one net with 36 loads.
-set enable_nets [scan_enable_tree_nets]
-set_dont_touch [get_nets $enable_nets]
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
-unset_dont_touch [get_nets $enable_nets]
-puts "Placement: setup repaired with the [llength $enable_nets] nets of the scan enable tree held"
+
+# The repair may rebuild nets of the scan enable tree, which the functional constraints hold
+# low, and once left one with 36 loads: split any net over the tree's limit of 32 loads.
+set split [scan_enable_split 32]
+if {$split > 0} {
+  global_connect
+}
+puts "Placement: $split nets of the scan enable tree split after the repair"
 detailed_placement
 check_placement -verbose
 puts "Placement: legal"

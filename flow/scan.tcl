@@ -235,6 +235,47 @@ proc scan_enable_tree_nets {} {
   return $nets
 }
 
+# Split each net of the scan enable tree that holds more than max_loads loads: a new buffer of
+# the driver's kind, placed at their centre, takes the scan-enable pins of the half farther
+# along the net's longer side. Returns the number of buffers added.
+proc scan_enable_split {max_loads} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach name [scan_enable_tree_nets] {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $max_loads} {
+      continue
+    }
+    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set master [[[lindex $driver 0] getInst] getMaster]
+    set pins [lmap iterm $loads {expr {[string match {BUF*} [[[$iterm getInst] getMaster] getName]] ? [continue] : [concat [list $iterm] [scan_centre [$iterm getInst]]]}}]
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set pins [lsort -integer -index $axis $pins]
+    set moved [lrange $pins [expr {[llength $pins] / 2}] end]
+    set buffer [odb::dbInst_create $block $master ${name}_split_buffer]
+    set branch [scan_new_net $block ${name}_split]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set x_sum 0
+    set y_sum 0
+    foreach pin $moved {
+      lassign $pin iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $buffer setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    puts "Placement: $name held [llength $loads] loads; [llength $moved] scan-enable pins moved behind a new buffer"
+    incr added
+  }
+  return $added
+}
+
 proc scan_stitch_chains {report_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
