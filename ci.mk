@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-equiv ci-early ci-signoff
+.PHONY: ci ci-model ci-bench ci-equiv ci-early ci-signoff ci-layout ci-rest
 
 # reference model checks
 ci-model:
@@ -28,5 +28,13 @@ ci-early: $(PLACED_ODB)
 ci-signoff:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench tests-fault
 
-ci: ci-model ci-signoff tests place ci-equiv ci-early check-floorplan check-floorplan-fault
+# The layout steps through placement, each after the placed database
+ci-layout: place ci-equiv ci-early check-floorplan check-floorplan-fault
+
+# Run the directed tests, which simulate one run at a time, beside the layout steps, which take
+# the flow's threads, so that the two share the cores
+ci-rest:
+	$(MAKE) --no-print-directory -j2 --output-sync=target tests ci-layout
+
+ci: ci-model ci-signoff ci-rest
 	@echo "CI: every step passed"
