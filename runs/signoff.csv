@@ -4,36 +4,36 @@ bfe,bench_pivot_cycles,105
 bfe,bench_pixel_bin_cycles,128.005
 bfe,bench_workload_end_ns,69257
 bfe,bench_workload_start_ns,53000
-bfe,cell_area_um2,10805.6
+bfe,cell_area_um2,10803.8
 bfe,core_area_um2,31614.6
 bfe,die_area_um2,33202.8
 bfe,excepted_endpoints,326
 bfe,exceptions,14
-bfe,hold_slack_ns,0.012414
+bfe,hold_slack_ns,0.012089
 bfe,images_per_s,27.1257
 bfe,max_delays_ns,1
 bfe,period_ns,1
-bfe,power_mw,57.3408
-bfe,setup_slack_ns,0.186597
+bfe,power_mw,57.4141
+bfe,setup_slack_ns,0.189525
 bfe,synth_cells,72286
 bfe,timed_endpoints,50038
-bfe,wire_length_um,398844
+bfe,wire_length_um,398757
 bfe_fast,bench_cycles,156514
 bfe_fast,bench_pivot_cycles,105
 bfe_fast,bench_pixel_bin_cycles,128.005
 bfe_fast,bench_workload_end_ns,58002
 bfe_fast,bench_workload_start_ns,44476
-bfe_fast,cell_area_um2,10805.6
+bfe_fast,cell_area_um2,10803.8
 bfe_fast,core_area_um2,31614.6
 bfe_fast,die_area_um2,33202.8
 bfe_fast,excepted_endpoints,326
 bfe_fast,exceptions,14
-bfe_fast,hold_slack_ns,0.012414
+bfe_fast,hold_slack_ns,0.012089
 bfe_fast,images_per_s,32.5638
 bfe_fast,max_delays_ns,0.833
 bfe_fast,period_ns,0.833
-bfe_fast,power_mw,68.544
-bfe_fast,setup_slack_ns,0.063759
+bfe_fast,power_mw,68.6298
+bfe_fast,setup_slack_ns,0.060306
 bfe_fast,synth_cells,72286
 bfe_fast,timed_endpoints,50038
-bfe_fast,wire_length_um,398844
+bfe_fast,wire_length_um,398757
