@@ -612,3 +612,13 @@ Rows G6 to G14 are the grade's other hazards and those found while it was built.
      - CI runs the bench, coverage, mutants and early sign-off under the 1.2 GHz configuration and the bench at
        1.0 GHz beside them; placement repair adds about a minute.
      - CI's time on a clean checkout (``README.rst``).
+   * - G15
+     - Setup repair at placement sees ``scan_en`` held low by the functional constraints and may rebuild nets of
+       the scan enable tree with no regard to shift: in release 3.0's layout it left one net with 36 loads, and the
+       floorplan check failed in CI (at most 32 loads a net), after the release runs had passed.
+     - medium
+     - After the repair, a new buffer takes half the scan-enable pins of any tree net over 32 loads (one net in the
+       grade's layout). Holding the whole tree through the repair was tried and not kept: it changed the repair's
+       other choices and the clock tree, and three memory clock pins then led by 31.0 to 31.3 ps at SS.
+     - ``check-floorplan`` in CI (``scan.enable_tree``, which failed on the unsplit layout), the placement log,
+       ``check-clock-leads`` of the release run.

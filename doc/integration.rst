@@ -44,10 +44,10 @@ its own spare cells, and it drops into release 2.1's slot. The same layout is al
   so that no driver's delay is counted into the arcs. Earlier releases' models came from the flow's extraction, whose capacitance is 10 to 13%
   higher; release 2.0's models are up to 8.4 ps and release 2.1's up to 13.2 ps slower than models of the same
   layouts on the sign-off's extraction (``runs/release_3_0.rst``). Time the top again with the new models.
-* Power. The workload draws 68.5 mW at 1.2 GHz at SS (57.3 mW on the same layout at 1.0 GHz, and 56.2 mW for
-  release 2.1), of which 36.1 mW is the memories' (release run of ``d7c2571``).
-* IR report. ``ir_drop.txt`` gives the static drop at the 1.2 GHz workload: VDD 1.59% and VSS 1.70% at 68.5 mW,
-  1.99% and 2.13% at 1.25 times that power, against 3% (release run of ``d7c2571``). The bumps and the grid are release 2.1's.
+* Power. The workload draws 68.6 mW at 1.2 GHz at SS (57.4 mW on the same layout at 1.0 GHz, and 56.2 mW for
+  release 2.1), of which 36.1 mW is the memories' (release run of ``c4d1b97``).
+* IR report. ``ir_drop.txt`` gives the static drop at the 1.2 GHz workload: VDD 1.59% and VSS 1.71% at 68.6 mW,
+  1.99% and 2.13% at 1.25 times that power, against 3% (release run of ``c4d1b97``). The bumps and the grid are release 2.1's.
 * GDS, netlist and SPEF. Their checksums and the GDS's dateless digest are in the release notes.
 * Test. The scan chains are new, 16 as before: chains 0 to 14 hold 795 or 796 ``core_clk`` flops and chain 15 the
   87 ``apb_clk`` flops, the spare flops included (784 or 785 in release 2.0).

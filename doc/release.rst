@@ -4,7 +4,7 @@ Release notes
 Release 3.0
 -----------
 
-Release 3.0 of Pomfret-BFE is commit ``d7c2571``. It is the 1.2 GHz grade of the block: ``core_clk`` at 0.833 ns
+Release 3.0 of Pomfret-BFE is commit ``c4d1b97``. It is the 1.2 GHz grade of the block: ``core_clk`` at 0.833 ns
 in functional mode, with release 2.1's function in the RTL (ID reads 0x4246_0002, EVENTS[5] is SPEC_STALL), and it
 takes release 2.1's slot: the same die, core, pins and pin order, M7 bands, power grid entry and bump map, so that
 its abstract equals release 2.1's below the title line. It is a new base, synthesized, placed and routed afresh from
@@ -19,7 +19,7 @@ clone, synthesized the RTL, ran the flow to GDS, wrote the hand-off views on the
 verdicts were SIGNOFF PASS with nothing open (30 checks passed each, the lock check and the record among them;
 frozen, antenna, levels and faults not applicable). The own checks, the checks of the views against the layout and
 against release 2.1's abstract, the spare check, the extraction's fault case and the IR report passed after them.
-The run took 36.5 minutes on 8 threads.
+The run took 46.7 minutes on 8 threads, with CI running beside it for its first 8 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +31,15 @@ The run took 36.5 minutes on 8 threads.
      - At 1.0 GHz
    * - Setup, func, SS / TT / FF
      - slack >= 0 at 0.833 ns (1.0 ns)
-     - +63.8 / +195.4 / +239.7 ps
-     - +186.6 / +280.5 / +323.2 ps
+     - +60.3 / +195.5 / +238.0 ps
+     - +189.5 / +279.0 / +321.5 ps
    * - Setup, shift, SS / TT / FF
      - slack >= 0 at 100 MHz
-     - +548.4 / +643.4 / +698.5 ps
-     - +715.4 / +810.4 / +865.5 ps
+     - +545.4 / +641.5 / +697.9 ps
+     - +712.4 / +808.5 / +864.9 ps
    * - Hold, both modes, SS / TT / FF
      - slack >= 0 with 8 ps uncertainty
-     - +28.8 / +19.2 / +12.4 ps
+     - +29.6 / +19.8 / +12.1 ps
      - the same
    * - Throughput
      - at least 30 images/s (25 at 1.0 GHz)
@@ -63,7 +63,7 @@ The run took 36.5 minutes on 8 threads.
      - the same
    * - SLVT share
      - at most 32%
-     - 15.9% final without the spare cells, 25.9% synthesized
+     - 16.2% final without the spare cells, 25.9% synthesized
      - the same
    * - Spare cells
      - 0.5% to 1.5% of the function's cell area, within 25 um of every cell
@@ -71,15 +71,15 @@ The run took 36.5 minutes on 8 threads.
      - the same
    * - Memory clock leads, SS / FF
      - 0 to 30 ps
-     - 12.9 to 29.3 / 3.4 to 20.4 ps, 12 of 12 pins
+     - 13.5 to 28.8 / 3.8 to 20.2 ps, 12 of 12 pins
      - the same
    * - Power at the workload
      - no limit of its own; it sets the drop
-     - 68.5 mW
-     - 57.3 mW
+     - 68.6 mW
+     - 57.4 mW
    * - Static IR drop, VDD / VSS, at the workload
      - 2.4% per rail
-     - 1.59% / 1.70%
+     - 1.59% / 1.71%
      - 1.33% / 1.43%
    * - The same at 1.25 times the power
      - 3% per rail
@@ -119,39 +119,38 @@ the same extraction of the final layout, the sign-off's own (``bfe_top.spef``).
    * - File
      - SHA-256
    * - ``bfe_top.gds``
-     - ``08fbbc939b1b47db77f921f1775f3d9d9d806c011387b3821b939f6a31868fbc`` (without header dates)
+     - ``77ea8357c083086045d7de59060235705a4f326f2dd2ed5ab84b1661db93f9ac`` (without header dates)
    * - ``bfe_top.v``
-     - ``231347761e6d4e581e5ce11e9c1d8b57bbb416f26c43854aba46f92f338c16c2``
+     - ``b8b53ee69fbd3054b2e98682fcc04b599e7bea0f15858d3a93d65ad30f6a6cab``
    * - ``bfe_top.spef``
-     - ``482196b79318ff78297ad00e797a11184a748f555c95cddbc9108102e14be5ed`` (without the ``*DATE`` line)
+     - ``5c5a3d5d8c75471b47bd3806d380d707512eca9413f40472b4a3c046aff92cf1`` (without the ``*DATE`` line)
    * - ``bfe_top.lef``
      - ``13d01a38f185e68be60b60fb2dd0752debba4398611c0f904d88a149ecde154b``
    * - ``bfe_top_SS.lib``
-     - ``6b209e10d8f4a7a29f7de8874f350bf1ce92e9b6622babd0db4f5e7b8a7cd12c``
+     - ``42a749dc413505b694d6a1f0adc05b273728c51456fa91cfc189e637f1bd3a39``
    * - ``bfe_top_TT.lib``
-     - ``c6b3d5b8bee63e8dbea9fe52d6cb8948aa483ae34f0c298f19d868d96d72d1eb``
+     - ``c0a24d7e22b299cef823d5bfcdbf57cded434e1de46d249ede83d3c722ff0db7``
    * - ``bfe_top_FF.lib``
-     - ``b62d91e76b97970cfae71a83a9130ee9370ce10b0eb5635bb6be8d23c5e3513b``
+     - ``1f65e8a4f2a2522678679f3f2e594efa824d71893d002030c3852984f5d06193``
    * - ``bfe_top.sdc`` (1.0 GHz)
-     - ``5b5df94295e43ed214d73b39bed1be65ac3ae69a2d335b943f9be5cbb15ffe3d``
+     - ``de1c55004274b2d1e8d4aefe2842a9f9b0412a54650f96e606df8bc8ba505737``
    * - ``bfe_top_fast.sdc`` (1.2 GHz)
-     - ``29040a2ec9e9086d739d44cc3c8e96c16629a0df995115b3d6150ffeab60e7e0``
+     - ``6f1f5bdc1a00e7f93b4430966e82d3579920cd3f959a59f7f6819be6635ccfd1``
    * - ``bumps.csv``
      - ``d8a0eec7762587c17498db0780c888717987db7eeffc0e47b5c432bf5b04d368``
    * - ``6_final.def``
-     - ``2e126fb6d6ebd892d753bac18bc15469246470f4b707d80dc8b003c28fe5bd4e`` (the final DEF, which the sign-off reads)
+     - ``e42ce6028a436508a5f7b89174f920dd23491acb3230863be12c1e4463088983`` (the final DEF, which the sign-off reads)
 
 The sign-off's extraction writes the time of its run in the SPEF's ``*DATE`` line, so the file's own checksum changes
 with each rebuild; the checksum above leaves that line out (``grep -v '^\*DATE' bfe_top.spef | sha256sum``). The
 LEF is byte-equal to release 2.0's and 2.1's, as the pins, outline, bands and obstructions are theirs.
 
-``make release`` was run twice on fresh clones of ``d7c2571``: first in 36.5 minutes, and again on a new machine,
-with other work beside it, in 48.2 minutes. The second run gave the same verdicts and figures; its netlist, final
-DEF, LEF, Liberty views, SDCs and bump map begin with the same twelve hex digits of SHA-256 as the first run's,
-which is all that was kept of those, and its GDS has the same dateless digest. The first run's SPEF checksum was
-taken with its date line, so the two SPEFs were compared only through the sign-off's figures. The table gives the
-second run's checksums. The commits after ``d7c2571`` add documents, the IR report, the run record and CI's time,
-and change nothing that the flow or the sign-off reads.
+The workspace's own build of the same commit's flow gave a final DEF byte-equal to the release run's. An earlier
+layout, commit ``d7c2571``, passed the same release run twice (36.5 and 48.2 minutes; setup +63.8 ps at SS at 1.2
+GHz, +186.6 ps at 1.0 GHz, hold +12.4 ps at FF, 68.5 mW), but CI then found a net of its scan enable tree with 36
+loads, over the project's 32, and it was not released; ``runs/release_3_0.rst`` keeps its figures and the cause.
+The commits after ``c4d1b97`` add documents, the IR report, the run record and CI's time, and change nothing that
+the flow or the sign-off reads.
 
 Release 2.1
 -----------

@@ -162,12 +162,30 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - n/a
      - n/a
      - 69.3 mW, drop 1.59% / 1.72%
-   * - ``release_3_0.rst``, release run of release 3.0 (twice)
+   * - ``release_3_0.rst``, release run of the first layout (twice)
      - ``d7c2571``
-     - SIGNOFF PASS under ``--release`` at 1.2 and 1.0 GHz
+     - SIGNOFF PASS under ``--release`` at 1.2 and 1.0 GHz; CI then failed its scan enable rule
      - +63.8 ps at 0.833 ns, +186.6 ps at 1.0 ns
      - 0
      - +12.4 ps
      - 16 tracks above the adjusted capacity
      - 0
      - 10,805.6 um2 of cells, 58.8% with the macros
+   * - ``release_3_0.rst``, scan enable tree held through the placement repair
+     - ``d3a8d24``
+     - sign-off PASS at both grades; own check of the memory clock leads failed
+     - +58.5 ps at 0.833 ns
+     - 0
+     - +11.7 ps
+     - not read
+     - 0
+     - 3 memory clock pins at 31.0 to 31.3 ps at SS
+   * - ``release_3_0.rst``, release run of release 3.0
+     - ``c4d1b97``
+     - SIGNOFF PASS under ``--release`` at 1.2 and 1.0 GHz
+     - +60.3 ps at 0.833 ns, +189.5 ps at 1.0 ns
+     - 0
+     - +12.1 ps
+     - 25 tracks above the adjusted capacity
+     - 0
+     - 10,803.8 um2 of cells, 58.8% with the macros

@@ -275,7 +275,7 @@ flow's final report, macros and taps included.
 
 =======================================  ===============  =================  ==================
 Figure                                   Releases 2.0,    Measurement        Release 3.0
-                                         2.1 (1.0 GHz)    (``8883e1c``)      (``d7c2571``)
+                                         2.1 (1.0 GHz)    (``8883e1c``)      (``c4d1b97``)
 =======================================  ===============  =================  ==================
 Cells at synthesis, macros left out      70,741 (2.0)     72,929             72,286
 Flops at synthesis                       11,810 (fold)    11,810             11,967
@@ -283,26 +283,59 @@ SLVT at synthesis                        19.4% (2.0)      27.9%              25.
 Starting utilization of the core         52.0%            52.5%              52.5%
 Placed setup WNS at SS, before repair    +84.8 ps (2.0)   +2.0 ps            +21.6 ps
 Placed setup WNS at SS, after repair     no repair        no repair          +94.8 ps
-Cells placed and routed, without fill    77,562 (2.0)     79,638             78,693
-Final design area, macros included       not recorded     18,315 um2 (58%)   18,601 um2 (59%)
-SLVT final, without the spare cells      11.3% (2.0)      18.8%              15.9%
-Power at the workload                    56.2 mW          69.3 mW            68.5 mW
-of which leakage at SS                   not recorded     2.21 mW            1.97 mW
-IR drop, VDD / VSS                       1.32% / 1.43%    1.59% / 1.72%      1.59% / 1.70%
+Cells placed and routed, without fill    77,562 (2.0)     79,638             78,702
+Final design area, macros included       not recorded     18,315 um2 (58%)   18,599 um2 (59%)
+SLVT final, without the spare cells      11.3% (2.0)      18.8%              16.2%
+Power at the workload                    56.2 mW          69.3 mW            68.6 mW
+of which leakage at SS                   not recorded     2.21 mW            1.98 mW
+IR drop, VDD / VSS                       1.32% / 1.43%    1.59% / 1.72%      1.59% / 1.71%
 =======================================  ===============  =================  ==================
 
 The measurement's power run gave 69.29 mW and a drop of 1.59% on VDD and 1.72% on VSS, and passed all its
 items. Release 3.0 has 157 more flops than the measurement (the spectrum input's registered ``spec_data`` and
 flags, the imager's copies and registered transfer, less the 34 flops of the unshifted square part) and 643 fewer
 cells at synthesis; its lower SLVT share goes with its lower leakage. The drop at 1.25 times the release's power
-is 2.13% on VSS, against 3%.
+is 2.13% on VSS, against 3%. The first layout (``d7c2571``) had 78,693 cells, 15.9% SLVT, 68.5 mW and 1.97 mW
+of leakage.
+
+The scan enable tree and the second layout
+------------------------------------------
+
+CI on a clean clone of ``5946959`` (the documents after the first release run of ``d7c2571``) passed every step up
+to the floorplan check, which failed on one item: ``scan.enable_tree`` found a net of the scan enable tree with 36
+loads, against at most 32 a net. The first release run does not run that check, so its verdicts stood, but the
+layout broke the project's scan rule. A scratch copy of the placement step wrote its database after each step: the
+scan step built the tree with 546 buffers and at most 24 loads a net, ``repair_design`` left it so, and the setup
+repair at placement, new in this grade (``PLACE_SETUP_MARGIN``), added 11 buffers and left
+``scan_en_0_497_branch`` driving 32 scan-enable pins and 4 of the tree's buffers. The functional constraints hold
+``scan_en`` low, so the repair treats the tree as ordinary untimed nets.
+
+Two fixes were built:
+
+* Holding the tree's 547 nets as dont_touch through the repair (``d3a8d24``). Placement reached +94.7 ps and the
+  check passed with at most 24 loads a net, but the repair's other choices changed, and with them the clock tree.
+  The workspace sign-off gave SIGNOFF PASS at both grades (+58.5 ps at SS at 1.2 GHz, hold +11.7 ps), and the own
+  checks failed on the memory clock leads: matrix bank 2 at 31.3 ps, accumulator banks 0 and 1 at 31.0 and 31.3 ps
+  at SS. After the tree these three stages led by 33.0, 31.3 and 31.7 ps. The tap search weighs a stage by its
+  larger error against one target of 21 ps at both corners, and a stage leads by 10 to 14 ps less at FF than at
+  SS, so the search settles such stages at SS leads above 21 ps; the trim buffer, about 31 ps, would have taken
+  them below the window at FF and was rejected. A target of 15 ps with a tolerance of 12 ps, the window's centre
+  at both corners, was tried at the clock tree alone: the accumulator banks stayed at 30.3 and 30.7 ps, and the
+  trim took matrix bank 2 to 1.4 ps and lane 1's write clock to 2.2 ps, so it was not kept.
+* Splitting the overloaded net after the repair (``6d40149``, kept): a new buffer of the driver's kind takes the
+  16 scan-enable pins of the far half of any tree net over 32 loads. The repair runs as before, so placement
+  (+21.6 ps before repair, +94.8 ps after) and the clock tree, with every memory clock tap, equal the first
+  release run's to the report; global routing onward differs by the one buffer.
+
+The views, the record rows and the picture were renewed from this layout (``c4d1b97``), which is release 3.0.
+The first release run's figures above are those of ``d7c2571``; the release run below is that of ``c4d1b97``.
 
 Release run
 -----------
 
-``make THREADS=8 release`` on a fresh clone of ``d7c2571`` with an empty build folder and the locked limits beside
-the clone, once in 36.5 minutes and again on a new machine, beside other work, in 48.2 minutes (rc 0 both times,
-same figures). The flow's steps, from its log:
+``make THREADS=8 release`` on a fresh clone of ``c4d1b97`` with an empty build folder and the locked limits beside
+the clone: rc 0 in 46.7 minutes, with CI running beside it for its first 8 minutes. The workspace's build of the
+same flow gave a byte-equal final DEF. The flow's steps, from its log:
 
 =========================================  ==========  =========
 Step (flow)                                Setup, ps   Hold, ps
@@ -311,49 +344,57 @@ Placement, before setup repair             +21.6       not timed
 Placement, after repair to 85 ps           +94.8       not timed
 Clock trees, before repair                 +71.8       -39.3
 Clock trees, after repair                  +69.6       +10.0
-Global route, before repair                +52.5       -1.3
-Global route, after repair                 +48.6       +10.0
-ECO stage, after repair                    +55.3       +13.1
-Final                                      +55.3       +13.1
+Global route, before repair                +52.8       -1.0
+Global route, after repair                 +49.3       +10.0
+ECO stage, after repair                    +53.8       +13.1
+Final                                      +53.8       +13.1
 =========================================  ==========  =========
 
-The sign-off, ``signoff run signoff/bfe_fast.toml --release`` and ``signoff run signoff/bfe.toml --release``,
-gave SIGNOFF PASS with 30 checks passed each (frozen, antenna, levels and faults not applicable), the lock check
-and the record among them:
+Global routing ended 25 tracks above the adjusted capacity on 25 edges, with no edge short of tracks, and detailed
+routing with no violation. The sign-off, ``signoff run signoff/bfe_fast.toml --release`` and ``signoff run
+signoff/bfe.toml --release``, gave SIGNOFF PASS with 30 checks passed each (frozen, antenna, levels and faults not
+applicable), the lock check and the record among them:
 
 ===========================  ===============================  ===============================
 Figure                       1.2 GHz (``bfe_fast``)           1.0 GHz (``bfe``)
 ===========================  ===============================  ===============================
-Setup func SS / TT / FF      +63.8 / +195.4 / +239.7 ps       +186.6 / +280.5 / +323.2 ps
-Setup shift SS / TT / FF     +548.4 / +643.4 / +698.5 ps      +715.4 / +810.4 / +865.5 ps
-Hold func SS / TT / FF       +28.8 / +19.2 / +12.4 ps         +28.8 / +19.2 / +12.4 ps
-Hold shift SS / TT / FF      +28.8 / +19.2 / +12.4 ps         +28.8 / +19.2 / +12.4 ps
+Setup func SS / TT / FF      +60.3 / +195.5 / +238.0 ps       +189.5 / +279.0 / +321.5 ps
+Setup shift SS / TT / FF     +545.4 / +641.5 / +697.9 ps      +712.4 / +808.5 / +864.9 ps
+Hold func SS / TT / FF       +29.6 / +19.8 / +12.1 ps         +29.6 / +19.8 / +12.1 ps
+Hold shift SS / TT / FF      +29.6 / +19.8 / +12.1 ps         +29.6 / +19.8 / +12.1 ps
 Images/s, pivot cycles       32.6, 105                        27.1, 105
-Power at the workload        68.54 mW                         57.34 mW
-IR drop VDD / VSS, 1x        1.59% / 1.70%                    1.33% / 1.43%
+Power at the workload        68.63 mW                         57.41 mW
+IR drop VDD / VSS, 1x        1.59% / 1.71%                    1.33% / 1.43%
 IR drop VDD / VSS, 1.25x     1.99% / 2.13% (``check-ir``)     not judged
-Core clock port skew, SS     11.5 ps (at most 41.7)           11.5 ps (at most 50)
+Core clock port skew, SS     11.7 ps (at most 41.7)           11.7 ps (at most 50)
 ===========================  ===============================  ===============================
 
 The port paths at SS (setup) and FF (hold) in ps, at 1.2 GHz from ``check-liberty``'s flat timing on the sign-off's
 extraction (the worst port of each group, with clock reconvergence pessimism removed as the sign-off does), and
-at 1.0 GHz from the sign-off's own endpoint tables (``timing/func/*/sta.tsv``; the worst endpoint whose worst path
+otherwise from the sign-off's own endpoint tables (``timing/func/*/sta.tsv``; the worst endpoint whose worst path
 starts or ends at a port of the group, which is no lower than the group's worst path):
 
 =====================================  ==================  ==================
 Port group                             1.2 GHz             1.0 GHz
 =====================================  ==================  ==================
-Spectrum input, setup at SS            +95.0               +186.6
-``spec_ready``, setup at SS            +179.7 (tables)     +271.5
-``map_tready``, setup at SS            +116.3 (map group)  +199.5
-``map_tvalid``, ``map_tdata``, SS      +147.9 (tables)     +231.4
-Spectrum ports, hold at FF             +19.3               the same layout
-Map ports, hold at FF                  +27.8               the same layout
+Spectrum input, setup at SS            +97.3               +189.5 (tables)
+``spec_ready``, setup at SS            +181.9 (tables)     +273.8 (tables)
+``map_tready``, setup at SS            +115.6 (map group)  +199.4 (tables)
+``map_tvalid``, ``map_tdata``, SS      +152.6 (tables)     +236.1 (tables)
+Spectrum ports, hold at FF             +17.3               the same layout
+Map ports, hold at FF                  +28.0               the same layout
 =====================================  ==================  ==================
 
 After the sign-off, the release target ran the own checks (scan shift through all 16 chains, four-state reset,
-SLVT, IR at 1.25 times the 1.2 GHz workload, memory clock leads, each with its fault case), ``check-liberty``
-(16 of 16 rows within 3 ps, the largest difference of one port 0.8 ps) with its fault case, ``check-abstract``
-and ``check-abstract-reference`` (equal to release 2.1's LEF below the title line) with their fault cases,
-``check-spares`` (28 of 28, with its two fault cases), the extraction's fault case and the IR report
-(``handoff/release_3.0/ir_drop.txt``); all passed.
+SLVT at 16.2% final and 25.9% synthesized, IR at 1.25 times the 1.2 GHz workload, memory clock leads 13.5 to 28.8
+ps at SS and 3.8 to 20.2 ps at FF, each with its fault case), ``check-liberty`` (16 of 16 rows within 3 ps, the
+largest difference of one port 0.8 ps) with its fault case, ``check-abstract`` and ``check-abstract-reference``
+(equal to release 2.1's LEF below the title line) with their fault cases, ``check-spares`` (28 of 28: 115.9 um2,
+1.08%, largest distance 19.6 um; utilization 52.5% at the start and 57.9% final without the spare cells), with its
+two fault cases, the extraction's fault case and the IR report (``handoff/release_3.0/ir_drop.txt``); all passed.
+
+The first layout's release runs (``d7c2571``, 36.5 and 48.2 minutes, the second on a new machine with the same
+figures and view checksums) gave SIGNOFF PASS at both grades with setup +63.8 / +195.4 / +239.7 ps (func, SS / TT /
+FF) at 1.2 GHz and +186.6 / +280.5 / +323.2 ps at 1.0 GHz, shift +548.4 ps at SS at 1.2 GHz, hold +28.8 / +19.2 /
++12.4 ps, 68.5 and 57.3 mW, drop 1.59% / 1.70% (1.99% / 2.13% at 1.25x), memory clock leads 12.9 to 29.3 ps at SS
+and 3.4 to 20.4 ps at FF, and port slack +95.0 ps (spectrum input) and +116.3 ps (map) at SS.
