@@ -610,8 +610,9 @@ Rows G6 to G14 are the grade's other hazards and those found while it was built.
      - CI's targets named only the 1.0 GHz configuration, and timing repair at 0.833 ns is slower.
      - low
      - CI runs the bench, coverage, mutants and early sign-off under the 1.2 GHz configuration and the bench at
-       1.0 GHz beside them; placement repair adds about a minute.
-     - CI's time on a clean checkout (``README.rst``).
+       1.0 GHz beside them; placement repair adds about a minute, and the directed tests run beside the layout
+       steps.
+     - CI's time on a clean checkout (``README.rst``): 16.2 minutes on ``c4d1b97``.
    * - G15
      - Setup repair at placement sees ``scan_en`` held low by the functional constraints and may rebuild nets of
        the scan enable tree with no regard to shift: in release 3.0's layout it left one net with 36 loads, and the
