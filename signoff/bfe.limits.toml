@@ -111,3 +111,10 @@ max = 112
 [[goal]]
 figure = "die_area_um2"
 max = 33210
+
+# power at the sustained workload at 1.0 GHz: the 1.2 GHz grade's 50 mW with
+# leakage (2.0 mW) kept, the macro allowance at 0.18 mW a macro, and the rest
+# scaled with the clock
+[[goal]]
+figure = "power_mw"
+max = 42.0

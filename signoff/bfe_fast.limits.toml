@@ -113,3 +113,11 @@ max = 112
 [[goal]]
 figure = "die_area_um2"
 max = 33210
+
+# power at the sustained workload of this grade: release 3.0 drew 68.6 mW,
+# 36.1 mW of it in memories clocked every cycle and 22.7 mW in register clocks
+# and the clock tree; memories clocked only when accessed and gated registers
+# bring it to at most 50 mW
+[[goal]]
+figure = "power_mw"
+max = 50.0
