@@ -4,6 +4,7 @@ module accumulator
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic                      snap_valid,
   input  logic [3:0]                snap_bin,
@@ -446,12 +447,13 @@ module accumulator
   // accumulator banks
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     sram_256x128 u_bank (
-      .clk   (clk),
-      .ce    (bank_enable[bank]),
-      .we    (bank_write[bank]),
-      .addr  (bank_address[bank]),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata[bank])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (bank_enable[bank]),
+      .we        (bank_write[bank]),
+      .addr      (bank_address[bank]),
+      .wdata     (bank_wdata),
+      .rdata     (bank_rdata[bank])
     );
   end
 

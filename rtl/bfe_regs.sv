@@ -9,6 +9,7 @@ module bfe_regs (
   input  logic [31:0]         wdata,
   output logic [31:0]         rdata,
   output logic                error,
+  input  logic                test_mode,
 
   input  logic                evt_tag15,
   input  logic                evt_short_burst,
@@ -93,6 +94,10 @@ module bfe_regs (
   logic [5:0] event_set;
   logic [5:0] event_clear;
   logic [31:0] read_value;
+  logic config_enable;
+  logic config_clk;
+  logic capture_enable;
+  logic capture_clk;
 
   // decode, leaving 0x038, 0x03C, 0x07C and 0x100 upwards unmapped
   assign mapped = (addr[9:6] == 4'h0) && (addr[5:1] != 5'b00111) && (addr[5:0] != 6'h1F);
@@ -101,12 +106,24 @@ module bfe_regs (
   assign eig_capture = eig_done && !eig_done_last;
   assign idle = !(eig_busy || eig_done || imager_busy);
 
+  // Clock the configuration registers only in register accesses and in reset. Their write
+  // enables decode the bridge's address, which crosses from apb_clk under a delay bound, so
+  // synthesis can't turn those enables into clock gates.
+  assign config_enable = req || !rst_n;
+
+  bfe_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_enable),
+    .test_mode (test_mode),
+    .gclk      (config_clk)
+  );
+
   // statistics cleared by any write
   assign clear_drops = write_enable && word == ADDR_DROPS;
   assign clear_max_pivot = write_enable && word == ADDR_MAX_PIVOT;
 
   // control registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       hold <= 1'b1;
       snapshots <= 10'd16;
@@ -135,7 +152,7 @@ module bfe_regs (
   end
 
   // wavenumbers and microphone positions
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     for (int b = 0; b < NUM_BINS; b++) begin
       if (!rst_n) begin
         wavenumber[b] <= '0;
@@ -165,25 +182,40 @@ module bfe_regs (
     end
   end
 
-  // eigenvalues of the last solved bin
+  // Clock the eigenvalue capture only when a bin is solved and in reset, because synthesis
+  // gives its enable no clock gate of its own.
+  assign capture_enable = eig_capture || !rst_n;
+
+  bfe_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_enable),
+    .test_mode (test_mode),
+    .gclk      (capture_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eig_done_last <= 1'b0;
+    end else begin
+      eig_done_last <= eig_done;
+    end
+  end
+
+  // eigenvalues of the last solved bin
+  always_ff @(posedge capture_clk) begin
+    if (!rst_n) begin
       info_bin <= '0;
       info_shift <= '0;
       info_valid <= 1'b0;
       for (int k = 0; k < NUM_MICS; k++) begin
         eigenvalue[k] <= '0;
       end
-    end else begin
-      eig_done_last <= eig_done;
-      if (eig_capture) begin
-        info_bin <= eig_ctx.bin;
-        info_shift <= eig_ctx.shift;
-        info_valid <= 1'b1;
-        for (int k = 0; k < NUM_MICS; k++) begin
-          eigenvalue[k] <= eig_values[WORK_W*k +: WORK_W];
-        end
+    end else if (eig_capture) begin
+      info_bin <= eig_ctx.bin;
+      info_shift <= eig_ctx.shift;
+      info_valid <= 1'b1;
+      for (int k = 0; k < NUM_MICS; k++) begin
+        eigenvalue[k] <= eig_values[WORK_W*k +: WORK_W];
       end
     end
   end

@@ -147,6 +147,7 @@ module bfe_top #(
     .wdata           (reg_wdata),
     .rdata           (reg_rdata),
     .error           (reg_error),
+    .test_mode       (test_mode),
     .evt_tag15       (evt_tag15),
     .evt_short_burst (evt_short_burst),
     .evt_spec_stall  (evt_spec_stall),
@@ -180,6 +181,7 @@ module bfe_top #(
   front_end u_front_end (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .spec_valid      (spec_valid),
     .spec_ready      (spec_ready),
     .spec_data       (spec_data),
@@ -209,6 +211,7 @@ module bfe_top #(
   eigensolver u_eigensolver (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .harv_start     (harv_start),
     .harv_bin       (harv_bin),
     .harv_valid     (harv_valid),

@@ -2,6 +2,7 @@
 module eig_seq (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 harv_start,
   input  logic                 harvest_finished,
   input  logic [3:0]           sweeps,
@@ -568,11 +569,27 @@ module eig_seq (
     end
   end
 
+  // Clock the eigenvalue shift only while it shifts and in reset, because synthesis gives its
+  // enable no clock gate of its own.
+  logic values_shift;
+  logic values_enable;
+  logic values_clk;
+
+  assign values_shift = state == FINISH && finish_count >= 4'd2;
+  assign values_enable = values_shift || !rst_n;
+
+  bfe_clock_gate u_values_gate (
+    .clk       (clk),
+    .enable    (values_enable),
+    .test_mode (test_mode),
+    .gclk      (values_clk)
+  );
+
   // shift the final diagonal in, slots 7 and 15 first in line
-  always_ff @(posedge clk) begin
+  always_ff @(posedge values_clk) begin
     if (!rst_n) begin
       eig_values <= '0;
-    end else if (state == FINISH && finish_count >= 4'd2) begin
+    end else if (values_shift) begin
       eig_values[8*28-1:0] <= {bank_rdata[0][59:32], eig_values[8*28-1:28]};
       eig_values[16*28-1:8*28] <= {bank_rdata[1][59:32], eig_values[16*28-1:9*28]};
     end

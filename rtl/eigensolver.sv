@@ -2,6 +2,7 @@
 module eigensolver (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  harv_start,
   input  logic [3:0]            harv_bin,
   input  logic                  harv_valid,
@@ -86,12 +87,13 @@ module eigensolver (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_128x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (bank_wdata[bank]),
-      .rdata (bank_rdata[bank])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (bank_ce[bank]),
+      .we        (bank_we[bank]),
+      .addr      (bank_addr[bank]),
+      .wdata     (bank_wdata[bank]),
+      .rdata     (bank_rdata[bank])
     );
   end
 
@@ -142,6 +144,7 @@ module eigensolver (
   eig_seq u_seq (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .harv_start        (bin_start),
     .harvest_finished  (harvest_finished),
     .sweeps            (context_work.sweeps),

@@ -4,6 +4,7 @@ module front_end
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         spec_valid,
   output logic         spec_ready,
@@ -59,6 +60,7 @@ module front_end
   accumulator u_accumulator (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .snap_valid     (snap_valid),
     .snap_bin       (snap_bin),
     .snap_data      (snap_data),

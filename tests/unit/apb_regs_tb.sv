@@ -164,6 +164,7 @@ module apb_regs_tb;
   bfe_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (1'b0),
     .req             (reg_req),
     .addr            (reg_addr),
     .write           (reg_write),

@@ -1,4 +1,6 @@
 rtl/bfe_pkg.sv
+rtl/bfe_clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_L.sv
 rtl/sram_128x64.sv
 tb/models/fakeram7_128x64.sv
 rtl/eig_schedule.sv

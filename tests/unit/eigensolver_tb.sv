@@ -41,6 +41,7 @@ module eigensolver_tb;
   eigensolver dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (1'b0),
     .harv_start     (harv_start),
     .harv_bin       (harv_bin),
     .harv_valid     (harv_valid),

@@ -39,6 +39,7 @@ module front_end_tb;
   front_end dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .spec_valid      (spec_valid),
     .spec_ready      (spec_ready),
     .spec_data       (spec_data),

@@ -12,7 +12,7 @@ if [ "${1:-}" = "--map-count" ]; then
   shift
 fi
 seeds=${*:-"1 2 3"}
-sources="$root/rtl/bfe_pkg.sv $root/rtl/bfe_sync.sv $root/rtl/bfe_reset_sync.sv $root/rtl/apb_responder.sv $root/rtl/apb_bridge.sv $root/rtl/bfe_regs.sv $root/tests/unit/apb_regs_tb.sv"
+sources="$root/rtl/bfe_pkg.sv $root/rtl/bfe_sync.sv $root/rtl/bfe_reset_sync.sv $root/rtl/apb_responder.sv $root/rtl/apb_bridge.sv $root/rtl/bfe_clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_L.sv $root/rtl/bfe_regs.sv $root/tests/unit/apb_regs_tb.sv"
 status=0
 mkdir -p "$out"
 

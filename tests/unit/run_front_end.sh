@@ -20,6 +20,8 @@ cd "$root" || exit 1
 file_list="$out/front_end.f"
 cat > "$file_list" <<EOF
 $root/rtl/bfe_pkg.sv
+$root/rtl/bfe_clock_gate.sv
+$root/tb/models/ICGx1_ASAP7_75t_L.sv
 $root/rtl/sram_256x128.sv
 $root/tb/models/fakeram_256x128.sv
 $root/rtl/spec_input.sv
