@@ -61,6 +61,9 @@ set_design_rules -same_polarity
 # Rebuild choices whose select is unknown after power-up where the cells would show x that the RTL does not
 set_design_rules -needed_arms
 
+# gate the clocks of registers that share a load enable, 8 to 32 bits behind a gate
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 32
+
 # Override the lane count if asked
 set rtl_options {}
 if {$lanes ne ""} {
@@ -71,6 +74,10 @@ read_rtl -top bfe_top -ignore_assertions {*}$rtl_options $sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
 puts "synth: constraints $sdc_file"
+
+# The tree puts each clock gate's clock pin ahead of its registers by the gate's stage,
+# so the gate enable checks keep that stage as margin.
+set_clock_gating_check -setup 86
 
 # Drop the reset pins' exceptions here alone, so that they are timed as core-clock inputs.
 # As asynchronous inputs they may get a consensus term in the test bypass of a reset synchronizer,
