@@ -81,7 +81,7 @@ floorplan: $(PDN_ODB)
 
 # scan, placement and repair
 $(STAMPS)/place.sha: $(PDN_ODB) FORCE
-	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl)
+	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/scan.tcl flow/spares.tcl flow/gates.tcl flow/place.tcl)
 
 $(PLACED_ODB): $(STAMPS)/place.sha
 	$(call run_stage,flow/place.tcl,3_place)
@@ -90,7 +90,7 @@ place: $(PLACED_ODB)
 
 # clock trees, memory clocks and repair at both corners
 $(STAMPS)/cts.sha: $(PLACED_ODB) FORCE
-	$(call stamp,$(PLACED_ODB) $(SDC_FILES) $(TOOLS_MK) flow/config.mk flow/corners.tcl flow/report.tcl flow/spares.tcl flow/cts.tcl)
+	$(call stamp,$(PLACED_ODB) $(SDC_FILES) $(TOOLS_MK) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/spares.tcl flow/cts.tcl)
 
 $(CTS_ODB): $(STAMPS)/cts.sha
 	$(call run_stage,flow/cts.tcl,4_cts)
@@ -99,7 +99,7 @@ cts: $(CTS_ODB)
 
 # global route, repair, decoupling cells and detailed route
 $(STAMPS)/route.sha: $(CTS_ODB) FORCE
-	$(call stamp,$(CTS_ODB) $(BUMP_FILE) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/route.tcl)
+	$(call stamp,$(CTS_ODB) $(BUMP_FILE) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/route.tcl)
 
 $(ROUTED_ODB): $(STAMPS)/route.sha
 	$(call run_stage,flow/route.tcl,5_route)
@@ -108,7 +108,7 @@ route: $(ROUTED_ODB)
 
 # repair on the extracted wires of the routed layout, with its figures before and after
 $(STAMPS)/eco.sha: $(ROUTED_ODB) FORCE
-	$(call stamp,$(ROUTED_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/extract.tcl \
+	$(call stamp,$(ROUTED_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/extract.tcl \
 	  flow/eco.tcl flow/eco_report.tcl)
 
 $(ECO_ODB): $(STAMPS)/eco.sha
@@ -121,7 +121,7 @@ eco: $(ECO_ODB)
 
 # fill, final database, DEF and netlist, and timing on extracted wires
 $(STAMPS)/finish.sha: $(ECO_ODB) FORCE
-	$(call stamp,$(ECO_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/report.tcl flow/finish.tcl)
+	$(call stamp,$(ECO_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/finish.tcl)
 
 $(FINAL_DEF): $(STAMPS)/finish.sha
 	$(call run_stage,flow/finish.tcl,6_final)
@@ -179,6 +179,7 @@ check-floorplan-fault: $(PLACED_ODB)
 	$(OPENROAD_BIN) -no_init -exit tests/cases/floorplan_fault.tcl 2>&1 | tee $(LOGS)/floorplan_fault.log
 	! FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(RESULTS_DIR)/fault/3_place.def \
 	  $(OPENROAD_BIN) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fault.log
+	grep -q '^scan.clock_gates .* FAIL' $(LOGS)/check_floorplan_fault.log
 
 # the flow's extraction on a database read from the final DEF without the layer resistances, which must stop
 EXTRACT_FAULT_DIR := $(RESULTS_DIR)/fault

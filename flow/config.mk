@@ -93,17 +93,30 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *_SL
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export MEMORY_CLOCK_PINS = clk rclk wclk
-export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
-export MEMORY_GATE_CELL = ICGx3_ASAP7_75t_L
-export MEMORY_CLOCK_LEAD = 21
+export MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export MEMORY_GATE_CELL = ICGx4_ASAP7_75t_L
+export MEMORY_CLOCK_LEAD_SLOW = 20
+export MEMORY_CLOCK_LEAD_FAST = 10
 export MEMORY_CLOCK_REACH = 80
 export MEMORY_CLOCK_BUFFER_DELAY = 55
-export MEMORY_CLOCK_GATE_DELAY = 80
+export MEMORY_CLOCK_GATE_DELAY = 56
 export MEMORY_CLOCK_TOLERANCE = 9
 export MEMORY_CLOCK_ROUNDS = 5
 export MEMORY_CLOCK_WIRE_DELAY = 0.2
 export MEMORY_CLOCK_TRIM_BUFFER = BUFx4_ASAP7_75t_L
 export MEMORY_CLOCK_RELAY_BUFFER = BUFx12_ASAP7_75t_L
+export MEMORY_CLOCK_RELAY_LEVELS = 3
+export MEMORY_CLOCK_EARLY_ROOM = 20
+# sizes of each kind of stage, from 32 to 85 ps at SS on a memory clock pin
+export MEMORY_GATE_SIZES = ICGx8DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+                           ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L
+export MEMORY_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                             BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+
+# Clock advance of the gates ahead of the registers, in ps, which placement puts on their clock
+# pins while the clocks are ideal
+export REGISTER_GATE_ADVANCE = 78
+export MEMORY_GATE_ADVANCE = 110
 
 # Timing repair, in ps. Placement repairs setup to the aim that the clock trees and routing are
 # expected to use up, and the repairs after the tree and on the global routes keep setup, hold

@@ -3,6 +3,7 @@
 set load_odb $::env(RESULTS_DIR)/3_place.odb
 source flow/corners.tcl
 source flow/report.tcl
+source flow/memory_clocks.tcl
 read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $detached] memory clock pins taken off the clock nets"
 
-# Size the write gates for their memory's clock pin, which loads 25 fF
+# Give each memory gate the cell of a buffer stage's delay for its memory's clock pin, which loads 25 fF
 foreach entry $detached {
   lassign $entry kind pin
   if {$kind eq "gate"} {
@@ -153,12 +154,29 @@ detailed_placement
 
 # Tap each stage on the tree net within reach whose arrival, with the wire to the stage and
 # the stage's delay, comes nearest the target, a little ahead of the registers, at both
-# corners: a stage is judged by the larger of its two errors, because the memories' hold is
+# corners. The fast corner's target lead is the smaller, because a stage leads by about 10 ps
+# less there. A stage is judged by the larger of its two errors, because the memories' hold is
 # checked at the fast corner and their setup at the slow one. Each branch on a tapped net
 # costs 10 ps, because it slows the registers behind that net. Taps change the arrivals they
 # are chosen by, so the stages are measured again and those off the target by more than the
 # tolerance are moved. A stage still off in the last round goes back to the tap that came
 # nearest, since moves can swing back and forth.
+#
+# Taps lie about one tree stage apart, 50 to 60 ps at SS, and the stage sizes below take out
+# about 20 ps either way, so a stage that comes early by up to the room of a trim buffer and a
+# slower size counts as on target. Lateness counts in full.
+proc tap_error {slow_arrival fast_arrival slow_target fast_target} {
+  set error 0.0
+  foreach arrival [list $slow_arrival $fast_arrival] target [list $slow_target $fast_target] {
+    if {$arrival >= $target} {
+      set error [expr {max($error, $arrival - $target)}]
+    } else {
+      set error [expr {max($error, $target - $arrival - $::env(MEMORY_CLOCK_EARLY_ROOM))}]
+    }
+  }
+  return $error
+}
+
 set corner_ratio [expr {[mean_clock_arrival core_clk fast] / [mean_clock_arrival core_clk slow]}]
 set stages [lmap stage $stages {
   concat [lrange $stage 0 1] [list [lindex $stage 2] [expr {[lindex $stage 2] * $corner_ratio}] "" 1e9]
@@ -168,8 +186,8 @@ for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
   set taps [collect_taps $block $dbu [lmap stage $stages {[[lindex $stage 0] getInst] getName}]]
   set slow_latency [mean_clock_arrival core_clk slow]
   set fast_latency [mean_clock_arrival core_clk fast]
-  set slow_target [expr {$slow_latency - $::env(MEMORY_CLOCK_LEAD)}]
-  set fast_target [expr {$fast_latency - $::env(MEMORY_CLOCK_LEAD)}]
+  set slow_target [expr {$slow_latency - $::env(MEMORY_CLOCK_LEAD_SLOW)}]
+  set fast_target [expr {$fast_latency - $::env(MEMORY_CLOCK_LEAD_FAST)}]
   set fast_wire_delay [expr {$::env(MEMORY_CLOCK_WIRE_DELAY) * $fast_latency / $slow_latency}]
   set branches {}
   foreach stage $stages {
@@ -188,7 +206,7 @@ for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
       set fast_arrival [clock_arrival [pin_name $memory_pin] fast]
       set slow_delay [expr {$slow_arrival - [clock_arrival [pin_name $input] slow]}]
       set fast_delay [expr {$fast_arrival - [clock_arrival [pin_name $input] fast]}]
-      set error [expr {max(abs($slow_arrival - $slow_target), abs($fast_arrival - $fast_target))}]
+      set error [tap_error $slow_arrival $fast_arrival $slow_target $fast_target]
       if {$error < $best_error} {
         set best_net $net
         set best_error $error
@@ -197,6 +215,8 @@ for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
         lappend next_stages [list $input $memory_pin $slow_delay $fast_delay $best_net $best_error]
         continue
       }
+      puts [format "Clock tree: round %d, %s at %.1f ps slow and %.1f ps fast against %.1f and %.1f" $round \
+        [pin_name $memory_pin] $slow_arrival $fast_arrival $slow_target $fast_target]
       dict incr branches [$net getName] -1
       $input disconnect
     }
@@ -213,7 +233,7 @@ for {set round 1} {$round <= $::env(MEMORY_CLOCK_ROUNDS)} {incr round} {
         set fast_reach [expr {$fast_tap + $fast_wire_delay * $distance + $fast_delay}]
         set name [$tap_net getName]
         set used [expr {[dict exists $branches $name] ? [dict get $branches $name] : 0}]
-        set cost [expr {max(abs($slow_reach - $slow_target), abs($fast_reach - $fast_target)) + 10.0 * $used}]
+        set cost [expr {[tap_error $slow_reach $fast_reach $slow_target $fast_target] + 10.0 * $used}]
         if {$distance > $::env(MEMORY_CLOCK_REACH)} {
           set cost [expr {$cost + 1000.0 + $distance}]
         }
@@ -239,10 +259,9 @@ estimate_parasitics -placement
 
 # Larger of a memory clock pin's two errors against the target
 proc stage_error {memory_pin} {
-  set lead $::env(MEMORY_CLOCK_LEAD)
   set slow [expr {[mean_clock_arrival core_clk slow] - [clock_arrival [pin_name $memory_pin] slow]}]
   set fast [expr {[mean_clock_arrival core_clk fast] - [clock_arrival [pin_name $memory_pin] fast]}]
-  return [expr {max(abs($slow - $lead), abs($fast - $lead))}]
+  return [expr {max(abs($slow - $::env(MEMORY_CLOCK_LEAD_SLOW)), abs($fast - $::env(MEMORY_CLOCK_LEAD_FAST)))}]
 }
 
 # Lead of a memory clock pin at one corner
@@ -250,42 +269,45 @@ proc stage_lead {memory_pin corner} {
   return [expr {[mean_clock_arrival core_clk $corner] - [clock_arrival [pin_name $memory_pin] $corner]}]
 }
 
+# Error that sizing and a trim buffer can't take out: lateness in full, but earliness only
+# beyond the room that a slower size or a trim buffer gives
+proc late_error {memory_pin} {
+  set room $::env(MEMORY_CLOCK_EARLY_ROOM)
+  set error 0.0
+  foreach corner {slow fast} aim [list $::env(MEMORY_CLOCK_LEAD_SLOW) $::env(MEMORY_CLOCK_LEAD_FAST)] {
+    set lead [stage_lead $memory_pin $corner]
+    set error [expr {max($error, $lead < $aim ? $aim - $lead : $lead - $aim - $room)}]
+  }
+  return $error
+}
+
 # Stages that stay late, because every tap within reach lies on a long net that the tree
-# drives from far away, are moved together to a relay buffer one level up the tree, placed
-# halfway between that level's driver and the stages. The relay is kept only where it brings
-# the worst stage of the group nearer the target.
+# drives from far away, are moved together to a relay buffer up the tree, placed halfway
+# between the driver of the level it is fed from and the stages. Each of the next levels up
+# is tried, and the relay is kept only at the level that brings the worst stage of the group
+# nearest the target, counting earliness that sizing can take out as no error.
 set late_groups {}
 foreach stage $stages {
   lassign $stage input memory_pin
-  set lead [expr {min([stage_lead $memory_pin slow], [stage_lead $memory_pin fast])}]
-  if {$lead < $::env(MEMORY_CLOCK_LEAD) - $::env(MEMORY_CLOCK_TOLERANCE)} {
+  set shortfall [expr {min([stage_lead $memory_pin slow] - $::env(MEMORY_CLOCK_LEAD_SLOW), \
+    [stage_lead $memory_pin fast] - $::env(MEMORY_CLOCK_LEAD_FAST))}]
+  if {$shortfall < -$::env(MEMORY_CLOCK_TOLERANCE)} {
     dict lappend late_groups [[$input getNet] getName] $stage
   }
 }
-set relayed 0
-dict for {net_name members} $late_groups {
-  set tap_net [$block findNet $net_name]
-  set driver [driver_of $tap_net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set parent_net [[[$driver getInst] findITerm A] getNet]
-  set errors {}
-  foreach stage $members {
-    dict set errors [lindex $stage 1] [stage_error [lindex $stage 1]]
-  }
-  set error [tcl::mathfunc::max {*}[dict values $errors]]
 
-  # place the relay halfway between the driver and the middle of the stages
+# Hang a group's stages on a new relay fed from a net; returns the relay
+proc hang_on_relay {block db members feed_net name dbu} {
+  set driver [driver_of $feed_net]
   lassign [pin_location $driver $dbu] driver_x driver_y
   set xs [lmap stage $members {lindex [pin_location [lindex $stage 0] $dbu] 0}]
   set ys [lmap stage $members {lindex [pin_location [lindex $stage 0] $dbu] 1}]
   set relay_x [expr {($driver_x + [tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0) / 2.0}]
   set relay_y [expr {($driver_y + [tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0) / 2.0}]
-  set relay [odb::dbInst_create $block [$db findMaster $::env(MEMORY_CLOCK_RELAY_BUFFER)] ${net_name}_relay]
-  set relay_net [odb::dbNet_create $block ${net_name}_relay_clock]
+  set relay [odb::dbInst_create $block [$db findMaster $::env(MEMORY_CLOCK_RELAY_BUFFER)] ${name}_relay]
+  set relay_net [odb::dbNet_create $block ${name}_relay_clock]
   $relay_net setSigType CLOCK
-  [$relay findITerm A] connect $parent_net
+  [$relay findITerm A] connect $feed_net
   [$relay findITerm Y] connect $relay_net
   $relay setLocation [expr {round($relay_x * $dbu)}] [expr {round($relay_y * $dbu)}]
   $relay setPlacementStatus PLACED
@@ -295,26 +317,12 @@ dict for {net_name members} $late_groups {
   }
   global_connect
   estimate_parasitics -placement
+  return $relay
+}
 
-  # Send back to their tap the stages that the relay takes further from the target, since
-  # a group can hold stages late by different amounts, and keep the relay for the rest.
-  set relayed_members {}
-  foreach stage $members {
-    if {[stage_error [lindex $stage 1]] < [dict get $errors [lindex $stage 1]]} {
-      lappend relayed_members $stage
-    } else {
-      [lindex $stage 0] disconnect
-      [lindex $stage 0] connect $tap_net
-    }
-  }
-  estimate_parasitics -placement
-  set relayed_error [tcl::mathfunc::max {*}[lmap stage $members {stage_error [lindex $stage 1]}]]
-  if {[llength $relayed_members] > 0 && $relayed_error < $error} {
-    incr relayed
-    puts [format "Clock tree: %d of %d memory clocks of %s moved to a relay from %s, worst error %.1f ps before and %.1f ps after" \
-      [llength $relayed_members] [llength $members] $net_name [$parent_net getName] $error $relayed_error]
-    continue
-  }
+# Take a relay out and put its stages back on a net
+proc drop_relay {relay members tap_net} {
+  set relay_net [[$relay findITerm Y] getNet]
   foreach stage $members {
     [lindex $stage 0] disconnect
     [lindex $stage 0] connect $tap_net
@@ -322,8 +330,66 @@ dict for {net_name members} $late_groups {
   odb::dbInst_destroy $relay
   odb::dbNet_destroy $relay_net
   estimate_parasitics -placement
-  puts [format "Clock tree: no relay for %s, worst error %.1f ps with it against %.1f ps without" \
-    $net_name $relayed_error $error]
+}
+
+set relayed 0
+dict for {net_name members} $late_groups {
+  set tap_net [$block findNet $net_name]
+  set error [tcl::mathfunc::max {*}[lmap stage $members {late_error [lindex $stage 1]}]]
+
+  # try the relay fed from each level up
+  set best_feed ""
+  set best_error $error
+  set net $tap_net
+  for {set level 1} {$level <= $::env(MEMORY_CLOCK_RELAY_LEVELS)} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {[driver_of $net] eq ""} {
+      break
+    }
+    set relay [hang_on_relay $block $db $members $net $net_name $dbu]
+    set relayed_error [tcl::mathfunc::max {*}[lmap stage $members {late_error [lindex $stage 1]}]]
+    drop_relay $relay $members $tap_net
+    puts [format "Clock tree: relay for %s from %s, worst error %.1f ps against %.1f ps without" \
+      $net_name [$net getName] $relayed_error $error]
+    if {$relayed_error < $best_error} {
+      set best_feed $net
+      set best_error $relayed_error
+    }
+  }
+  if {$best_feed eq ""} {
+    puts [format "Clock tree: no relay for %s, worst error %.1f ps" $net_name $error]
+    continue
+  }
+
+  # Send back to their tap the stages that the relay takes further from the target, since
+  # a group can hold stages late by different amounts, and keep the relay for the rest.
+  set errors {}
+  foreach stage $members {
+    dict set errors [lindex $stage 1] [late_error [lindex $stage 1]]
+  }
+  set relay [hang_on_relay $block $db $members $best_feed $net_name $dbu]
+  set relayed_members {}
+  foreach stage $members {
+    if {[late_error [lindex $stage 1]] < [dict get $errors [lindex $stage 1]]} {
+      lappend relayed_members $stage
+    } else {
+      [lindex $stage 0] disconnect
+      [lindex $stage 0] connect $tap_net
+    }
+  }
+  if {[llength $relayed_members] == 0} {
+    drop_relay $relay {} $tap_net
+    continue
+  }
+  estimate_parasitics -placement
+  incr relayed
+  puts [format "Clock tree: %d of %d memory clocks of %s moved to a relay from %s, worst error %.1f ps before and %.1f ps after" \
+    [llength $relayed_members] [llength $members] $net_name [$best_feed getName] $error \
+    [tcl::mathfunc::max {*}[lmap stage $members {late_error [lindex $stage 1]}]]]
 }
 
 # A stage that stays early because no tap within reach lies between two that are too early
@@ -334,7 +400,7 @@ foreach stage $stages {
   lassign $stage input memory_pin
   set memory_name [pin_name $memory_pin]
   set slow_lead [expr {[mean_clock_arrival core_clk slow] - [clock_arrival $memory_name slow]}]
-  if {$slow_lead <= $::env(MEMORY_CLOCK_LEAD) + $::env(MEMORY_CLOCK_TOLERANCE)} {
+  if {$slow_lead <= $::env(MEMORY_CLOCK_LEAD_SLOW) + $::env(MEMORY_CLOCK_TOLERANCE)} {
     continue
   }
   set error [stage_error $memory_pin]
@@ -364,6 +430,10 @@ foreach stage $stages {
   $input connect $tap_net
   estimate_parasitics -placement
 }
+
+# Size each stage for the last few ps. A swap keeps the cell in place, so the wire estimate
+# stands.
+size_memory_stages {} "Clock tree"
 detailed_placement
 
 # report where each memory clock landed against the registers

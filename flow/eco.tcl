@@ -3,6 +3,7 @@
 set load_odb $::env(RESULTS_DIR)/5_route.odb
 source flow/corners.tcl
 source flow/report.tcl
+source flow/memory_clocks.tcl
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -39,6 +40,11 @@ set pins {}
 foreach net [$block getNets] {
   dict set pins [$net getName] [net_pins $net]
 }
+
+# Size the memory clock stages again on the extracted wires, because the routed tree clocks
+# the registers up to 11 ps earlier than the tree's estimate, and the stages tapped high in
+# the tree by less. The repair below then sees the new arrivals at the memories.
+size_memory_stages {} ECO
 
 # Repair limits, setup in the functional scenes and hold in both modes' scenes, on the
 # extracted wires. The hold margin is a little above the flow's, because the sign-off reads

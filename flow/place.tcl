@@ -4,8 +4,12 @@ set load_odb $::env(RESULTS_DIR)/2_2_pdn.odb
 source flow/load.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+source flow/gates.tcl
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
+
+# put the clock gates ahead of the ideal clock by their advance
+apply_gate_advance
 
 # scan flops in place of plain flops
 scan_replace_flops
@@ -43,9 +47,15 @@ puts [format "Timing: before setup repair, setup WNS %.1f ps, TNS %.1f ps at the
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # The repair may rebuild nets of the scan enable tree, which the functional constraints hold
-# low, and once left one with 36 loads: split any net over the tree's limit of 32 loads.
-set split [scan_enable_split 32]
-if {$split > 0} {
+# low, and once left one with 36 loads: split any net over the tree's limit of 32 loads, and
+# split again where half of a net's loads are still over it.
+set split 0
+for {set round 0} {$round < 4} {incr round} {
+  set added [scan_enable_split 32]
+  if {$added == 0} {
+    break
+  }
+  incr split $added
   global_connect
 }
 puts "Placement: $split nets of the scan enable tree split after the repair"
@@ -62,6 +72,7 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $r
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 puts [format "Timing: setup WNS %.1f ps, TNS %.1f ps at the slow corner" $wns $tns]
+report_gate_enables 3_place $reports
 
 # sum up setup slack by unit, two levels deep
 set units {}

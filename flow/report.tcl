@@ -15,6 +15,7 @@ proc report_stage {stage reports} {
     [sta::worst_slack -min] [sta::total_negative_slack -min]]
   report_design_area
   report_cell_usage > $reports/${stage}_cells.rpt
+  report_gate_enables $stage $reports
 }
 
 # Count the buffers and inverters on the reset nets: the trees behind core_rst_n and apb_rst_n,

@@ -217,7 +217,8 @@ proc scan_buffer_tree {root_net iterms buffer_master fanout} {
   puts "Scan: [$root_net getName] drives [llength $iterms] pins through $buffers buffers in $level levels"
 }
 
-# Nets of the scan enable tree: the net of scan_en and every net behind a buffer on it
+# Nets of the scan enable tree: the net of scan_en and every net behind a buffer or an inverter
+# on it, since repair may put an inverter pair into the tree
 proc scan_enable_tree_nets {} {
   set block [ord::get_db_block]
   set pending [list [[$block findBTerm scan_en] getNet]]
@@ -227,7 +228,7 @@ proc scan_enable_tree_nets {} {
     lappend nets [$net getName]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend pending [scan_net_of [$inst findITerm Y]]
       }
     }
@@ -236,8 +237,8 @@ proc scan_enable_tree_nets {} {
 }
 
 # Split each net of the scan enable tree that holds more than max_loads loads: a new buffer of
-# the driver's kind, placed at their centre, takes the scan-enable pins of the half farther
-# along the net's longer side. Returns the number of buffers added.
+# the driver's kind (a buffer where an inverter drives the net), placed at their centre, takes the loads of the half farther along the
+# net's longer side. Returns the number of buffers added.
 proc scan_enable_split {max_loads} {
   set block [ord::get_db_block]
   set added 0
@@ -249,14 +250,21 @@ proc scan_enable_split {max_loads} {
     }
     set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
     set master [[[lindex $driver 0] getInst] getMaster]
-    set pins [lmap iterm $loads {expr {[string match {BUF*} [[[$iterm getInst] getMaster] getName]] ? [continue] : [concat [list $iterm] [scan_centre [$iterm getInst]]]}}]
+    if {![string match BUF* [$master getName]]} {
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    }
+    set pins [lmap iterm $loads {concat [list $iterm] [scan_centre [$iterm getInst]]}]
     set xs [lmap pin $pins {lindex $pin 1}]
     set ys [lmap pin $pins {lindex $pin 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set pins [lsort -integer -index $axis $pins]
     set moved [lrange $pins [expr {[llength $pins] / 2}] end]
-    set buffer [odb::dbInst_create $block $master ${name}_split_buffer]
-    set branch [scan_new_net $block ${name}_split]
+    set index 0
+    while {[$block findInst ${name}_split${index}_buffer] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_split${index}_buffer]
+    set branch [scan_new_net $block ${name}_split${index}]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     set x_sum 0
@@ -270,7 +278,7 @@ proc scan_enable_split {max_loads} {
     }
     $buffer setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
     $buffer setPlacementStatus PLACED
-    puts "Placement: $name held [llength $loads] loads; [llength $moved] scan-enable pins moved behind a new buffer"
+    puts "Placement: $name held [llength $loads] loads; [llength $moved] moved behind a new buffer"
     incr added
   }
   return $added
@@ -415,6 +423,32 @@ proc scan_stitch_chains {report_file} {
     incr index
   }
   close $report
+
+  # Open the register clock gates that synthesis inferred in shift, by their test pins,
+  # which come tied low. The memory gates keep test_mode on theirs.
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [scan_net_of $test_pin]
+    if {$net eq "" || [$net getBTerms] ne ""} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver ne "" && [string match TIELO* [$driver getName]]} {
+      $test_pin disconnect
+      lappend scan_enable_pins $test_pin
+      incr opened
+    }
+  }
+  puts "Scan: $opened register clock gates opened by scan_en"
 
   # remove ties left without loads
   foreach inst [$block getInsts] {

@@ -452,9 +452,14 @@ report "scan.balance" [expr {$balanced && $longest <= 1.1 * $ideal}] \
 set enable_net [[$block findBTerm scan_en] getNet]
 set enable_loads [reached_loads $enable_net]
 set enable_pins 0
+set gate_pins 0
 foreach load $enable_loads {
   if {![string match "*dbBTerm*" $load] && [[$load getMTerm] getName] eq "SE"} {
-    incr enable_pins
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+      incr gate_pins
+    } else {
+      incr enable_pins
+    }
   }
 }
 set widest 0
@@ -471,7 +476,19 @@ while {[llength $pending] > 0} {
 }
 set scan_flops [llength [lmap name [dict keys $flops] {expr {[string match SDF* [[[$block findInst $name] getMaster] getName]] ? 1 : [continue]}}]]
 report "scan.enable_tree" [expr {$enable_pins == $scan_flops && $widest <= 33}] \
-  "scan_en reaches $enable_pins of $scan_flops scan flops, at most [expr {$widest - 1}] loads a net"
+  "scan_en reaches $enable_pins of $scan_flops scan flops and $gate_pins clock gate test pins, at most [expr {$widest - 1}] loads a net"
+
+# every clock gate opened in shift by scan_en or test_mode
+set test_pins 0
+foreach load [reached_loads [[$block findBTerm test_mode] getNet]] {
+  if {![string match "*dbBTerm*" $load] && [[$load getMTerm] getName] eq "SE" \
+        && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+    incr test_pins
+  }
+}
+set gates [llength [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? 1 : [continue]}}]]
+report "scan.clock_gates" [expr {$gate_pins + $test_pins == $gates}] \
+  "[expr {$gate_pins + $test_pins}] of $gates clock gates open in shift, $gate_pins by scan_en and $test_pins by test_mode"
 
 # routing layers: signals up to M7, M8 and M9 for the grid alone
 set tech [ord::get_db_tech]

@@ -31,5 +31,21 @@ $west setLocation {*}$corner
 $west setPlacementStatus FIRM
 puts "Fault: [$west getName] turned to R0"
 
+# tie one register clock gate's test pin low, so that the gate stays shut in shift
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]} {
+    set test_pin [$inst findITerm SE]
+    $test_pin disconnect
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] fault_tie]
+    set tie_net [odb::dbNet_create $block fault_tie_net]
+    [$tie findITerm L] connect $tie_net
+    $test_pin connect $tie_net
+    $tie setLocation {*}[$inst getLocation]
+    $tie setPlacementStatus PLACED
+    puts "Fault: [$inst getName] test pin tied low"
+    break
+  }
+}
+
 file mkdir $::env(RESULTS_DIR)/fault
 write_def $::env(RESULTS_DIR)/fault/3_place.def
