@@ -11,7 +11,7 @@ HANDOFF_SPEF_SOURCE := $(HANDOFF_EXTRACT_DIR)/parasitics/SS.spef
 HANDOFF_SIGNOFF := build/signoff/bfe_fast
 
 # committed copies of the small views, which the sign-off holds equal to those just built
-HANDOFF_COMMITTED := handoff/release_3.0
+HANDOFF_COMMITTED := handoff/release_4.0
 
 # libraries of each corner
 HANDOFF_LIBS_SS = $(SLOW_LIB_FILES)

@@ -77,31 +77,31 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset pin feeds only two-flop synchronizers, one per receiving clock, which assert and release it in that clock"
 
-# hand-off views of release 3.0, committed by make handoff-commit and built by make handoff-views
+# hand-off views of release 4.0, committed by make handoff-commit and built by make handoff-views
 [[rebuilt]]
-committed = "handoff/release_3.0/bfe_top.lef"
+committed = "handoff/release_4.0/bfe_top.lef"
 built = "build/handoff/bfe_top.lef"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/bfe_top_SS.lib"
+committed = "handoff/release_4.0/bfe_top_SS.lib"
 built = "build/handoff/bfe_top_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/bfe_top_TT.lib"
+committed = "handoff/release_4.0/bfe_top_TT.lib"
 built = "build/handoff/bfe_top_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/bfe_top_FF.lib"
+committed = "handoff/release_4.0/bfe_top_FF.lib"
 built = "build/handoff/bfe_top_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/bfe_top.sdc"
+committed = "handoff/release_4.0/bfe_top.sdc"
 built = "build/handoff/bfe_top.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/bfe_top_fast.sdc"
+committed = "handoff/release_4.0/bfe_top_fast.sdc"
 built = "build/handoff/bfe_top_fast.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/bumps.csv"
+committed = "handoff/release_4.0/bumps.csv"
 built = "build/handoff/bumps.csv"
