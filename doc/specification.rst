@@ -148,15 +148,100 @@ after the memory's clock. It keeps each memory near the registers that it talks 
 moves both together, and 30 ps is about the spacing of the tree's taps within reach of a stage (one buffer stage at
 SS).
 
-A buffered stage leads by about 12 ps less at FF than at SS, because the registers sit behind more tree stages,
-whose delay shrinks more at FF than the one stage and its wire in front of a memory, so a stage inside the window
-at both corners leads by 12 to 30 ps at SS. The stages are therefore aimed at 21 ps at both corners, the middle of
-that band, and judged by the larger of the two errors; a stage is accepted within 9 ps of the aim, so that none
-leads by more than 30 ps at SS. Where every tap within reach of a group of stages is late, as at the accumulator banks, whose clock
+A stage leads by about 9 to 12 ps less at FF than at SS, because the registers sit behind more tree stages,
+whose delay shrinks more at FF than the one stage and its wire in front of a memory, so no lead can sit at the
+window's middle at both corners. The stages are therefore aimed at a pair of leads, 20 ps at SS and 10 ps at FF,
+and judged by the larger of the two errors. A stage is accepted within 9 ps of its aim at both corners. Where every tap within reach of a group of stages is late, as at the accumulator banks, whose clock
 pins lie near the north edge far from the tree's early levels, the group is moved to a relay buffer one level up
 the tree, placed halfway between that level's driver and the stages, and a stage that the relay would take further
 from the aim stays on its tap. A stage that stays early gets a buffer ahead of it. Every memory clock pin is checked against the window on the final layout's
 extracted wires.
+
+Clock gating
+------------
+
+Eight of the ten memories and about 4,100 registers are clocked only in the cycles in which they are used. A
+memory's wrapper gates the macro's clock with its chip enable, so the macro sees a clock edge exactly in the cycles
+that access it. A macro that gets no edge holds its read data, as it does with the chip enable low, so no read path
+changes. Registers that share a load enable are gated by synthesis, 8 to 32 bits behind a gate, in place of their
+enable multiplexers. Every gate is a latch-based integrated clock gate, so its enable may change at any time while
+the clock is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 14 22
+
+   * - Gate
+     - Count
+     - Enable
+     - Test pin
+     - Placed
+   * - Accumulator bank clock
+     - 4
+     - the bank's chip enable flop
+     - ``test_mode``
+     - in ``sram_256x128``
+   * - Working and eigenvector bank clock
+     - 4
+     - the sequencer's bank chip enable flop
+     - ``test_mode``
+     - in ``sram_128x64``
+   * - Lane memory write clock
+     - L
+     - the lane's write enable
+     - ``test_mode``
+     - in ``rf_128x64``
+   * - Steering phase bank clock
+     - 2
+     - the bank's load enable
+     - ``test_mode``
+     - in ``steering``
+   * - Configuration register clock
+     - 1
+     - a register request, or reset
+     - ``test_mode``
+     - in ``bfe_regs``
+   * - Eigenvalue capture clock
+     - 1
+     - a solved bin's capture, or reset
+     - ``test_mode``
+     - in ``bfe_regs``
+   * - Eigenvalue shift clock
+     - 1
+     - the sequencer's final shift, or reset
+     - ``test_mode``
+     - in ``eig_seq``
+   * - Register clock
+     - about 180
+     - the registers' load enable
+     - ``scan_en``
+     - by synthesis
+
+The lane memories' read clocks are not gated, because their read enable is high in almost every cycle of a map.
+The configuration registers, the eigenvalue registers of the register file and the sequencer's eigenvalue shift
+register are gated in the RTL, because synthesis gives their enables no gate: the configuration registers' write
+enables decode the bridge's address, which crosses from ``apb_clk`` under a delay bound. Their registers keep
+their enable multiplexers behind the gate. Each of these gates is also open while the core reset is asserted, so
+that the synchronous reset reaches its registers.
+
+A gate passes every clock edge while its test pin is high, so every gate passes the clock in scan shift, where
+both test pins are high. The register gates that synthesis infers are opened by ``scan_en`` and not by
+``test_mode``, so that in the
+capture cycles of scan test (``scan_en`` low) each gate follows its enable and the enable logic is observed through
+the registers that it gates. Their test pins join the scan enable tree, which keeps at most 32 loads a net. The
+memory gates are opened by ``test_mode``, so that in scan test every macro is clocked in every cycle, as the ungated
+macros are. The macros are not in the chains, and a gate's enable also drives the macro's chip enable pin, so
+opening these gates in capture hides no logic, and they add no loads to the scan enable tree. The configuration,
+capture and shift gates are opened by ``test_mode`` too, because their registers keep their enable multiplexers,
+which observe the enable logic in capture. The steering phase bank gates are opened by ``test_mode``, as in
+earlier releases.
+
+Each gate's clock pin is ahead of the registers that launch its enable. A register gate leads its registers by its
+own stage (about 86 ps at SS), and a memory gate leads the registers by its stage and the memory's lead (about 115
+ps), so every memory gate's enable comes straight from a flop. Synthesis keeps the gate stage as the margin of
+every gate enable check, and placement, whose clocks are still ideal, puts each gate's clock pin ahead of the ideal
+edge by its advance, so that the placement's setup aim includes the enable checks. The tree is balanced through
+the gates, so that gated and ungated registers are clocked together.
 
 APB accesses cross into ``core_clk`` by a four-phase request and acknowledge handshake. Address and write data are
 held in ``apb_clk`` flops and qualified by the synchronized request, and read data is held in ``core_clk`` flops

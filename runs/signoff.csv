@@ -4,36 +4,36 @@ bfe,bench_pivot_cycles,105
 bfe,bench_pixel_bin_cycles,128.005
 bfe,bench_workload_end_ns,69257
 bfe,bench_workload_start_ns,53000
-bfe,cell_area_um2,10803.8
+bfe,cell_area_um2,10931.5
 bfe,core_area_um2,31614.6
 bfe,die_area_um2,33202.8
-bfe,excepted_endpoints,326
+bfe,excepted_endpoints,330
 bfe,exceptions,14
-bfe,hold_slack_ns,0.012089
+bfe,hold_slack_ns,0.011371
 bfe,images_per_s,27.1257
 bfe,max_delays_ns,1
 bfe,period_ns,1
-bfe,power_mw,57.4141
-bfe,setup_slack_ns,0.189525
-bfe,synth_cells,72286
-bfe,timed_endpoints,50038
-bfe,wire_length_um,398757
+bfe,power_mw,39.1954
+bfe,setup_slack_ns,0.187758
+bfe,synth_cells,69134
+bfe,timed_endpoints,50420
+bfe,wire_length_um,380712
 bfe_fast,bench_cycles,156514
 bfe_fast,bench_pivot_cycles,105
 bfe_fast,bench_pixel_bin_cycles,128.005
 bfe_fast,bench_workload_end_ns,58002
 bfe_fast,bench_workload_start_ns,44476
-bfe_fast,cell_area_um2,10803.8
+bfe_fast,cell_area_um2,10931.5
 bfe_fast,core_area_um2,31614.6
 bfe_fast,die_area_um2,33202.8
-bfe_fast,excepted_endpoints,326
+bfe_fast,excepted_endpoints,330
 bfe_fast,exceptions,14
-bfe_fast,hold_slack_ns,0.012089
+bfe_fast,hold_slack_ns,0.011371
 bfe_fast,images_per_s,32.5638
 bfe_fast,max_delays_ns,0.833
 bfe_fast,period_ns,0.833
-bfe_fast,power_mw,68.6298
-bfe_fast,setup_slack_ns,0.060306
-bfe_fast,synth_cells,72286
-bfe_fast,timed_endpoints,50038
-bfe_fast,wire_length_um,398757
+bfe_fast,power_mw,46.7418
+bfe_fast,setup_slack_ns,0.052025
+bfe_fast,synth_cells,69134
+bfe_fast,timed_endpoints,50420
+bfe_fast,wire_length_um,380712
