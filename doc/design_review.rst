@@ -623,3 +623,138 @@ Rows G6 to G14 are the grade's other hazards and those found while it was built.
        other choices and the clock tree, and three memory clock pins then led by 31.0 to 31.3 ps at SS.
      - ``check-floorplan`` in CI (``scan.enable_tree``, which failed on the unsplit layout), the placement log,
        ``check-clock-leads`` of the release run.
+
+Release 4.0: the low-power respin
+---------------------------------
+
+Release 4.0 builds the block again with release 3.0's function in release 3.0's slot, with eight memory clocks
+gated by access and the registers clock-gated, to bring the power at the 1.2 GHz workload to at most 50 mW. Its
+plan was reviewed from the requirements, the architecture with the plan, the locked limits with the power goals,
+and release 3.0 as released with its power, activity and latency reports. Rows H1 to H5 are that review's
+findings. Rows H6 to H15 are the hazards found while the respin was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The register gating saving of 6 to 9 mW is more than the registers with an enable can give: in release
+       3.0's power report 5,564 flops with an enable draw 6.86 mW, so the inferred gates can save about 4 mW.
+     - medium
+     - The saving was measured on the first layout with gates (registers 17.35 to 14.31 mW), and the idle
+       registers that synthesis left ungated, named by that run's power report, got gates in the RTL: the
+       configuration registers, the eigenvalue capture and the eigenvalue shift.
+     - Power by group and unit at the first and final layouts (``runs/release_4_0.rst``), and the power goal of
+       both release runs.
+   * - H2
+     - The gate enable budget takes a 50 ps advance where a gate stage measures 86 ps, and placement with ideal
+       clocks can't see it: an enable placed at +85 ps would miss by about 41 ps (register gate) or 70 ps
+       (memory gate).
+     - medium
+     - Every memory gate enable comes straight from a flop. Synthesis keeps an 86 ps gate check margin, and
+       placement puts each gate's clock pin ahead of the ideal edge by the largest advance measured on the first
+       tree with gates (78 ps for a register gate, 110 ps for a memory gate), and takes it off once the tree is
+       built. The memory gate stage delay of the tap search is set from the measured stage.
+     - Gate enable slack by class in the placed, routed and signed-off reports (``runs/release_4_0.rst``).
+   * - H3
+     - A lead at the window's middle at both corners is impossible, since a stage leads 8.6 to 11 ps less at FF.
+     - low
+     - The tap search and the stage sizing aim at 20 ps at SS and 10 ps at FF, and the record gives a gate
+       stage's SS-to-FF difference apart from a buffer stage's.
+     - ``check-clock-leads`` of the release run, all twelve pins.
+   * - H4
+     - Gating the lane read clocks saves 0.02 mW and adds an 86 ps stage on a clock that leads by 28.4 ps.
+     - low
+     - The lane read clocks stay on buffer stages; eight memories get new gates.
+     - ``check-clock-leads`` of the release run.
+   * - H5
+     - The stated rule between the two power goals gives 42.37 mW at 1.0 GHz, not 42.0, with the 0.22 mW macro
+       allowance held.
+     - low
+     - The 1.0 GHz goal takes the 0.18 mW allowance a macro of its grade, which gives 41.97 mW, so it adds no
+       constraint of its own.
+     - The power goal of both release runs.
+   * - H6
+     - Synthesis ties the test pin of every gate it infers low, so in scan shift each gate follows its functional
+       enable and the chains behind a shut gate stop shifting.
+     - high
+     - Scan insertion moves each tied test pin to the scan enable tree, and the tree's nets keep at most 32
+       loads with the gates' pins counted.
+     - ``check-scan`` (16 chains through the netlist), ``check-floorplan`` (``scan.clock_gates``, which fails
+       on a gate whose test pin is tied low in ``check-floorplan-fault``, and ``scan.enable_tree``).
+   * - H7
+     - The flow's timer passes no clock edge through a clock gate whose test pin is held high, so in the flow's
+       shift mode every register behind a gate was untimed and shift hold repair passed them by; the sign-off
+       times them.
+     - medium
+     - In the flow's shift mode the test pins' other loads are held high at the ends of their buffer trees, in
+       place of the ports, so that the gates stay transparent to the timer.
+     - Hold in shift at FF in the release runs (``slack``).
+   * - H8
+     - A clock latency put on a gate's clock pin for placement stays through the tree: the tree builder took it
+       as given and timed 9,572 register clock pins as ideal on the first tree, and after the tree it overrides
+       the propagated clock at the pin and hides the real advance.
+     - medium
+     - Placement alone puts the advances on, in its own session; the tree and later stages read the
+       constraints without them.
+     - The tree builder's log; gate enable slack after the tree against the sign-off's
+       (``runs/release_4_0.rst``).
+   * - H9
+     - A memory gate of the plan's size (ICGx3, 64 to 77 ps at SS) tapped on the tree's grid of about 60 ps left
+       two accumulator banks 40 ps late and others outside the window on the first tree; the routed tree then
+       clocked the registers up to 11 ps earlier than the tree's estimate, and stages tapped high in the tree
+       by only 5 ps, so every lead fell by about 6 ps after routing.
+     - high
+     - Each memory stage is sized from a list of gates or buffers whose delays step by 6 to 20 ps (34 to 85 ps
+       at SS), once after the tree and again on the extracted wires before the post-route repair. A relay is
+       tried from each of three levels up, and the tap search counts earliness that sizing can take out as no
+       error.
+     - ``check-clock-leads`` of the release run; the sizing lines of the tree and ECO logs.
+   * - H10
+     - A single split of an overloaded scan enable net could leave more than 32 loads on either half, and the
+       split did not see nets behind an inverter pair that repair had put into the tree: the first layouts had
+       nets of 34 and 45 loads.
+     - medium
+     - The split runs again until no net is over the limit, follows inverters and takes a buffer where an
+       inverter drives the net.
+     - ``check-floorplan`` (``scan.enable_tree``) in CI.
+   * - H11
+     - The floorplan check counted every pin named SE as a scan flop, so the gates' test pins failed it.
+     - low
+     - Scan flops and gate test pins are counted apart, and a new item checks that every gate's test pin is on
+       the scan enable or the test mode tree.
+     - ``check-floorplan`` and ``check-floorplan-fault``.
+   * - H12
+     - The configuration registers' write enables decode the bridge's address, which crosses from ``apb_clk``
+       under a delay bound, so synthesis kept their multiplexers: 855 idle registers clocked every cycle.
+     - medium
+     - A gate in the register file, enabled by the register request or the core reset, opened by
+       ``test_mode``.
+     - The register file's power in the final layout (``runs/release_4_0.rst``); ``apb_regs`` unit test and
+       the bench's register runs.
+   * - H13
+     - The register file's eigenvalue capture and the sequencer's eigenvalue shift are written with their enable
+       beside a synchronous reset in a way that synthesis did not take as an enable: 896 idle registers clocked
+       every cycle.
+     - medium
+     - A gate in each, enabled by the capture or the shift, or the core reset, opened by ``test_mode``.
+     - The eigensolver and register file power in the final layout; ``eig_compare`` and the bench.
+   * - H14
+     - With the placement's gate advances still on the gates' clock pins, the tree builder took them as given,
+       and in the first layout 6,100 flops came out LVT rather than RVT, which cost register power.
+     - medium
+     - As H8: the advances stay in placement's session. The final layout's flops are 9,890 RVT and 2,096 LVT of
+       12,016.
+     - Power by group of the final layout (``runs/release_4_0.rst``).
+   * - H15
+     - Gates chosen by structure are open in most cycles where a unit is busy: the sequencer's port queue gates
+       open in 96 to 100% of the power window, and 26 gates cost 0.27 mW more than the multiplexers did.
+     - low
+     - None: gates are chosen by the design's structure, not by the sign-off's workload, and in the product the
+       eigensolver idles for most of a bin, where these gates are shut.
+     - The gates by unit in the run record.

@@ -18,7 +18,34 @@ every other view of release 2.0 together: the GDS, the netlist and the parasitic
 and routing and the spare cells, and the timing models are written again from that layout. The port timing moves
 with the new clock tree, so time the top again with the new models. The small views of release 1.1 stay in
 ``handoff/release_1.1`` as the reference of the abstract comparison. The sections from Spare cells on describe
-release 2.0; the next two say what releases 2.1 and 3.0 change.
+release 2.0; the next three say what releases 2.1, 3.0 and 4.0 change.
+
+Release 4.0
+-----------
+
+Release 4.0 is the low-power respin of release 3.0: the same function (ID 0x4246_0002, EVENTS[5] SPEC_STALL), the
+same two grades, and release 3.0's slot. Eight memories are clocked only when accessed and the registers are
+clock-gated, so the block draws less than three quarters of release 3.0's power. It is a new layout with its own
+spare cells, and its small views are in ``handoff/release_4.0``. For the SoC top:
+
+* Abstract and bump map. ``bfe_top.lef`` equals release 2.1's below its title line, and the bump map is release
+  3.0's. Nothing in the floorplan of the top changes.
+* Constraints. ``bfe_top_fast.sdc`` and ``bfe_top.sdc`` carry release 3.0's periods, port budgets and reset bound.
+* Timing models. The three Liberty views are written again from the new layout, as in release 3.0, and the port
+  timing moves with the new clock tree, so time the top again with them.
+* Power. The workload draws 46.7 mW at 1.2 GHz at SS (68.6 mW in release 3.0) and 39.2 mW on the same layout at
+  1.0 GHz (57.4 mW), of which 20.5 and 17.2 mW are the memories'. In the product the eigensolver idles for most
+  of a bin, and the block then draws less than in this workload, whose eigensolver is busy.
+* IR report. ``ir_drop.txt`` gives the static drop at the 1.2 GHz workload: VDD 0.81% and VSS 1.23% at 46.7 mW,
+  1.01% and 1.54% at 1.25 times that power, against 3%. At 1.0 GHz the drop is 0.68% and 1.03%.
+* Test. The 16 chains hold the same flops by clock (795 or 796 ``core_clk`` flops in chains 0 to 14, 87
+  ``apb_clk`` flops in chain 15). The 181 clock gates that synthesis put on registers are opened by ``scan_en``,
+  not by ``test_mode``: in capture, with ``scan_en`` low, each of them follows its enable. Your test patterns must
+  therefore come from a netlist model with the gates, and a capture cycle clocks a gated register only when its
+  enable is true. The memory gates and the other gates of the RTL are opened by ``test_mode``, as before.
+* GDS, netlist and SPEF. Their checksums and the GDS's dateless digest are in the release notes.
+
+Nothing else changes at the block's edge.
 
 Release 3.0
 -----------

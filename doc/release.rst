@@ -1,6 +1,145 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 of Pomfret-BFE is commit ``9930620``. It is the low-power respin of release 3.0, with release 3.0's
+function (ID reads 0x4246_0002, EVENTS[5] is SPEC_STALL) in release 3.0's slot: the same die, core, pins and pin
+order, M7 bands, power grid entry and bump map, so that its abstract equals release 2.1's below the title line.
+Eight memories are clocked only in the cycles that access them, synthesis gates the registers that share a load
+enable, and the configuration registers, the eigenvalue capture and the eigenvalue shift are gated in the RTL. It
+is a new base, synthesized, placed and routed afresh, with its own spare cells by release 2.0's rules, and one
+layout is signed off at both grades. ``runs/release_4_0.rst`` keeps the measurement of release 3.0, the power of
+each measure, the timing of the gates, the attempts that were not kept and the release run's figures.
+
+``make release`` on a fresh clone of that commit, with an empty build folder and the locked limits beside the
+clone, synthesized the RTL, ran the flow to GDS, wrote the hand-off views on the sign-off's extraction, and ran
+``signoff run signoff/bfe_fast.toml --release`` and ``signoff run signoff/bfe.toml --release`` once each. Both
+verdicts were SIGNOFF PASS with nothing open (30 checks passed each, the lock check with both limits files and the
+testbench, the power goal and the record among them; frozen, antenna, levels and faults not applicable). The own
+checks, the checks of the views against the layout and against release 2.1's abstract, the spare check, the
+extraction's fault case and the IR report passed after them. The run took 52.5 minutes on 8 threads, with CI
+running beside it for its first 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit at 1.2 GHz
+     - Measured at 1.2 GHz
+     - At 1.0 GHz
+   * - Power at the workload
+     - at most 50 mW (42 mW at 1.0 GHz)
+     - 46.7 mW
+     - 39.2 mW
+   * - Setup, func, SS / TT / FF
+     - slack >= 0 at 0.833 ns (1.0 ns)
+     - +52.0 / +196.7 / +245.8 ps
+     - +187.8 / +284.6 / +329.3 ps
+   * - Setup, shift, SS / TT / FF
+     - slack >= 0 at 100 MHz
+     - +536.8 / +638.6 / +695.6 ps
+     - +703.8 / +805.6 / +862.6 ps
+   * - Hold, both modes, SS / TT / FF
+     - slack >= 0 with 8 ps uncertainty
+     - +32.1 / +19.9 / +11.4 ps
+     - the same
+   * - Throughput
+     - at least 30 images/s (25 at 1.0 GHz)
+     - 32.6 images/s (pixel_bin_cycles 128)
+     - 27.1 images/s
+   * - Jacobi pivot
+     - at most 112 cycles
+     - 105 cycles
+     - the same
+   * - Die area
+     - at most 33,210 um2, release 2.1's outline
+     - 223.182 x 148.770 um, 33,203 um2, abstract equal to release 2.1's
+     - the same
+   * - Cells
+     - at most 100,000
+     - 69,134 at synthesis (11,967 flops, 196 clock gates), 1,036 spare
+     - the same
+   * - Utilization of the core, starting / final
+     - 52% +- 2 starting
+     - 51.6% / 58.3% without the spare cells
+     - the same
+   * - SLVT share
+     - at most 32%
+     - 13.6% final without the spare cells, 25.5% synthesized
+     - the same
+   * - Spare cells
+     - 0.5% to 1.5% of the function's cell area, within 25 um of every cell
+     - 115.9 um2, 1.07%, largest distance 19.9 um
+     - the same
+   * - Memory clock leads, SS / FF
+     - 0 to 30 ps
+     - 15.1 to 21.2 / 7.9 to 15.1 ps, 12 of 12 pins
+     - the same
+   * - Static IR drop, VDD / VSS, at the workload
+     - 2.4% per rail
+     - 0.81% / 1.23%
+     - 0.68% / 1.03%
+   * - The same at 1.25 times the power
+     - 3% per rail
+     - 1.01% / 1.54%
+     - not judged
+   * - DRC / LVS / router
+     - no violation
+     - 0 / pass / 0
+     - the same
+   * - Timing models against flat timing
+     - 3 ps per port group
+     - within 2.3 ps per port group, 16 of 16 rows
+     - the same models
+   * - Mutants, all / control
+     - 85% / 70%
+     - 93% / 90%
+     - the same
+   * - Coverage, lines / branches
+     - 90% / 90%
+     - 99.4% / 98.7%
+     - the same
+
+The small views are committed in ``handoff/release_4.0`` and were held equal to the rebuilt ones by the release
+run's ``rebuilt`` check; ``ir_drop.txt`` there gives the drop of the release run at the 1.2 GHz workload at 1x and
+1.25x. The large views are build outputs of ``make handoff`` in ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - SHA-256
+   * - ``bfe_top.gds``
+     - ``f3538528a1d4240d8bf1723d35c580f458b3889f0749d249658275e083aa8dd2`` (without header dates)
+   * - ``bfe_top.v``
+     - ``7ab5e1d3b7bb0584808f02c803e28b3c5e86485c225d4a80b8d3e5c7840987a4``
+   * - ``bfe_top.spef``
+     - ``d21c10fe4eddeb2f2c869e7f4edfb79a7a8fe39e7d07bda8642e8fd58b019817`` (without the ``*DATE`` line)
+   * - ``bfe_top.lef``
+     - ``13d01a38f185e68be60b60fb2dd0752debba4398611c0f904d88a149ecde154b``
+   * - ``bfe_top_SS.lib``
+     - ``7063618f6721fe7c238eb4a8dd6a55e93bf08dda00d842a42f700909df48c8ff``
+   * - ``bfe_top_TT.lib``
+     - ``490e270d45208637a436605ba0060ea6f02c7f05a4e3a659ac54e2a492b26cf7``
+   * - ``bfe_top_FF.lib``
+     - ``67c4a05a80b3559fdf06a1194dc4b7c51dd6780ebee2819c9d5fb427adaa98ef``
+   * - ``bfe_top.sdc`` (1.0 GHz)
+     - ``9b2d3d30b1e1725c165d267498e5362ab7dfbe286aee8e860edf6b9307ceeddf``
+   * - ``bfe_top_fast.sdc`` (1.2 GHz)
+     - ``150c266b9364d73e0efaa739343cb1cc665f347f4c29843ae572be0ff89c5271``
+   * - ``bumps.csv``
+     - ``d8a0eec7762587c17498db0780c888717987db7eeffc0e47b5c432bf5b04d368``
+   * - ``6_final.def``
+     - ``7202fc6fea0883add811247fe04beee07dc1c7c81be16de1043c2db8ae1a60c7`` (the final DEF, which the sign-off reads)
+
+The LEF is byte-equal to release 3.0's, 2.1's and 2.0's. The workspace's build of the same commit's flow gave a
+final DEF byte-equal to the release run's. The commits after ``9930620`` add documents, the proof against release
+3.0's RTL, the IR report, the run record and CI's time, and change nothing that the flow or the sign-off reads.
+
 Release 3.0
 -----------
 

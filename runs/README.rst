@@ -189,3 +189,30 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - 25 tracks above the adjusted capacity
      - 0
      - 10,803.8 um2 of cells, 58.8% with the macros
+   * - ``release_4_0.rst``, first layout with memory and inferred gates
+     - working tree: ``b030872`` and ``2962665`` without the three RTL register gates
+     - sign-off at 1.2 GHz: power 50.65 mW over the goal; memory clock leads out of the window
+     - +51.2 ps at 0.833 ns
+     - 0
+     - +11.2 ps
+     - not read
+     - 0
+     - 10,774 um2 of cells; 7 of 12 memory clock pins outside 0 to 30 ps
+   * - ``release_4_0.rst``, final layout, workspace runs and ``--record`` of both grades
+     - ``b3f5261`` to ``9930620``
+     - SIGNOFF PASS at 1.2 and 1.0 GHz, 46.74 and 39.20 mW
+     - +52.0 ps at 0.833 ns, +187.8 ps at 1.0 ns
+     - 0
+     - +11.4 ps
+     - not read
+     - 0
+     - 10,931.5 um2 of cells, 58.7% with the macros and spares
+   * - ``release_4_0.rst``, release run of release 4.0
+     - ``9930620``
+     - SIGNOFF PASS under ``--release`` at 1.2 and 1.0 GHz
+     - +52.0 ps at 0.833 ns, +187.8 ps at 1.0 ns
+     - 0
+     - +11.4 ps
+     - not read
+     - 0
+     - 10,931.5 um2 of cells, 58.7% with the macros and spares
