@@ -6,10 +6,11 @@ netlist=${1:?give the netlist of the flow through global placement}
 work=${2:-build/eqcheck}
 lanes=${LANES:-}
 budget=${EQCHECK_BUDGET_S:-3600}
+threads=${EQCHECK_THREADS:-8}
 
 root=$(pwd -P)
 netlist=$(readlink -f "$netlist")
-stages=$(readlink -f build/synth/stages)
+stages=$(readlink -f "${EQCHECK_STAGES:-build/synth/stages}")
 mkdir -p "$work"
 
 # Work in the real folder, because the checker refuses a path through a link
@@ -103,7 +104,7 @@ constants: {scan_en: 0}
 reset: {core_rst_n: 0, apb_rst_n: 0}
 reset_cycles: 4
 control_rule: off
-threads: 8
+threads: $threads
 budget_wall_s: $budget
 report_json: 'out/report.json'
 log_file: 'out/eqcheck.log'

@@ -7,6 +7,7 @@
 #   VERILATE_CMD   the simulator's Verilator front end for two-state builds
 #   EQUIV_CMD      equivalence of a placed netlist with the RTL; add the netlist
 #   EQUIV_RTL_CMD  equivalence of a netlist with release 2.1's RTL; add the netlist and a work folder
+#   EQUIV_RELEASE_CMD  equivalence of a netlist with release 3.0's RTL; add the netlist and a work folder
 #   PNR_EXE        the place-and-route executable, as OPENROAD_EXE of the layout flow
 #   PNR_THREADS    threads for place and route
 #   PNR_CTS_OPTIONS  the place-and-route tool's own options of its clock tree builder
@@ -20,8 +21,9 @@ SYNTH_NETLIST := build/synth/bfe_top.synth.v
 SIM_CMD := poppy sim --threads $(THREADS)
 VERILATE_CMD := poppy verilate
 
-EQUIV_CMD := tools/eqcheck.sh
+EQUIV_CMD := EQCHECK_THREADS=$(THREADS) tools/eqcheck.sh
 EQUIV_RTL_CMD := EQCHECK_THREADS=$(THREADS) tools/eqcheck_rtl.sh
+EQUIV_RELEASE_CMD := EQCHECK_THREADS=$(THREADS) tools/eqcheck_release.sh
 
 PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS := $(THREADS)
