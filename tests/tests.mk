@@ -184,3 +184,42 @@ EQUIV_RTL_OUT ?= build/equiv_rtl
 # which the proof does not follow.
 equiv-rtl: $(SYNTH_NETLIST)
 	$(EQUIV_RTL_CMD) $(SYNTH_NETLIST) $(EQUIV_RTL_OUT)
+
+
+# Equivalence with release 3.0
+
+EQUIV_RELEASE_OUT ?= build/equiv_release
+EQUIV_RELEASE_FAULT_OUT ?= build/equiv_release_fault
+EQUIV_RELEASE_FAULT_DIR := tests/cases/release_faults
+EQUIV_RELEASE_FAULTS ?= ce_we_swapped capture_without_reset gate_on_write
+
+.PHONY: equiv-release equiv-release-fault
+
+# Prove the synthesized netlist of this RTL equal to release 3.0's RTL, which is taken from the history, with
+# the bank macros clocked through gates that their chip enables open
+equiv-release: $(SYNTH_NETLIST)
+	$(EQUIV_RELEASE_CMD) $(SYNTH_NETLIST) $(EQUIV_RELEASE_OUT)
+
+# Run the same check on each planted fault of tests/cases/release_faults, synthesized from a patched copy of
+# the RTL. It passes only where the check finds a difference (exit 1); an open proof does not count.
+equiv-release-fault:
+	@status=0; \
+	for fault in $(EQUIV_RELEASE_FAULTS); do \
+	  out=$(EQUIV_RELEASE_FAULT_OUT)/$$fault; \
+	  rm -rf $$out; mkdir -p $$out; cp -r rtl design.json $$out/; \
+	  patch -p1 -s --no-backup-if-mismatch -d $$out < $(EQUIV_RELEASE_FAULT_DIR)/$$fault.patch || exit 1; \
+	  echo "equiv-release-fault: $$fault: synthesizing the patched copy"; \
+	  sources=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	  $(SYNTH_CMD) out=$$out/synth $$(for file in $$sources; do echo rtl=$$out/$$file; done) > $$out/synth.log 2>&1 \
+	    || { tail -5 $$out/synth.log; echo "equiv-release-fault: $$fault: FAIL, synthesis failed"; exit 1; }; \
+	  check=0; \
+	  EQCHECK_RTL_DIR=$$out $(EQUIV_RELEASE_CMD) $$out/synth/bfe_top.synth.v $$out/proof > $$out/proof.log 2>&1 || check=$$?; \
+	  grep -E '^eqcheck_release: [a-z_]+: ' $$out/proof.log || true; \
+	  if [ $$check -eq 1 ]; then \
+	    echo "equiv-release-fault: $$fault: the check found the difference, as it must"; \
+	  else \
+	    echo "equiv-release-fault: $$fault: FAIL, the check ended with $$check where it must find a difference"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
