@@ -222,6 +222,26 @@ random data), and the floorplan check finds every scan flop and 181 gate test pi
 most 32 loads a net, and all 196 gates opened in shift (181 by ``scan_en``, 15 by ``test_mode``). The four-state
 reset check passes on the RTL and the synthesized netlist.
 
+Function and proof
+------------------
+
+The RTL differs from release 3.0's in the two memory wrappers, in ``test_mode`` passed down to them, and in the
+gates of the register file's configuration registers and eigenvalue capture and of the sequencer's eigenvalue
+shift. ``make equiv-release`` proved the synthesized netlist of the release RTL equal to release 3.0's RTL from
+commit ``c4d1b97``, with each bank macro of the reference clocked through a gate that its chip enable opens: 1,263
+compare points at the top (74 outputs, 45 register inputs, 1,144 macro pins) and the register file and sequencer
+against release 3.0's modules (889 and 827 outputs), none open, in 36 s. The proof leaves out the gated macro
+clock itself, which rests on a macro ignoring an edge while its chip enable is low, and the registers of the
+register file and the sequencer, which now hold in cycles where they loaded the same value before; only those
+modules' outputs are compared. ``make equiv-release-fault`` found the difference in each of three planted faults
+(swapped bank chip and write enables, a bank gate opened on writes alone, a capture gate shut in reset).
+
+The sign-off proved the final netlist equal to the synthesized one and matched it with the RTL (``equiv`` and
+``rtl``, with scan_en held low), and the locked bench passed its twelve runs on the RTL, the synthesized and the
+final netlists at both grades. The unit benches of the front end, the eigensolver and the register file pass with
+``test_mode`` low, the directed tests and their planted faults run in CI, mutants reach 93% and 90% (the same four
+survivors as release 3.0), and coverage 99.4% of lines and 98.7% of branches.
+
 Layout
 ------
 
