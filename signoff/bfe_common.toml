@@ -1,23 +1,7 @@
-# Sign-off settings that both grades share: the layout's files, the memories' models, the scan ports, the
-# crossings, the power workload and the hand-off views. signoff/bfe.toml (1.0 GHz) and signoff/bfe_fast.toml
-# (1.2 GHz) include it with their own limits, design file and constraints.
-
-[files]
-synth = "build/synth/bfe_top.synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
+# Sign-off settings that every configuration shares: the scan ports, the allowed unread inputs, the crossings and
+# the power workload. The two-lane grades (signoff/bfe.toml, signoff/bfe_fast.toml) add signoff/bfe_layout.toml,
+# and the four-lane derivative (signoff/bfe_l4.toml) its own files, macros and views, each with its own limits,
+# design file and constraints.
 
 # scan data pins in functional mode: the chains stand still, so the shift budget
 # of 40% of the period is kept on the core and APB clocks
@@ -76,32 +60,3 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset pin feeds only two-flop synchronizers, one per receiving clock, which assert and release it in that clock"
-
-# hand-off views of release 4.0, committed by make handoff-commit and built by make handoff-views
-[[rebuilt]]
-committed = "handoff/release_4.0/bfe_top.lef"
-built = "build/handoff/bfe_top.lef"
-
-[[rebuilt]]
-committed = "handoff/release_4.0/bfe_top_SS.lib"
-built = "build/handoff/bfe_top_SS.lib"
-
-[[rebuilt]]
-committed = "handoff/release_4.0/bfe_top_TT.lib"
-built = "build/handoff/bfe_top_TT.lib"
-
-[[rebuilt]]
-committed = "handoff/release_4.0/bfe_top_FF.lib"
-built = "build/handoff/bfe_top_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/release_4.0/bfe_top.sdc"
-built = "build/handoff/bfe_top.sdc"
-
-[[rebuilt]]
-committed = "handoff/release_4.0/bfe_top_fast.sdc"
-built = "build/handoff/bfe_top_fast.sdc"
-
-[[rebuilt]]
-committed = "handoff/release_4.0/bumps.csv"
-built = "build/handoff/bumps.csv"

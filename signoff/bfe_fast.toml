@@ -5,7 +5,7 @@
 # places each input change a tenth of a period from the edges, then drifts by 1 ps a cycle until a reset pin
 # changes at an edge (run apb_reset fails at 0.833 ns and passes at 0.832 and 0.834 ns). 0.832 ns is 0.1% faster
 # than the grade and within the sign-off's 1% between the workload's period and the constraints'.
-include = ["signoff/bfe_fast.limits.toml", "flow/feed_points.toml", "signoff/bfe_common.toml"]
+include = ["signoff/bfe_fast.limits.toml", "flow/feed_points.toml", "signoff/bfe_common.toml", "signoff/bfe_layout.toml"]
 design = "design_fast.json"
 
 [[mode]]
