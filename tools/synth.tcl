@@ -4,6 +4,7 @@ set out_dir build/synth
 set lanes ""
 set sdc_file constraints/func.sdc
 set sources {}
+set design_file design.json
 foreach word $argv {
   if {[regexp {^out=(.+)$} $word -> value]} {
     set out_dir $value
@@ -11,6 +12,8 @@ foreach word $argv {
     set sdc_file $value
   } elseif {[regexp {^lanes=([0-9]+)$} $word -> value]} {
     set lanes $value
+  } elseif {[regexp {^design=(.+)$} $word -> value]} {
+    set design_file $value
   } elseif {[regexp {^rtl=(.+)$} $word -> value]} {
     lappend sources $value
   } else {
@@ -20,12 +23,14 @@ foreach word $argv {
 file mkdir $out_dir
 puts "synth: writing to $out_dir"
 
-# Take the sources from design.json
+# Take the sources and macros from the design file
+set channel [open $design_file r]
+set design_text [read $channel]
+close $channel
+regexp {"macros"\s*:\s*\[([^\]]*)\]} $design_text -> macro_list
+set macros [regexp -all -inline {[^",\s]+} $macro_list]
 if {![llength $sources]} {
-  set channel [open design.json r]
-  set text [read $channel]
-  close $channel
-  regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> file_list
+  regexp {"files"\s*:\s*\[([^\]]*)\]} $design_text -> file_list
   set sources [regexp -all -inline {[^",\s]+} $file_list]
 }
 puts "synth: [llength $sources] source files"
@@ -44,7 +49,7 @@ foreach flavour {LVT SLVT} {
 # Read RVT buffers only as the ports' driving cells
 read_liberty -dont_use *_ASAP7_75t_R [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz] 0]
 
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} {
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
