@@ -1,6 +1,7 @@
 {
   "top": "bfe_top",
   "files": [
+    "rtl/bfe_config_l2.sv",
     "rtl/bfe_pkg.sv",
     "rtl/bfe_sync.sv",
     "rtl/bfe_reset_sync.sv",

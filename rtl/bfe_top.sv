@@ -1,6 +1,6 @@
 // Pomfret-BFE top level
 module bfe_top #(
-  parameter int LANES = 2
+  parameter int LANES = bfe_config_pkg::LANES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -259,7 +259,9 @@ module imager #(
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    proj_lane u_lane (
+    proj_lane #(
+      .WORDS (PASS)
+    ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .test_mode     (test_mode),

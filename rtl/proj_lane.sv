@@ -1,5 +1,7 @@
 // Projection lane
-module proj_lane (
+module proj_lane #(
+  parameter int WORDS = 128
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -75,16 +77,30 @@ module proj_lane (
   logic final_stage4;
   logic sum_clear;
 
-  rf_128x64 u_memory (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .we        (write_enable),
-    .waddr     (write_address),
-    .wdata     ({9'd0, write_data}),
-    .re        (read_enable),
-    .raddr     (read_address),
-    .rdata     (read_data)
-  );
+  // one lane memory of the lane's words
+  if (WORDS == 64) begin : g_memory
+    rf_64x64 u_memory (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .we        (write_enable),
+      .waddr     (write_address[5:0]),
+      .wdata     ({9'd0, write_data}),
+      .re        (read_enable),
+      .raddr     (read_address[5:0]),
+      .rdata     (read_data)
+    );
+  end else begin : g_memory
+    rf_128x64 u_memory (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .we        (write_enable),
+      .waddr     (write_address),
+      .wdata     ({9'd0, write_data}),
+      .re        (read_enable),
+      .raddr     (read_address),
+      .rdata     (read_data)
+    );
+  end
 
   // capture the coefficients
   always_ff @(posedge clk) begin
