@@ -1,7 +1,7 @@
 # Tool commands for the Makefile
 #
 # Variables for the Makefile:
-#   SYNTH_CMD      synthesis of bfe_top at the layout's constraints; add out=DIR or lanes=N
+#   SYNTH_CMD      synthesis of bfe_top from the layout's design file at its constraints
 #   SYNTH_NETLIST  the synthesized netlist that the layout flow reads
 #   SIM_CMD        four-state simulator; add sources, -f lists and --top
 #   VERILATE_CMD   the simulator's Verilator front end for two-state builds
@@ -15,8 +15,8 @@
 
 THREADS ?= 8
 
-SYNTH_CMD = gatesyn tools/synth.tcl sdc=$(SDC_FILE)
-SYNTH_NETLIST := build/synth/bfe_top.synth.v
+SYNTH_CMD = gatesyn tools/synth.tcl design=$(DESIGN_FILE) sdc=$(SDC_FILE) out=$(LAYOUT_BUILD)/synth
+SYNTH_NETLIST = $(LAYOUT_BUILD)/synth/bfe_top.synth.v
 
 SIM_CMD := poppy sim --threads $(THREADS)
 VERILATE_CMD := poppy verilate
