@@ -1,8 +1,21 @@
 # Pomfret-BFE build
 
+# Layout to build: bfe (two lanes, signed off at 1.2 and 1.0 GHz) or bfe_l4 (the four-lane derivative).
+# Each has its own settings and build folder.
+LAYOUT ?= bfe
+LAYOUT_CONFIGS := bfe=flow/config.mk bfe_l4=flow/l4/config.mk
+LAYOUT_CONFIG := $(patsubst $(LAYOUT)=%,%,$(filter $(LAYOUT)=%,$(LAYOUT_CONFIGS)))
+ifeq ($(LAYOUT_CONFIG),)
+$(error LAYOUT must be bfe or bfe_l4, not $(LAYOUT))
+endif
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 include flow/config.mk
+ifneq ($(LAYOUT_CONFIG),flow/config.mk)
+include $(LAYOUT_CONFIG)
+endif
+FLOW_CONFIG_FILES := $(sort flow/config.mk $(LAYOUT_CONFIG))
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -10,10 +23,10 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export SYNTH_NETLIST
 OPENROAD_BIN ?= openroad
-export RESULTS_DIR := build/flow
+export RESULTS_DIR := $(LAYOUT_BUILD)/flow
 LOGS := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
-FLOW_VARS := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/config.mk)
+FLOW_VARS := $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' $(FLOW_CONFIG_FILES)))
 FLOW_SETTINGS := $(foreach name,$(FLOW_VARS),$(name)=$($(name)))
 
 RTL_FILES := $(wildcard rtl/*.sv)
@@ -51,7 +64,7 @@ endef
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl) $(TOOLS_MK))
+	$(call stamp,$(RTL_FILES) $(DESIGN_FILE) $(SDC_FILES) $(wildcard tools/synth.tcl) $(TOOLS_MK))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(SYNTH_CMD)
@@ -60,7 +73,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan, taps, pins and the M7 reservation
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_REFERENCE_LEF))
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/load.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_REFERENCE_LEF))
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
@@ -72,7 +85,7 @@ $(BUMP_FILE): $(FLOORPLAN_DEF) scripts/make_bumps.tcl
 
 # power grid
 $(STAMPS)/pdn.sha: $(FLOORPLAN_DEF) $(BUMP_FILE) FORCE
-	$(call stamp,$(RESULTS_DIR)/2_1_floorplan.odb $(BUMP_FILE) $(SDC_FILES) flow/config.mk flow/load.tcl flow/pdn.tcl)
+	$(call stamp,$(RESULTS_DIR)/2_1_floorplan.odb $(BUMP_FILE) $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/load.tcl flow/pdn.tcl)
 
 $(PDN_ODB): $(STAMPS)/pdn.sha
 	$(call run_stage,flow/pdn.tcl,2_2_pdn)
@@ -81,7 +94,7 @@ floorplan: $(PDN_ODB)
 
 # scan, placement and repair
 $(STAMPS)/place.sha: $(PDN_ODB) FORCE
-	$(call stamp,$(PDN_ODB) $(SDC_FILES) flow/config.mk flow/load.tcl flow/scan.tcl flow/spares.tcl flow/gates.tcl flow/place.tcl)
+	$(call stamp,$(PDN_ODB) $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/load.tcl flow/scan.tcl flow/spares.tcl flow/gates.tcl flow/place.tcl)
 
 $(PLACED_ODB): $(STAMPS)/place.sha
 	$(call run_stage,flow/place.tcl,3_place)
@@ -90,7 +103,7 @@ place: $(PLACED_ODB)
 
 # clock trees, memory clocks and repair at both corners
 $(STAMPS)/cts.sha: $(PLACED_ODB) FORCE
-	$(call stamp,$(PLACED_ODB) $(SDC_FILES) $(TOOLS_MK) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/spares.tcl flow/cts.tcl)
+	$(call stamp,$(PLACED_ODB) $(SDC_FILES) $(TOOLS_MK) $(FLOW_CONFIG_FILES) flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/spares.tcl flow/cts.tcl)
 
 $(CTS_ODB): $(STAMPS)/cts.sha
 	$(call run_stage,flow/cts.tcl,4_cts)
@@ -99,7 +112,7 @@ cts: $(CTS_ODB)
 
 # global route, repair, decoupling cells and detailed route
 $(STAMPS)/route.sha: $(CTS_ODB) FORCE
-	$(call stamp,$(CTS_ODB) $(BUMP_FILE) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/route.tcl)
+	$(call stamp,$(CTS_ODB) $(BUMP_FILE) $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/route.tcl)
 
 $(ROUTED_ODB): $(STAMPS)/route.sha
 	$(call run_stage,flow/route.tcl,5_route)
@@ -108,7 +121,7 @@ route: $(ROUTED_ODB)
 
 # repair on the extracted wires of the routed layout, with its figures before and after
 $(STAMPS)/eco.sha: $(ROUTED_ODB) FORCE
-	$(call stamp,$(ROUTED_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/extract.tcl \
+	$(call stamp,$(ROUTED_ODB) $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/extract.tcl \
 	  flow/eco.tcl flow/eco_report.tcl)
 
 $(ECO_ODB): $(STAMPS)/eco.sha
@@ -121,7 +134,7 @@ eco: $(ECO_ODB)
 
 # fill, final database, DEF and netlist, and timing on extracted wires
 $(STAMPS)/finish.sha: $(ECO_ODB) FORCE
-	$(call stamp,$(ECO_ODB) $(SDC_FILES) flow/config.mk flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/finish.tcl)
+	$(call stamp,$(ECO_ODB) $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/corners.tcl flow/gates.tcl flow/memory_clocks.tcl flow/report.tcl flow/finish.tcl)
 
 $(FINAL_DEF): $(STAMPS)/finish.sha
 	$(call run_stage,flow/finish.tcl,6_final)
@@ -130,16 +143,13 @@ finish: $(FINAL_DEF)
 
 # GDS merged from the final DEF and the cells' layouts
 $(STAMPS)/gds.sha: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) flow/config.mk flow/gds.py)
+	$(call stamp,$(FINAL_DEF) $(FLOW_CONFIG_FILES) flow/gds.py)
 
 $(FINAL_GDS): $(STAMPS)/gds.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
 	  2>&1 | tee $(LOGS)/6_gds.log | { grep -E '^GDS|ERROR|^Error' || true; }
 
 gds: $(FINAL_GDS)
-
-# sign-off configurations of the two grades, the 1.2 GHz grade first, which the layout was built for
-SIGNOFF_CONFIGS := bfe_fast bfe
 
 # Run the whole sign-off of both modes at every corner of both grades on one layout and views
 # rebuilt from the sources, then the own checks, and fail when any fails
@@ -201,7 +211,7 @@ path-classes: $(PLACED_ODB)
 
 # constraints and taps before routing
 early: $(PLACED_ODB)
-	$(SIGNOFF_CMD) run signoff/bfe_fast.toml --early $(PLACED_DEF)
+	$(SIGNOFF_CMD) run signoff/$(firstword $(SIGNOFF_CONFIGS)).toml --early $(PLACED_DEF)
 
 PICTURE_DIR := build/picture
 

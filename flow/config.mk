@@ -2,33 +2,31 @@
 
 # design and kit
 export DESIGN_NAME = bfe_top
+DESIGN_FILE = design.json
+LAYOUT_BUILD = build
+SIGNOFF_CONFIGS = bfe_fast bfe
+export MACROS = fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export SLOW_LIB_FILES = $(foreach vt,R L SL,\
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export FAST_LIB_FILES = $(foreach vt,R L SL,\
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz) \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # constraints: the layout is built and repaired at the 1.2 GHz grade, and signed off at both grades
 export SDC_FILE = constraints/func_fast.sdc
