@@ -107,10 +107,38 @@ def check_floor(table, ctx, mic_pos):
     return all(word == 0x80000000 for word in imaging.bin_map(values, table, ctx, mic_pos, 3))
 
 
+def lane_difference(eigenvalues, table, ctx, mic_pos, bad):
+    """Largest difference in map-word LSBs between the maps at every lane count and at two lanes.
+
+    The lanes only share out the eigenvector slots, and their sums add exactly, so the maps must
+    not depend on the lane count. With bad, the four-lane split holds one slot a lane too few.
+    """
+    maps = {}
+    for lanes in (2, 3, 4):
+        split = imaging.eigs_per_lane
+        if bad and lanes == 4:
+            imaging.eigs_per_lane = lambda count: split(count) - 1
+        try:
+            maps[lanes] = [imaging.signed_word(word)
+                           for word in imaging.bin_map(eigenvalues, table, ctx, mic_pos, lanes)]
+        finally:
+            imaging.eigs_per_lane = split
+    return {lanes: max(abs(a - b) for a, b in zip(maps[lanes], maps[2])) for lanes in (3, 4)}
+
+
+def full_scale(mic_pos):
+    """A bin in which every projection saturates, so the lane sums reach the top of their total."""
+    top = 2 ** 27 - 1
+    ctx = dict(grid(0, 1, 3, 2), u0=0, v0=0, du=0, dv=0, wavenumber=0)
+    return [top] * imaging.NUM_MICS, [[(top, top)] * imaging.NUM_MICS] * imaging.NUM_MICS, ctx
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bad", action="store_true",
                         help="negate one element of the strongest eigenvector in the bit-exact input")
+    parser.add_argument("--bad-lanes", action="store_true",
+                        help="give the four-lane model one eigenvector slot a lane too few")
     args = parser.parse_args()
 
     mic_pos = mic_layout()
@@ -136,6 +164,22 @@ def main():
     passed = check_floor(table, grid(shift, 3, 6, 4), mic_pos)
     failures += not passed
     print(f"eigenvalue floor: {'ok' if passed else 'FAIL'}")
+
+    cases = []
+    for name, (sources, snr_db) in SCENES.items():
+        eigenvalues, table, shift = scene(3, sources, snr_db, mic_pos, 3072)
+        cases.append((name, eigenvalues, table, grid(shift, 2, 8, 5)))
+    cases.append(("full scale", *full_scale(mic_pos)))
+    for name, eigenvalues, table, ctx in cases:
+        differences = lane_difference(eigenvalues, table, ctx, mic_pos, args.bad_lanes)
+        passed = not any(differences.values())
+        failures += not passed
+        if passed:
+            print(f"lane count, {name}: maps at L = 2, 3 and 4 identical ok")
+        for lanes, largest in differences.items():
+            if largest:
+                print(f"lane count, {name}: map at L = {lanes} differs from L = 2 by up to {largest} LSB "
+                      f"({largest * DB_PER_LSB:.4f} dB) FAIL")
 
     print("PASS" if failures == 0 else f"FAIL ({failures} checks)")
     return 1 if failures else 0

@@ -24,6 +24,7 @@ module imager #(
 
   localparam int EIGS = (16 + LANES - 1) / LANES;
   localparam int PASS = 16 * EIGS;
+  localparam int ADDRESS_W = $clog2(PASS);
   localparam int CREDITS = 4;
   localparam int PHASOR_LATENCY = 5;
 
@@ -33,7 +34,7 @@ module imager #(
   logic        scale_busy;
   logic [3:0]  scale_exponent;
   logic [LANES-1:0] write_enable;
-  logic [6:0]  write_address;
+  logic [ADDRESS_W-1:0] write_address;
   logic [54:0] write_data;
 
   logic        map_pending;
@@ -44,12 +45,12 @@ module imager #(
   logic [6:0]  issue_y;
   logic        start_pixel;
   logic        issue_enable;
-  logic [6:0]  issue_address;
+  logic [ADDRESS_W-1:0] issue_address;
   logic [PHASOR_LATENCY-1:0] read_delay_enable;
-  logic [6:0]  read_delay_address [PHASOR_LATENCY];
+  logic [ADDRESS_W-1:0] read_delay_address [PHASOR_LATENCY];
   logic        read_pending;
   logic        read_enable;
-  logic [6:0]  read_address;
+  logic [ADDRESS_W-1:0] read_address;
   logic        capture_valid;
   logic        capture_first;
   logic        capture_last;
@@ -75,6 +76,7 @@ module imager #(
   logic [55:0] phasor;
   logic [LANES*50-1:0] lane_sums;
   logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] lane_reads;
   logic        engine_idle;
 
   // start scaling once for each bin
@@ -132,7 +134,7 @@ module imager #(
 
   // issue the pixels of the map
   assign start_pixel = issuing && !all_started && next_ready && outstanding < 3'(CREDITS)
-                       && (!issue_enable || issue_address == 7'(PASS - 1));
+                       && (!issue_enable || issue_address == ADDRESS_W'(PASS - 1));
 
   // Register each transfer and count it a cycle later, and subtract the registered one
   // from the count, so that the count is exact in every cycle while map_tready only meets
@@ -192,13 +194,13 @@ module imager #(
           issue_x <= issue_x + 8'd1;
         end
       end else if (issue_enable) begin
-        if (issue_address == 7'(PASS - 1)) begin
+        if (issue_address == ADDRESS_W'(PASS - 1)) begin
           issue_enable <= 1'b0;
           if (all_started) begin
             issuing <= 1'b0;
           end
         end else begin
-          issue_address <= issue_address + 7'd1;
+          issue_address <= issue_address + ADDRESS_W'(1);
         end
       end
     end
@@ -222,7 +224,13 @@ module imager #(
 
   assign read_enable = read_delay_enable[PHASOR_LATENCY-1];
   assign read_address = read_delay_address[PHASOR_LATENCY-1];
-  assign read_pending = |read_delay_enable;
+
+  // count the reads still on their way to the lanes
+  if (LANES > 2) begin : g_pending
+    assign read_pending = |read_delay_enable || |lane_reads;
+  end else begin : g_pending
+    assign read_pending = |read_delay_enable;
+  end
 
   // mark the data that the lanes capture
   always_ff @(posedge clk) begin
@@ -235,7 +243,7 @@ module imager #(
       capture_valid <= read_enable;
       capture_first <= read_address[3:0] == 4'd0;
       capture_last <= read_address[3:0] == 4'd15;
-      capture_final <= read_address == 7'(PASS - 1);
+      capture_final <= read_address == ADDRESS_W'(PASS - 1);
     end
   end
 
@@ -259,22 +267,66 @@ module imager #(
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic        lane_read_enable;
+    logic [ADDRESS_W-1:0] lane_read_address;
+    logic        lane_capture_valid;
+    logic        lane_capture_first;
+    logic        lane_capture_last;
+    logic        lane_capture_final;
+    logic [55:0] lane_phasor;
+
+    // Register the broadcast once more in each lane where there are more than two, because four
+    // lanes spread over half the die. Reads, flags and phasor move together, so only the map's
+    // latency grows.
+    if (LANES > 2) begin : g_broadcast
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_read_enable <= 1'b0;
+          lane_capture_valid <= 1'b0;
+          lane_capture_first <= 1'b0;
+          lane_capture_last <= 1'b0;
+          lane_capture_final <= 1'b0;
+        end else begin
+          lane_read_enable <= read_enable;
+          lane_capture_valid <= capture_valid;
+          lane_capture_first <= capture_first;
+          lane_capture_last <= capture_last;
+          lane_capture_final <= capture_final;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        lane_read_address <= read_address;
+        lane_phasor <= phasor;
+      end
+    end else begin : g_broadcast
+      assign lane_read_enable = read_enable;
+      assign lane_read_address = read_address;
+      assign lane_capture_valid = capture_valid;
+      assign lane_capture_first = capture_first;
+      assign lane_capture_last = capture_last;
+      assign lane_capture_final = capture_final;
+      assign lane_phasor = phasor;
+    end
+
+    assign lane_reads[l] = lane_read_enable;
+
     proj_lane #(
       .WORDS (PASS)
     ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .test_mode     (test_mode),
-      .read_enable   (read_enable),
-      .read_address  (read_address),
+      .read_enable   (lane_read_enable),
+      .read_address  (lane_read_address),
       .write_enable  (write_enable[l]),
       .write_address (write_address),
       .write_data    (write_data),
-      .capture_valid (capture_valid),
-      .capture_first (capture_first),
-      .capture_last  (capture_last),
-      .capture_final (capture_final),
-      .phasor        (phasor),
+      .capture_valid (lane_capture_valid),
+      .capture_first (lane_capture_first),
+      .capture_last  (lane_capture_last),
+      .capture_final (lane_capture_final),
+      .phasor        (lane_phasor),
       .lane_sum      (lane_sums[50*l +: 50]),
       .sum_valid     (lane_valid[l])
     );

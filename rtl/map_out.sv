@@ -42,7 +42,9 @@ module map_out #(
 
   logic [51:0] total;
   logic [51:0] total_sum;
+  logic        total_load;
   logic        total_valid;
+  logic        stage_busy;
 
   state_t      state;
   logic [4:0]  step;
@@ -68,16 +70,61 @@ module map_out #(
   logic        skid_valid;
   logic        push;
 
-  // add the lane sums
-  always_comb begin
-    total_sum = '0;
-    for (int l = 0; l < LANES; l++) begin
-      total_sum = total_sum + 52'(lane_sums[50*l +: 50]);
+  // Add the lanes in pairs, in a stage of their own, where there are more than two, because
+  // their sums come from across the lane area. A pair sum holds until the next sum_valid.
+  if (LANES > 2) begin : g_sum
+    localparam int PAIRS = (LANES + 1) / 2;
+
+    logic [50:0] pair_sums [PAIRS];
+    logic        pair_valid;
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+      if (2 * p + 1 < LANES) begin : g_add
+        always_ff @(posedge clk) begin
+          if (sum_valid) begin
+            pair_sums[p] <= 51'(lane_sums[100*p +: 50]) + 51'(lane_sums[100*p+50 +: 50]);
+          end
+        end
+      end else begin : g_add
+        always_ff @(posedge clk) begin
+          if (sum_valid) begin
+            pair_sums[p] <= 51'(lane_sums[100*p +: 50]);
+          end
+        end
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_valid <= 1'b0;
+      end else begin
+        pair_valid <= sum_valid;
+      end
+    end
+
+    always_comb begin
+      total_sum = '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        total_sum = total_sum + 52'(pair_sums[p]);
+      end
+    end
+
+    assign total_load = pair_valid;
+    assign stage_busy = pair_valid;
+  end else begin : g_sum
+    always_comb begin
+      total_sum = '0;
+      for (int l = 0; l < LANES; l++) begin
+        total_sum = total_sum + 52'(lane_sums[50*l +: 50]);
+      end
+    end
+
+    assign total_load = sum_valid;
+    assign stage_busy = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
+    if (total_load) begin
       total <= total_sum;
     end
   end
@@ -85,7 +132,7 @@ module map_out #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total_valid <= 1'b0;
-    end else if (sum_valid) begin
+    end else if (total_load) begin
       total_valid <= 1'b1;
     end else if (state == IDLE) begin
       total_valid <= 1'b0;
@@ -95,11 +142,11 @@ module map_out #(
   // check that the credits hold
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(sum_valid && total_valid && state != IDLE)) else $error("map_out: lane sum overrun");
+      assert (!(total_load && total_valid && state != IDLE)) else $error("map_out: lane sum overrun");
     end
   end
 
-  assign engine_idle = state == IDLE && !total_valid;
+  assign engine_idle = state == IDLE && !total_valid && !stage_busy;
 
   function automatic logic [23:0] log_table(input logic [4:0] index);
     case (index)

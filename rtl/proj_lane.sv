@@ -6,9 +6,9 @@ module proj_lane #(
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        read_enable,
-  input  logic [6:0]  read_address,
+  input  logic [$clog2(WORDS)-1:0] read_address,
   input  logic        write_enable,
-  input  logic [6:0]  write_address,
+  input  logic [$clog2(WORDS)-1:0] write_address,
   input  logic [54:0] write_data,
   input  logic        capture_valid,
   input  logic        capture_first,
@@ -83,10 +83,10 @@ module proj_lane #(
       .clk       (clk),
       .test_mode (test_mode),
       .we        (write_enable),
-      .waddr     (write_address[5:0]),
+      .waddr     (write_address),
       .wdata     ({9'd0, write_data}),
       .re        (read_enable),
-      .raddr     (read_address[5:0]),
+      .raddr     (read_address),
       .rdata     (read_data)
     );
   end else begin : g_memory

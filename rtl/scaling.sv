@@ -12,7 +12,7 @@ module scaling #(
   output logic [7:0]         vec_rd_addr,
   input  logic [63:0]        vec_rd_data,
   output logic [LANES-1:0]   write_enable,
-  output logic [6:0]         write_address,
+  output logic [$clog2(16 * ((16 + LANES - 1) / LANES))-1:0] write_address,
   output logic [54:0]        write_data,
   output logic [3:0]         exponent,
   output logic               done,
@@ -21,6 +21,7 @@ module scaling #(
 
   localparam int EIGS = (16 + LANES - 1) / LANES;
   localparam int SLOTS = LANES * EIGS;
+  localparam int SLOT_W = $clog2(EIGS);
   localparam int FLOOR = 16;
 
   typedef enum logic [4:0] {
@@ -48,7 +49,7 @@ module scaling #(
   logic        zero_slot;
   logic [4:0]  slot;
   logic [1:0]  lane;
-  logic [2:0]  local_slot;
+  logic [SLOT_W-1:0] local_slot;
   logic [3:0]  mic;
   logic [4:0]  step;
 
@@ -371,11 +372,11 @@ module scaling #(
           end else begin
             state <= SLOT_START;
             slot <= slot + 5'd1;
-            if (local_slot == 3'(EIGS - 1)) begin
+            if (local_slot == SLOT_W'(EIGS - 1)) begin
               local_slot <= '0;
               lane <= lane + 2'd1;
             end else begin
-              local_slot <= local_slot + 3'd1;
+              local_slot <= local_slot + SLOT_W'(1);
             end
           end
         end

@@ -228,6 +228,8 @@ def bin_map(eigenvalues, V, ctx, mic_pos, lanes):
     V[i][c]: (re, im) integers of element i of eigenvector slot c, Q2.26.
     ctx: the bin_ctx_t fields by name (shift, nu, width, height, u0, v0, du, dv, wavenumber).
     mic_pos: 16 (x, y) signed position integers.
+    lanes: the lane count, which only shares the slots out among the lanes; the words do not
+    depend on it, because the lane sums add exactly.
     """
     exponent, words = lane_words(eigenvalues, V, ctx["nu"], lanes)
     result = []

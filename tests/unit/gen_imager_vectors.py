@@ -58,7 +58,22 @@ def random_bins(seed, count):
                "du": rng.randint(-32768, 32767), "dv": rng.randint(-32768, 32767),
                "wavenumber": rng.choice([65535, rng.randint(0, 65535)])}
         bins.append((f"random {index}", eigenvalues, table, ctx))
+    bins.append(full_scale_bin(rng))
     return mic_pos, bins
+
+
+def full_scale_bin(rng):
+    """A bin whose every projection saturates, so that the lane sums add to the top of their total.
+
+    With wavenumber 0 every phasor is the same, equal eigenvalues give every slot the full factor,
+    and equal elements then reach every limit of the coefficient and the projection.
+    """
+    top = 2 ** 27 - 1
+    eigenvalues = [top] * imaging.NUM_MICS
+    table = [[(top, top)] * imaging.NUM_MICS for _ in range(imaging.NUM_MICS)]
+    ctx = {"bin": 13, "shift": rng.randint(-32, 31), "nu": 1, "sweeps": 6, "width": 3, "height": 2,
+           "u0": 0, "v0": 0, "du": 0, "dv": 0, "wavenumber": 0}
+    return "full scale", eigenvalues, table, ctx
 
 
 def scene_bins():

@@ -5,6 +5,8 @@ module imager_tb;
 
   parameter int LANES = 2;
 
+  localparam int PASS = 16 * ((16 + LANES - 1) / LANES);
+  localparam int CREDITS = 4;
   localparam int MAX_BINS = 32;
   localparam int MAX_WORDS = 8192;
   localparam int TIMEOUT = 2_000_000;
@@ -57,6 +59,13 @@ module imager_tb;
   int scale_begin = 0;
   int final_read = 0;
   int latency_max = 0;
+  int steering_stalls = 0;
+  int ready_since = 0;
+  int margin_min = 1 << 30;
+  int fills_checked = 0;
+  logic ready_before = 1'b0;
+  logic [PASS-1:0] written [LANES];
+  logic [51:0] total_max = '0;
   string folder;
 
   logic [63:0] vec_stage;
@@ -181,9 +190,63 @@ module imager_tb;
       if (!map_first) begin
         issue_min <= (cycle - last_start < issue_min) ? cycle - last_start : issue_min;
         issue_max <= (cycle - last_start > issue_max) ? cycle - last_start : issue_max;
+        margin_min <= (cycle - ready_since < margin_min) ? cycle - ready_since : margin_min;
       end
       map_first <= 1'b0;
       last_start <= cycle;
+    end
+  end
+
+  // Count the cycles in which the lanes could take the next pixel of a map but steering has
+  // not finished its phases. The first pixel of a map waits for its fill by design.
+  always @(posedge clk) begin
+    ready_before <= dut.next_ready;
+    if (dut.next_ready && !ready_before) begin
+      ready_since <= cycle;
+    end
+    if (rst_n && dut.issuing && !dut.all_started && !dut.map_start && !map_first && !dut.next_ready
+        && dut.outstanding < 3'(CREDITS) && (!dut.issue_enable || int'(dut.issue_address) == PASS - 1)) begin
+      if (steering_stalls == 0) begin
+        $error("imager_tb: steering held the lanes at cycle %0d", cycle);
+      end
+      steering_stalls <= steering_stalls + 1;
+    end
+    if (rst_n && dut.u_map_out.total > total_max) begin
+      total_max <= dut.u_map_out.total;
+    end
+  end
+
+  // Check that scaling writes every word of every lane once between maps, and never while the
+  // lanes read
+  always @(posedge clk) begin
+    if (!rst_n || dut.scale_start) begin
+      for (int l = 0; l < LANES; l++) begin
+        written[l] = '0;
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (dut.write_enable[l]) begin
+          if (int'(dut.write_address) >= PASS || written[l][dut.write_address]) begin
+            $error("imager_tb: lane %0d word %0d written twice or outside the lane", l, dut.write_address);
+            errors++;
+          end else begin
+            written[l][dut.write_address] = 1'b1;
+          end
+        end
+      end
+      if (|dut.write_enable && (dut.issuing || dut.read_pending)) begin
+        $error("imager_tb: lane memory written at cycle %0d while the lanes read", cycle);
+        errors++;
+      end
+      if (dut.scale_done) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (!(&written[l])) begin
+            $error("imager_tb: scaling left words of lane %0d unwritten: %0h", l, ~written[l]);
+            errors++;
+          end
+        end
+        fills_checked++;
+      end
     end
   end
 
@@ -266,7 +329,19 @@ module imager_tb;
       $display("imager_tb: pixel-bin cycles %0d to %0d between pixel starts, %0d to %0d between words of a map",
                issue_min, issue_max, interval_min, interval_max);
       $display("imager_tb: at most %0d cycles from the last read of a pixel to its word", latency_max);
+      $display("imager_tb: steering had each pixel's phases at least %0d cycles ahead", margin_min);
+      if (issue_min != PASS || issue_max != PASS || lane_stalls != 0) begin
+        $error("imager_tb: pixel-bin is %0d to %0d cycles, with %0d cycles held, where %0d are due",
+               issue_min, issue_max, lane_stalls, PASS);
+        errors++;
+      end
     end
+    if (steering_stalls != 0) begin
+      $error("imager_tb: steering held the lanes for %0d cycles", steering_stalls);
+      errors++;
+    end
+    $display("imager_tb: scaling filled all %0d lanes with %0d words each, %0d times; largest lane total %0d bits",
+             LANES, PASS, fills_checked, $clog2(total_max + 1));
     $display("imager_tb: %0d cycles with a beat stalled, %0d cycles with the lanes held by back-pressure",
              stalled_beats, lane_stalls);
     if (errors == 0) begin

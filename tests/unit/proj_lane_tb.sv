@@ -3,6 +3,10 @@
 
 module proj_lane_tb;
 
+  parameter int WORDS = 128;
+
+  localparam int EIGS = WORDS / 16;
+  localparam int ADDRESS_W = $clog2(WORDS);
   localparam int PASSES = 40;
   localparam int TIMEOUT = 200_000;
 
@@ -16,9 +20,9 @@ module proj_lane_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        read_enable = 1'b0;
-  logic [6:0]  read_address = '0;
+  logic [ADDRESS_W-1:0] read_address = '0;
   logic        write_enable = 1'b0;
-  logic [6:0]  write_address = '0;
+  logic [ADDRESS_W-1:0] write_address = '0;
   logic [54:0] write_data = '0;
   logic        capture_valid = 1'b0;
   logic        capture_first = 1'b0;
@@ -28,8 +32,8 @@ module proj_lane_tb;
   logic [49:0] lane_sum;
   logic        sum_valid;
 
-  logic [54:0] words [128];
-  logic [55:0] phasors [128];
+  logic [54:0] words [WORDS];
+  logic [55:0] phasors [WORDS];
   logic [49:0] expected;
   int errors = 0;
   int checked = 0;
@@ -42,7 +46,9 @@ module proj_lane_tb;
     cycle <= cycle + 1;
   end
 
-  proj_lane dut (
+  proj_lane #(
+    .WORDS (WORDS)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (1'b0),
@@ -135,7 +141,7 @@ module proj_lane_tb;
     for (int a = 0; a < 16 * eigs; a++) begin
       @(negedge clk);
       write_enable <= 1'b1;
-      write_address <= 7'(a);
+      write_address <= ADDRESS_W'(a);
       write_data <= words[a];
     end
     @(negedge clk);
@@ -148,7 +154,7 @@ module proj_lane_tb;
     for (int a = 0; a <= 16 * eigs; a++) begin
       @(negedge clk);
       read_enable <= a < 16 * eigs;
-      read_address <= 7'(a);
+      read_address <= ADDRESS_W'(a);
       capture_valid <= a > 0;
       capture_first <= a > 0 && (a - 1) % 16 == 0;
       capture_last <= a > 0 && (a - 1) % 16 == 15;
@@ -187,7 +193,7 @@ module proj_lane_tb;
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
     for (int pass = 0; pass < PASSES; pass++) begin
-      eigs = (pass % 4 == 0) ? 8 : $urandom_range(1, 8);
+      eigs = (pass % 4 == 0) ? EIGS : $urandom_range(1, EIGS);
       prepare(eigs);
       write_words(eigs);
       run_pass(eigs);
@@ -199,7 +205,7 @@ module proj_lane_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("proj_lane_tb: PASS, %0d lane sums match the reference", checked);
+      $display("proj_lane_tb: PASS, %0d lane sums of %0d-word passes match the reference", checked, WORDS);
       $finish;
     end else begin
       $fatal(1, "proj_lane_tb: FAIL, %0d errors", errors);

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/imager
+out=${IMAGER_BUILD:-build/imager}
 # With --bad, one expected word is corrupted and every run must fail.
 bad=""
 lane_bad=""
@@ -21,13 +21,13 @@ python3 tests/unit/gen_imager_vectors.py --out "$out" $bad || exit 1
 echo "run_imager: writing random vectors to $out/random"
 python3 tests/unit/gen_imager_vectors.py --out "$out/random" --random 11 $bad || exit 1
 
-files=(rtl/bfe_pkg.sv rtl/bfe_clock_gate.sv rtl/rf_128x64.sv
-       tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv
+files=(rtl/bfe_pkg.sv rtl/bfe_clock_gate.sv rtl/rf_128x64.sv rtl/rf_64x64.sv
+       tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
        rtl/proj_lane.sv rtl/steering.sv rtl/map_out.sv rtl/scaling.sv rtl/imager.sv
        tests/unit/imager_tb.sv)
 printf '%s\n' "${files[@]}" > "$out/files.f"
-lane_files=(rtl/bfe_clock_gate.sv rtl/rf_128x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv
-            rtl/proj_lane.sv tests/unit/proj_lane_tb.sv)
+lane_files=(rtl/bfe_clock_gate.sv rtl/rf_128x64.sv rtl/rf_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+            tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv rtl/proj_lane.sv tests/unit/proj_lane_tb.sv)
 printf '%s\n' "${lane_files[@]}" > "$out/lane_files.f"
 
 record() {
@@ -55,23 +55,27 @@ for lanes in 2 3 4; do
     echo "run_imager: Verilator LANES=$lanes $args"
     "$out/obj_l$lanes/imager_tb" $args > "$out/verilator_l$lanes.log" 2>&1
     status=$?
-    grep -E "pixel-bin|stalled|PASS|FAIL|Error|ERROR" "$out/verilator_l$lanes.log"
+    grep -E "pixel-bin|stalled|steering|scaling filled|PASS|FAIL|Error|ERROR" "$out/verilator_l$lanes.log"
     record $status "Verilator LANES=$lanes $args"
   done
 done
 
-# The lane testbench draws coefficient and phasor fields over their whole ranges.
-echo "run_imager: building the lane testbench in Verilator"
-if ! verilator --binary --timing -j 4 --top-module proj_lane_tb -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY \
-    -Mdir "$out/obj_lane" -o proj_lane_tb -f "$out/lane_files.f" > "$out/build_lane.log" 2>&1; then
-  record 1 "Verilator build of the lane testbench (see $out/build_lane.log)"
-else
-  echo "run_imager: Verilator lane $lane_bad"
-  "$out/obj_lane/proj_lane_tb" $lane_bad > "$out/verilator_lane.log" 2>&1
+# The lane testbench draws coefficient and phasor fields over their whole ranges, with the lane
+# memory of two lanes (128 words) and of four (64 words).
+for words in 128 64; do
+  echo "run_imager: building the lane testbench with $words words in Verilator"
+  if ! verilator --binary --timing -j 4 --top-module proj_lane_tb -GWORDS=$words \
+      -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+      -Mdir "$out/obj_lane_w$words" -o proj_lane_tb -f "$out/lane_files.f" > "$out/build_lane_w$words.log" 2>&1; then
+    record 1 "Verilator build of the lane testbench with $words words (see $out/build_lane_w$words.log)"
+    continue
+  fi
+  echo "run_imager: Verilator lane, $words words $lane_bad"
+  "$out/obj_lane_w$words/proj_lane_tb" $lane_bad > "$out/verilator_lane_w$words.log" 2>&1
   status=$?
-  grep -E "PASS|FAIL|Error|ERROR" "$out/verilator_lane.log"
-  record $status "Verilator lane $lane_bad"
-fi
+  grep -E "PASS|FAIL|Error|ERROR" "$out/verilator_lane_w$words.log"
+  record $status "Verilator lane, $words words $lane_bad"
+done
 
 # The four-state simulator's command comes from the tool settings, unless SIMULATOR gives one.
 simulator=${SIMULATOR:-$(make -s --no-print-directory -f tools/tools.mk -f - print-sim THREADS=4 \
@@ -87,15 +91,18 @@ else
       $simulator -f "$out/files.f" --top-module imager_tb -GLANES=$lanes $args \
         > "$out/four_state_l$lanes.log" 2>&1
       status=$?
-      grep -E "stalled|PASS|FAIL|Error|ERROR" "$out/four_state_l$lanes.log"
+      grep -E "stalled|steering|scaling filled|PASS|FAIL|Error|ERROR" "$out/four_state_l$lanes.log"
       record $status "four-state LANES=$lanes $args"
     done
   done
-  echo "run_imager: four-state lane $lane_bad"
-  $simulator -f "$out/lane_files.f" --top-module proj_lane_tb $lane_bad > "$out/four_state_lane.log" 2>&1
-  status=$?
-  grep -E "PASS|FAIL|Error|ERROR" "$out/four_state_lane.log"
-  record $status "four-state lane $lane_bad"
+  for words in 128 64; do
+    echo "run_imager: four-state lane, $words words $lane_bad"
+    $simulator -f "$out/lane_files.f" --top-module proj_lane_tb -GWORDS=$words $lane_bad \
+      > "$out/four_state_lane_w$words.log" 2>&1
+    status=$?
+    grep -E "PASS|FAIL|Error|ERROR" "$out/four_state_lane_w$words.log"
+    record $status "four-state lane, $words words $lane_bad"
+  done
 fi
 
 echo "imager: $passed passed, $failed failed"
