@@ -11,6 +11,7 @@ threads=${EQCHECK_THREADS:-8}
 root=$(pwd -P)
 netlist=$(readlink -f "$netlist")
 stages=$(readlink -f "${EQCHECK_STAGES:-build/synth/stages}")
+design=${EQCHECK_DESIGN:-design.json}
 mkdir -p "$work"
 
 # Work in the real folder, because the checker refuses a path through a link
@@ -19,9 +20,10 @@ rm -rf "$work/in" "$work/out"
 mkdir -p "$work/in" "$work/out"
 echo "eqcheck: working in $work"
 
-# Read the sources from design.json
-mapfile -t sources < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
-echo "eqcheck: ${#sources[@]} source files"
+# Read the sources and memories from the design file
+mapfile -t sources < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
+mapfile -t macros < <(python3 -c 'import json, sys; [print(m) for m in json.load(open(sys.argv[1]))["macros"]]' "$design")
+echo "eqcheck: ${#sources[@]} source files and ${#macros[@]} memories of $design"
 
 # Copy the slow-corner libraries into the inputs folder
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -35,9 +37,11 @@ for flavour in LVT SLVT RVT; do
   cp "$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib" "$work/in/SEQ_${flavour}_SS.lib"
   libs+=("in/SEQ_${flavour}_SS.lib")
 done
-for macro in fakeram_256x128 fakeram7_128x64 fakeregfile_128x64; do
+macro_libs=()
+for macro in "${macros[@]}"; do
   cp "$lib_dir/$macro.lib" "$work/in/$macro.lib"
   libs+=("in/$macro.lib")
+  macro_libs+=(--lib "$work/in/$macro.lib")
 done
 
 # Write the reference without the scan outputs
@@ -46,7 +50,6 @@ if [ -n "$lanes" ]; then
   parameters=(-G "LANES=$lanes")
 fi
 echo "eqcheck: writing the reference"
-macro_libs=(--lib "$work/in/fakeram_256x128.lib" --lib "$work/in/fakeram7_128x64.lib" --lib "$work/in/fakeregfile_128x64.lib")
 (cd "$root" && gatesyn ref --top bfe_top --lib "$work/in/SEQ_LVT_SS.lib" "${macro_libs[@]}" \
   "${parameters[@]}" --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" "${sources[@]}")

@@ -5,9 +5,10 @@
 #   SYNTH_NETLIST  the synthesized netlist that the layout flow reads
 #   SIM_CMD        four-state simulator; add sources, -f lists and --top
 #   VERILATE_CMD   the simulator's Verilator front end for two-state builds
-#   EQUIV_CMD      equivalence of a placed netlist with the RTL; add the netlist
+#   EQUIV_CMD      equivalence of a placed netlist with the layout's RTL; add the netlist and a work folder
 #   EQUIV_RTL_CMD  equivalence of a netlist with release 2.1's RTL; add the netlist and a work folder
 #   EQUIV_RELEASE_CMD  equivalence of a netlist with release 3.0's RTL; add the netlist and a work folder
+#   EQUIV_RELEASE4_CMD  equivalence of a two-lane netlist with release 4.0's RTL; add the netlist and a work folder
 #   PNR_EXE        the place-and-route executable, as OPENROAD_EXE of the layout flow
 #   PNR_THREADS    threads for place and route
 #   PNR_CTS_OPTIONS  the place-and-route tool's own options of its clock tree builder
@@ -21,9 +22,11 @@ SYNTH_NETLIST = $(LAYOUT_BUILD)/synth/bfe_top.synth.v
 SIM_CMD := poppy sim --threads $(THREADS)
 VERILATE_CMD := poppy verilate
 
-EQUIV_CMD := EQCHECK_THREADS=$(THREADS) tools/eqcheck.sh
+EQUIV_CMD = EQCHECK_THREADS=$(THREADS) EQCHECK_DESIGN=$(DESIGN_FILE) EQCHECK_STAGES=$(LAYOUT_BUILD)/synth/stages \
+  tools/eqcheck.sh
 EQUIV_RTL_CMD := EQCHECK_THREADS=$(THREADS) tools/eqcheck_rtl.sh
 EQUIV_RELEASE_CMD := EQCHECK_THREADS=$(THREADS) tools/eqcheck_release.sh
+EQUIV_RELEASE4_CMD := EQCHECK_THREADS=$(THREADS) tools/eqcheck_release_4.sh
 
 PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS := $(THREADS)
