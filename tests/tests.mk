@@ -223,3 +223,102 @@ equiv-release-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+
+# Bench package of the four-lane derivative
+
+BENCH_PACKAGE_FAULT_DIR := tests/cases/bench_package
+
+# Faults of tests/cases/bench_package and the failure that the check must print for each
+BENCH_PACKAGE_FAULTS := \
+  snap_cap='line 39 differs from tb/bfe_tb_pkg.sv' \
+  pixel_cycles='PIXEL_CYCLES = 128, but 16 * ceil(16 / 4) = 64'
+
+.PHONY: check-bench-package check-bench-package-fault
+
+check-bench-package:
+	python3 scripts/check_bench_package.py
+
+# Run the check on each planted package, and pass only where it exits with 1 and prints the expected failure
+check-bench-package-fault:
+	@status=0; \
+	for fault in $(BENCH_PACKAGE_FAULTS); do \
+	  name=$${fault%%=*}; expected=$${fault#*=}; \
+	  echo "== $$name"; \
+	  check=0; \
+	  output=$$(python3 scripts/check_bench_package.py --package $(BENCH_PACKAGE_FAULT_DIR)/$$name.sv) || check=$$?; \
+	  echo "$$output"; \
+	  if [ $$check -eq 1 ] && echo "$$output" | grep "FAIL " | grep -qF "$$expected"; then \
+	    echo "check-bench-package-fault: $$name: the check failed as it must"; \
+	  else \
+	    echo "check-bench-package-fault: $$name: FAIL, the check ended with $$check without '$$expected'"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Rate and lane-count faults of the imager
+
+IMAGER_FAULT_DIR := tests/cases/imager_faults
+IMAGER_FAULT_OUT ?= $(TESTS_OUT)/imager_faults
+
+.PHONY: test-imager tests-imager-fault
+
+test-imager:
+	IMAGER_BUILD=$(TESTS_OUT)/imager bash tests/unit/run_imager.sh
+
+# Run the imager's unit tests on a patched copy for each planted fault, and pass only where they fail
+tests-imager-fault:
+	@base=$(abspath $(IMAGER_FAULT_OUT)); rm -rf $$base; mkdir -p $$base; missed=""; \
+	for patch in $(IMAGER_FAULT_DIR)/*.patch; do \
+	  name=$$(basename $$patch .patch); copy=$$base/$$name; mkdir -p $$copy/src; \
+	  rsync -a --exclude=/build --exclude=/.git ./ $$copy/src/; \
+	  patch -p1 -s -d $$copy/src < $$patch || { echo "$$name: the patch does not apply"; missed="$$missed $$name"; continue; }; \
+	  if (cd $$copy/src && IMAGER_BUILD=$$copy/out bash tests/unit/run_imager.sh) > $$copy/run.log 2>&1; then \
+	    echo "$$name: MISSED, the imager tests passed"; missed="$$missed $$name"; \
+	  else \
+	    echo "$$name: caught, $$(grep -E '^imager: .*failed' $$copy/run.log | tail -1)"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "tests-imager-fault: FAIL:$$missed"; exit 1; fi; \
+	echo "tests-imager-fault: every fault caught"
+
+# Equivalence of the two-lane block with release 4.0
+
+EQUIV_RELEASE4_OUT ?= build/equiv_release_4
+EQUIV_RELEASE4_FAULT_OUT ?= build/equiv_release_4_fault
+EQUIV_RELEASE4_FAULT_DIR := tests/cases/release4_faults
+EQUIV_RELEASE4_FAULTS ?= read_clock_gated write_gate_test_low
+
+.PHONY: equiv-release-4 equiv-release-4-fault
+
+# Prove the two-lane synthesized netlist equal to release 4.0's RTL, which is taken from the history, with the
+# lane memories under the names that the generate block choosing them gives
+equiv-release-4: $(SYNTH_NETLIST)
+	@test "$(LAYOUT)" = bfe || { echo "equiv-release-4: FAIL, the proof takes the two-lane layout (LAYOUT=bfe)"; exit 1; }
+	$(EQUIV_RELEASE4_CMD) $(SYNTH_NETLIST) $(EQUIV_RELEASE4_OUT)
+
+# Run the same check on each planted fault of tests/cases/release4_faults, synthesized from a patched copy of
+# the RTL. It passes only where the check finds a difference (exit 1); an open proof does not count.
+equiv-release-4-fault:
+	@test "$(LAYOUT)" = bfe || { echo "equiv-release-4-fault: FAIL, the proof takes the two-lane layout (LAYOUT=bfe)"; exit 1; }
+	@status=0; \
+	for fault in $(EQUIV_RELEASE4_FAULTS); do \
+	  out=$(EQUIV_RELEASE4_FAULT_OUT)/$$fault; \
+	  rm -rf $$out; mkdir -p $$out; cp -r rtl design.json $$out/; \
+	  patch -p1 -s --no-backup-if-mismatch -d $$out < $(EQUIV_RELEASE4_FAULT_DIR)/$$fault.patch || exit 1; \
+	  echo "equiv-release-4-fault: $$fault: synthesizing the patched copy"; \
+	  sources=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	  $(SYNTH_CMD) out=$$out/synth $$(for file in $$sources; do echo rtl=$$out/$$file; done) > $$out/synth.log 2>&1 \
+	    || { tail -5 $$out/synth.log; echo "equiv-release-4-fault: $$fault: FAIL, synthesis failed"; exit 1; }; \
+	  check=0; \
+	  $(EQUIV_RELEASE4_CMD) $$out/synth/bfe_top.synth.v $$out/proof > $$out/proof.log 2>&1 || check=$$?; \
+	  grep -E '^(Verdict|eqcheck_release_4: ([0-9]+ compare points|name map|FAIL|PASS))' $$out/proof.log | cut -c1-160 || true; \
+	  if [ $$check -eq 1 ]; then \
+	    echo "equiv-release-4-fault: $$fault: the check found the difference, as it must"; \
+	  else \
+	    echo "equiv-release-4-fault: $$fault: FAIL, the check ended with $$check where it must find a difference"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -15,12 +15,16 @@ place_pin -pin_name spec_valid -layer M4 -force_to_die_boundary \
   -location [list [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax] + [$die yMin]) / 2 / $dbu}]]
 puts "Fault: spec_valid moved to the east edge"
 
-# turn the westernmost accumulator bank so that its pins face the die edge
+# turn the westernmost macro, an accumulator bank, so that its pins face the die edge
 set west ""
+set east ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+  if {[[$inst getMaster] isBlock]} {
     if {$west eq "" || [[$inst getBBox] xMin] < [[$west getBBox] xMin]} {
       set west $inst
+    }
+    if {$east eq "" || [[$inst getBBox] xMax] > [[$east getBBox] xMax]} {
+      set east $inst
     }
   }
 }
@@ -30,6 +34,12 @@ $west setOrient R0
 $west setLocation {*}$corner
 $west setPlacementStatus FIRM
 puts "Fault: [$west getName] turned to R0"
+
+# move a map pin behind the easternmost macro, a lane memory
+set behind [expr {double([[$east getBBox] yMin] + [[$east getBBox] yMax]) / 2 / $dbu}]
+place_pin -pin_name map_tvalid -layer M4 -force_to_die_boundary \
+  -location [list [expr {double([$die xMax]) / $dbu}] $behind]
+puts "Fault: map_tvalid moved behind [$east getName]"
 
 # tie one register clock gate's test pin low, so that the gate stays shut in shift
 foreach inst [$block getInsts] {
