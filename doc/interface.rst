@@ -13,8 +13,9 @@ release 2.1 added to release 2.0 is marked "(release 2.1)". Release 2.0 has the 
 releases 1.0 to 2.0, ID reads 0x4246_0001 and EVENTS bit 5 reads 0 and ignores writes. In release 1.0, DROPS and
 MAX_PIVOT are read-only and a write to them is ignored.
 
-The top module is ``bfe_top`` with one parameter, ``LANES`` (number of projection lanes, 2 by default, 2 to 4
-accepted). ``LANES`` changes only the imaging rate.
+The top module is ``bfe_top`` with one parameter, ``LANES`` (number of projection lanes, 2 to 4 accepted), whose
+default the design file chooses. ``LANES`` changes only the imaging rate. The block is delivered with two lanes
+and, as the four-lane derivative, with four (see Four-lane derivative).
 
 Ports
 -----
@@ -197,8 +198,9 @@ A map word is round(2^16 * nu * log2(s)) with the bin's exponent correction appl
 saturated, where s is the beamforming power of the pixel. A pixel with s = 0 gives 0x8000_0000. The block
 specification and the reference model define every rounding.
 
-With ``map_tready`` held high, a pixel takes 16 * ceil(16 / LANES) cycles of ``core_clk`` (128 at ``LANES`` = 2). When
-``map_tready`` is low the projection lanes and the steering generator stall, and no map word is lost.
+With ``map_tready`` held high, a pixel takes 16 * ceil(16 / LANES) cycles of ``core_clk`` (128 at ``LANES`` = 2,
+64 at ``LANES`` = 4). When ``map_tready`` is low the projection lanes and the steering generator stall, and no map
+word is lost.
 
 Register access
 ---------------
@@ -371,7 +373,7 @@ setting the event until ``spec_ready`` falls again because both buffers are full
 SPEC_STALL as it was (release 2.1).
 
 ID[7:0] is the revision of the block. Releases 1.0, 1.1 and 2.0 read 0x4246_0001 (revision 1), and release 2.1 reads
-0x4246_0002 (revision 2).
+0x4246_0002 (revision 2). The four-lane derivative reads 0x4246_0002 too.
 
 EIGENVALUE[k] is the eigenvalue in matrix slot k in the working scale of its bin. The slots are not sorted. With
 s the shift in EIG_INFO[13:8], the eigenvalue in accumulator units is EIGENVALUE[k] * 2^-s. EIGENVALUE and
@@ -514,3 +516,39 @@ order is free, either outcome can occur and both are correct.
      - The word is dropped and the burst in progress is dropped as a short burst.
    * - SNAPSHOTS written with 0 or a value above 1023
      - The field holds the written bits, 0 is used as 1, and the 10-bit field cannot hold more than 1023.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``LANES`` = 4) has the ports, pin names, protocols, resets and register map of the
+two-lane block exactly. The lane count changes only the map port's timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - Cycles a map word with ``map_tready`` held high
+     - 128
+     - 64
+   * - Full-size images (15 bins of 160 x 120) at 1.0 GHz, with the pause between bins
+     - 27.0 a second (27.1 from the pixel-bin alone)
+     - 53.9 a second (54.3 from the pixel-bin alone)
+   * - First word of a map after the bin's lane coefficients are written
+     - 236 to 240 cycles
+     - 174 to 178 cycles
+
+Because the harvest, the solve and the writing of the lane coefficients take as long as with two lanes, the first
+word of a map comes 62 cycles sooner (a pixel-bin less two register stages), and every later word comes every 64
+cycles while ``map_tready`` is high. To image at the full rate, the display pipeline must take a word every 64
+cycles of ``core_clk``. A slower sink holds the lanes through ``map_tready`` as with two lanes, and no word is
+lost.
+
+The block harvests one bin a map, so at the full rate each bin is harvested about twice as often as with two
+lanes and holds about half as many snapshots at the same snapshot rate. Choose SNAPSHOTS for that count (see Bin
+sequence).
+
+The register map is exactly the same, and ID reads 0x4246_0002 on both blocks, so software can't read the lane
+count from the block. Use the SoC's own identification to tell the two apart.

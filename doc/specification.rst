@@ -5,7 +5,9 @@ Pomfret-BFE forms functional-beamforming maps from the cross-spectral matrices o
 complex spectra from a channelizer, 16 words a snapshot for each of up to 15 frequency bins, adds each snapshot
 into its bin's Hermitian matrix, finds the eigenvalues and eigenvectors of a bin with cyclic complex Jacobi sweeps,
 and streams a map of up to 160 x 120 pixels for that bin. It is one flat block in ASAP7, built for 1.2 GHz and
-signed off at SS, 0.63 V, 100 C at two grades on one layout: 1.2 GHz (``core_clk`` at 0.833 ns) and 1.0 GHz. This document describes the design as built. What you see at the ports and registers is given
+signed off at SS, 0.63 V, 100 C at two grades on one layout: 1.2 GHz (``core_clk`` at 0.833 ns) and 1.0 GHz. A
+four-lane derivative with a layout of its own is built from the same RTL for 1.0 GHz (see Four-lane derivative).
+This document describes the design as built. What you see at the ports and registers is given
 in :doc:`interface`, and each unit has its own section:
 
 .. toctree::
@@ -75,8 +77,10 @@ A bin goes through the block in this order:
    eigensolver, which can take the next bin at once.
 #. The lanes and map output stream the map, one pixel-bin every 16 ceil(16/L) cycles.
 
-The lane count L is the parameter ``LANES`` of ``bfe_top`` (2 by default, 2 to 4 accepted) and the only parameter
-that changes the size of the block.
+The lane count L is the parameter ``LANES`` of ``bfe_top`` (2 to 4 accepted) and the only parameter that changes
+the size of the block. Its default comes from the configuration package ``bfe_config_pkg``, which the design file
+lists: ``rtl/bfe_config_l2.sv`` (L = 2) for the two-lane block and ``rtl/bfe_config_l4.sv`` (L = 4) for the
+four-lane derivative. The simulator and synthesis read the same package.
 
 Memories
 --------
@@ -509,6 +513,189 @@ Main sizes and margins
 The testbench's sustained run measures both figures (``FIGURE pixel_bin_cycles`` and ``FIGURE pivot_cycles``) and
 gives 128.0 cycles a pixel-bin and a longest pivot of 105 cycles on the RTL. An assertion fails any pivot over 112
 cycles, and every pipeline stage added to the pivot loop for timing is charged to its 7-cycle reserve.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative is the block at L = 4, for an SoC that must image at 50 frames/s at the same 1.0 GHz
+clock. It has the function, ports, modes and register map of the two-lane block, and the lane count changes only
+the imaging rate and the units and memories that depend on it. The derivative has one grade (``core_clk`` at
+1.0 ns) with the 1.0 GHz grade's constraints, margins and limits, and its own outline, pin placement, power grid,
+bump map and abstract. Its design file is ``design_l4.json``, its sign-off settings ``signoff/bfe_l4.toml``, and
+its layout is built under ``build/l4``.
+
+Memories
+~~~~~~~~
+
+Each lane owns ceil(16/4) = 4 eigenvectors of 16 coefficients, 64 words, which is exactly a fakeregfile_64x64.
+``proj_lane`` chooses the wrapper ``rf_64x64`` by its word count, and that wrapper is the only module that names
+the macro. The macro has the pins of fakeregfile_128x64 with a 6-bit address, and the project keeps its own
+simulation model of it. The derivative has twelve SRAMs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 18 50
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - Accumulator banks, as at L = 2
+   * - fakeram7_128x64
+     - 4
+     - 16.72 x 21.6
+     - Working and eigenvector banks, as at L = 2
+   * - fakeregfile_64x64
+     - 4
+     - 8.36 x 28.0
+     - Lane coefficients, 64 words a lane. The write clock is gated off except while the memory is written.
+
+Rates
+~~~~~
+
+The lanes, map output and steering work twice as fast per pixel, and nothing else changes. The spectrum input,
+the accumulator, the eigensolver and scaling run exactly as at L = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Unit
+     - L = 2
+     - L = 4
+   * - Lanes, pixel-bin
+     - 128 cycles
+     - 64 cycles
+   * - Steering, fill of the next pixel's phase bank
+     - 42 of 128 cycles
+     - 42 of 64 cycles, 22 in hand
+   * - Steering broadcast to the lanes
+     - one register stage
+     - one register stage, and one more at each lane
+   * - Map output
+     - sum of two 50-bit lane sums, one word every 128 cycles
+     - sum of four 50-bit lane sums, added in pairs in a stage of their own, one word every 64 cycles
+   * - Map output, word engine
+     - at most 50 cycles a word
+     - at most 50 cycles a word, 14 in hand
+   * - Scaling, coefficient words written between bins
+     - 256, 128 to each of two lanes
+     - 256, 64 to each of four lanes
+   * - Lanes idle between bins (scaling's fill)
+     - about 8,700 cycles
+     - about 8,700 cycles
+   * - First map word after the last lane write, ``map_tready`` high
+     - 236 to 240 cycles
+     - 174 to 178 cycles
+   * - Solve of one bin at 6 sweeps, against a full-size map
+     - 76,320 cycles, 3.1%
+     - 76,320 cycles, 6.2%
+
+Because scaling writes the same 256 words, the lanes stand idle for about 8,700 cycles a bin, as at L = 2. This is
+0.7% of a full-size map at L = 4, so the full-size rate is about 53.9 images/s where the pixel-bin alone gives
+54.3. A map smaller than about 1,200 pixels at 6 sweeps is paced by the eigensolver and not by the lanes, against
+about 600 pixels at L = 2. The four lanes spread over the east half of the die, so the steering broadcast is
+registered once more at each lane and map output adds the lane sums in pairs in a stage of its own. Each stage
+delays every pixel alike, so it costs only latency, and the first word of a map comes 62 cycles sooner after
+scaling than at L = 2, a pixel-bin less the two stages. The testbench's sustained run gives 64.0 cycles a pixel-bin
+on the RTL.
+
+The accumulator's harvest rule is unchanged: a bin is harvested when the eigensolver can take it and its count
+has reached the effective SNAPSHOTS. The eigensolver takes a new bin once per map, so at full size each bin is
+harvested every 15 maps, that is every 18.6 ms at L = 4 against 37.0 ms at L = 2. At a given snapshot rate each
+harvested bin therefore holds about half as many snapshots as at L = 2. For example, a channelizer that delivers
+2,000 snapshots/s in every bin gives about 37 snapshots a harvest at L = 4 and 74 at L = 2. Set SNAPSHOTS no
+higher than the count that arrives in a harvest interval, because a bin below it is skipped and the lanes then
+wait, which lowers the image rate.
+
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's die is a 3:2 rectangle of 230.850 x 153.900 um, sized from its first synthesis for 52% starting
+utilization (see the table below). The core lies 2.16 um inside the die on every side. Data flows west to east,
+as in the two-lane block:
+
+* The four accumulator banks stand in the west, with their pins facing the accumulator.
+* The eigensolver and its four banks lie in the middle near the north edge.
+* The four lanes lie in the east, with steering at the centre of the lanes, so that its broadcast runs about
+  equal distances to each of them.
+* The four lane memories stand on the east edge in two pairs, one pair above and one below a window in which the
+  40 map pins stand. No map pin stands behind a macro.
+* The register file and the APB bridge sit at the south edge.
+
+Every pin keeps the edge and order of the two-lane block (see Floorplan and power grid). The pins are placed by
+edge, order and pitch from the layout's settings, and not at the shapes of the two-lane block's abstract. Signals
+use M1 to M7, and one third of the M7 tracks is left to the top as evenly spaced vertical bands of M7 routing
+blockage over the derivative's width. M8 and M9 carry only the power grid. The bump map is a new 50 um
+checkerboard of VDD and VSS over the derivative's die. Spare cells follow the rules of the two-lane block.
+
+The clocks, their constraints and the clock gating are those of the 1.0 GHz grade. Eight of the twelve memories
+are gated by their chip enables, and each lane memory's write clock by its write enable. The twelve memories have
+16 clock pins (one on each bank, a read and a write clock on each lane memory), and every one of them is aimed at
+a lead of 0 to 30 ps ahead of the registers at both SS and FF, as in Clocks and resets.
+
+Main sizes and margins at L = 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - Cells and macros
+     - First synthesis at L = 4: 77,382 cells and 12 macros
+     - 17,621.777 um^2
+   * - Macro area
+     - 4 x 16.72 x 84.0 + 4 x 16.72 x 21.6 + 4 x 8.36 x 28.0
+     - 7,998.85 um^2
+   * - Cell area
+     - 17,621.777 - 7,998.85
+     - 9,622.93 um^2
+   * - Core area at 52%
+     - 17,621.777 / 0.52
+     - 33,888 um^2
+   * - Die height
+     - 3:2 die with the core 2.16 um inside on each side, (1.5 h - 4.32)(h - 4.32) = 33,888
+     - h = 153.907 um
+   * - Core height
+     - h - 4.32 = 149.587 um, snapped down to whole rows of 0.27 um
+     - 554 rows, 149.580 um
+   * - Die
+     - 149.580 + 4.32 high and 1.5 times as wide, exactly 3:2
+     - 230.850 x 153.900 um, 35,527.8 um^2
+   * - Core
+     - 230.850 - 4.32 wide, exactly 4,195 sites of 0.054 um
+     - 226.530 x 149.580 um, 33,884.4 um^2
+   * - Starting utilization
+     - 17,621.777 / 33,884.4, within 2 points of 52%
+     - 52.0%
+   * - Bumps
+     - As many bumps on a 50 um grid as fit with their 16 um pads on the die, floor((230.85 - 16) / 50) + 1
+       columns and floor((153.90 - 16) / 50) + 1 rows
+     - 5 columns by 3 rows, 8 VDD and 7 VSS
+   * - Pixel-bin
+     - 16 ceil(16/4) cycles
+     - 64 cycles
+   * - Imaging rate
+     - clock / (160 x 120 pixels x 15 bins x 64 cycles)
+     - 54.3 images/s at 1.0 GHz against 50 required
+   * - Full-size imaging rate
+     - clock / (15 bins x (19,200 pixels x 64 cycles + 8,700 cycles of scaling))
+     - 53.9 images/s at 1.0 GHz
+   * - Map of one bin
+     - 19,200 pixels x 64 cycles
+     - 1,228,800 cycles
+   * - Steering margin
+     - 64 cycles a pixel - 42 cycles of phase fill
+     - 22 cycles
+   * - Memory clock pins
+     - 4 accumulator banks + 4 eigensolver banks + 4 lane memories x 2
+     - 16 in the 0 to 30 ps window
 
 Word length
 -----------

@@ -636,7 +636,7 @@ Known misses
   cap is judged only within 0 to 68 cycles unless no harvest can have restarted its bin.
 * The sustained case's maps are 16 x 8, so the imager's coefficient phase of about 8,700 cycles takes a third of
   the time between maps. The power window is therefore one map, about 16,400 cycles.
-* ``LANES`` other than 2, scan shift, writes to MIC_POS during a map, and a bin that finishes while the eigenvalues
+* ``LANES`` = 3, scan shift, writes to MIC_POS during a map, and a bin that finishes while the eigenvalues
   are read are not run. Test mode is entered only for two resets.
 * Unknown values are looked for only in the four-state simulator.
 
@@ -726,3 +726,140 @@ clocks reaches the points that remain:
        never reaches 127.
    * - ``eigensolver``, the wavenumber of bin 15
      - The accumulator never harvests bin 15, because words tagged 15 are dropped.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative runs this testbench with a package of constants of its own, ``tb/bfe_tb_pkg_l4.sv``,
+which ``design_l4.json`` lists in place of ``tb/bfe_tb_pkg.sv``. The package keeps the name ``bfe_tb_pkg``, so
+``bfe_tb.sv`` and ``bfe_tb_checks.sv`` compile unchanged, and the two-lane block goes on running the locked
+package. You run the derivative's bench through its sign-off settings::
+
+   signoff run signoff/bfe_l4.toml --only design,bench
+
+The two packages must differ only in what derives from the lane count. In this testbench that is
+``PIXEL_CYCLES`` alone, 16 ceil(16/L) cycles a pixel-bin (128 at L = 2, 64 at L = 4). The sustained run fails a
+measured pixel-bin more than half a cycle from it, and sizes its steady window of about 40,000 cycles with it.
+The register map, ``ID_VALUE``, ``SNAP_CAP``, ``PIVOT_LIMIT``, the testbench's capacities and every function hold
+at both lane counts. Nothing else in ``bfe_tb.sv`` or ``bfe_tb_checks.sv`` depends on the lane count. Its waits
+allow 200 cycles a pixel, and the low stretches of ``map_tready`` (100 to 480 cycles) outlast a pixel at either
+count.
+
+Package check
+~~~~~~~~~~~~~
+
+``scripts/check_bench_package.py`` (``make check-bench-package``) holds the two packages to this rule. It finds
+both packages from the bench lists of ``design.json`` and ``design_l4.json``, which must be equal but for the
+package, and reads L from the configuration package that each design file lists. It then compares the packages
+line by line. The check fails if any line other than ``PIXEL_CYCLES`` differs, if either ``PIXEL_CYCLES`` is not
+16 ceil(16/L) for its own design's L, if a file is missing, or if a ``PIXEL_CYCLES`` or ``LANES`` line can't be
+parsed. It prints each step, ends with PASS or FAIL and exits with 1 on a failure::
+
+   Bench package: design_l4.json lists tb/bfe_tb_pkg_l4.sv in place of tb/bfe_tb_pkg.sv, other bench files in the same order
+   Bench package: L = 2 from rtl/bfe_config_l2.sv, L = 4 from rtl/bfe_config_l4.sv
+   Bench package: 143 other lines compared
+   Bench package: tb/bfe_tb_pkg.sv: PIXEL_CYCLES = 128, 16 * ceil(16 / 2) = 128
+   Bench package: tb/bfe_tb_pkg_l4.sv: PIXEL_CYCLES = 64, 16 * ceil(16 / 4) = 64
+   Bench package: PASS
+
+``make check-bench-package-fault`` runs the check with each package of ``tests/cases/bench_package`` in place of
+the derivative's, and passes only where the check exits with 1 and prints the expected failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Fault
+     - Package
+     - Result
+   * - ``snap_cap.sv``
+     - The derivative's package with ``SNAP_CAP`` at 511
+     - ``FAIL line 39 differs from tb/bfe_tb_pkg.sv: 'localparam int SNAP_CAP = 511;' against 'localparam int
+       SNAP_CAP = 1023;'``
+   * - ``pixel_cycles.sv``
+     - The two-lane package, with ``PIXEL_CYCLES`` at 128
+     - ``FAIL tests/cases/bench_package/pixel_cycles.sv: PIXEL_CYCLES = 128, but 16 * ceil(16 / 4) = 64``
+
+Results at L = 4
+~~~~~~~~~~~~~~~~
+
+The run ``signoff run signoff/bfe_l4.toml --only lock,design,bench,coverage,mutants -j 4`` on the RTL with the
+four-lane broadcast and map sum pipelined passes every check it was given. All twelve runs pass in 10.8 s of
+simulation (51 s for the bench check with its build). The sustained run gives 64.006 cycles a pixel-bin and a
+longest pivot of 105 cycles, and its power window, the second map, runs from 49,646 to 57,775 ns (8,129 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run
+     - Cycles
+     - Wall time (s)
+   * - ``workload``
+     - 178,869
+     - 1.21
+   * - ``eig_compare``
+     - 272,779
+     - 1.01
+   * - ``angle_range``
+     - 76,819
+     - 0.31
+   * - ``snapshot_gaps``
+     - 246,329
+     - 0.94
+   * - ``framing``
+     - 280,639
+     - 1.22
+   * - ``apb_reset``
+     - 40,470
+     - 0.17
+   * - ``backpressure``
+     - 405,529
+     - 1.77
+   * - ``config_mid_bin``
+     - 177,829
+     - 0.68
+   * - ``snapshot_limits``
+     - 257,849
+     - 1.07
+   * - ``bin_order``
+     - 389,775
+     - 1.47
+   * - ``apb_reset_alone``
+     - 124,923
+     - 0.50
+   * - ``half_amplitude``
+     - 96,779
+     - 0.42
+
+Coverage reaches 99.4% of the lines (2,082 of 2,095) and 98.6% of the branches (1,016 of 1,030). The points not
+reached are those of the two-lane block (see Coverage) and one more: scaling never waits in WAIT_LANES for the
+lanes (``scaling.sv``, the else arm of ``if (lanes_free)``). The sustained case's 16 x 8 map takes 8,192 cycles at
+L = 4, less than the next bin's solve of one sweep (12,720 cycles), so there the lanes are free before scaling
+reaches that state, and no other run holds them long enough. No exclusion covers it.
+
+The mutant check catches 27 of 30 over all modules (90%, 3 more proved equivalent) and 16 of 20 in control logic
+(80%, 3 more proved equivalent), against 26 and 14 required. The survivors are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Note
+   * - ``eig_harvest``: ``!word_valid`` stuck at 1 (all)
+     - As at L = 2 (see Mutant score)
+   * - ``cordic_vector``: bit 2 of the bit length inverted (all)
+     - As at L = 2
+   * - ``imager``: ``!all_started`` stuck at 1 (control)
+     - As at L = 2
+   * - ``eig_harvest``: reset of the flag that ends the harvest lost (control)
+     - As at L = 2
+   * - ``rf_64x64``: lane 0's read enable stuck at 1 at the macro (all)
+     - New at L = 4. It changes only reads of the lane memory that no lane captures, which the check did not set
+       aside as such.
+   * - ``imager``: the map start condition (``map_pending && engine_idle``) inverted, for the sampled grid origin
+     - New at L = 4, not yet explained
+   * - ``imager``: the same condition stuck at 1, for the sampled grid step
+     - New at L = 4. Scaling takes about 8,700 cycles, so map output is always idle when it ends, and the
+       condition reduces to ``map_pending``.
