@@ -5,6 +5,7 @@ export DESIGN_NAME = bfe_top
 DESIGN_FILE = design.json
 LAYOUT_BUILD = build
 SIGNOFF_CONFIGS = bfe_fast bfe
+MEMORY_CLOCK_PIN_COUNT = 12
 export MACROS = fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Take the die and core of release 1.1, whose outline the SoC top has placed, and report
-# the utilization that the netlist gives in them
+# Take the die and core from the settings, since the SoC top places the block's outline,
+# and report the utilization that the netlist gives in them
 lassign $::env(DIE_AREA) die_x_low die_y_low die_width die_height
 lassign $::env(CORE_AREA) core_x_low core_y_low core_x_high core_y_high
 set margin $core_x_low
@@ -45,19 +45,33 @@ if {abs($utilization - $::env(CORE_UTILIZATION)) > $::env(CORE_UTILIZATION_BAND)
   error "Floorplan: utilization outside $::env(CORE_UTILIZATION) +- $::env(CORE_UTILIZATION_BAND)%"
 }
 
-# group the macros by master, in name order
-proc macros_of {macros master_name} {
+# Find each macro's role by its instance path, in name order. The paths are the RTL's, so
+# they hold for every lane count, and a macro with no role or two stops the floorplan.
+set roles {
+  accumulator_banks *u_accumulator.g_bank*
+  matrix_banks *u_eigensolver.g_bank*
+  lane_memories *g_lane*u_memory*
+}
+foreach {role pattern} $roles {
+  set $role {}
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
   set found {}
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found $inst
+  foreach {role pattern} $roles {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $role
     }
   }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  if {[llength $found] != 1} {
+    error "Floorplan: macro [$inst getName] has [llength $found] roles"
+  }
+  lappend [lindex $found 0] $inst
 }
-set accumulator_banks [macros_of $macros fakeram_256x128]
-set matrix_banks [macros_of $macros fakeram7_128x64]
-set lane_memories [macros_of $macros fakeregfile_128x64]
+foreach {role pattern} $roles {
+  if {[llength [set $role]] == 0} {
+    error "Floorplan: no macro matches $pattern"
+  }
+}
 
 # Place macros with their lower edge on a multiple of 0.048 um, so that their M4 pins sit on
 # M4 tracks, and their left edge on a multiple of 0.432 um (sites and M5 tracks).
@@ -113,17 +127,25 @@ foreach inst $matrix_banks {
   incr index
 }
 
-# Put the lane memories against the east edge, pins facing the lanes, each centred on an
-# equal share of the edge. Away from the corners they lie between VDD and VSS bumps, which
-# keeps their supply drop near that of the rest of the die.
+# Put the lane memories against the east edge, pins facing the lanes, in two stacks: the
+# first half of the lanes centred in the upper half of the edge and the rest in the lower
+# half, so that the map pins stand in the window between the stacks. Away from the corners
+# the memories lie between VDD and VSS bumps, which keeps their supply drop near that of
+# the rest of the die.
 lassign [master_size $lane_memories $dbu] lane_width lane_height
 set lane_x [snap_down [expr {$core_right - $lane_width}] $x_grid]
 set lane_count [llength $lane_memories]
-set index 0
-foreach inst $lane_memories {
-  set centre [expr {$core_top - ($index + 0.5) * $core_height / $lane_count}]
-  place_bank $inst $lane_x [snap_down [expr {$centre - $lane_height / 2.0}] $y_grid] R0
-  incr index
+set stack_size [expr {($lane_count + 1) / 2}]
+for {set stack 0} {$stack < 2} {incr stack} {
+  set members [lrange $lane_memories [expr {$stack * $stack_size}] [expr {($stack + 1) * $stack_size - 1}]]
+  set count [llength $members]
+  set centre [expr {$core_top - ($stack + 0.5) * $core_height / 2}]
+  set stack_height [expr {$count * $lane_height + ($count - 1) * $stack_gap}]
+  set y [snap_down [expr {$centre - $stack_height / 2.0}] $y_grid]
+  foreach inst [lreverse $members] {
+    place_bank $inst $lane_x $y R0
+    set y [snap_up [expr {$y + $lane_height + $stack_gap}] $y_grid]
+  }
 }
 
 # taps, with rows cut around the macros and their halos
@@ -135,6 +157,35 @@ tapcell -distance $::env(TAP_DISTANCE) \
 
 source flow/pins.tcl
 
+# Stop on a pin behind a macro: one whose halo covers the pin's place along the edge, with
+# less than the pin clearance between the macro and the core's side.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set clearance [expr {round($::env(MACRO_PIN_CLEARANCE) * $dbu)}]
+set core [$block getCoreArea]
+set die_box [$block getDieArea]
+set hidden {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set across_x [expr {[$pin xMax] > [$box xMin] - $halo && [$pin xMin] < [$box xMax] + $halo}]
+    set across_y [expr {[$pin yMax] > [$box yMin] - $halo && [$pin yMin] < [$box yMax] + $halo}]
+    set near_west [expr {[$pin xMin] == [$die_box xMin] && [$box xMin] - [$core xMin] < $clearance}]
+    set near_east [expr {[$pin xMax] == [$die_box xMax] && [$core xMax] - [$box xMax] < $clearance}]
+    set near_south [expr {[$pin yMin] == [$die_box yMin] && [$box yMin] - [$core yMin] < $clearance}]
+    set near_north [expr {[$pin yMax] == [$die_box yMax] && [$core yMax] - [$box yMax] < $clearance}]
+    if {($across_y && ($near_west || $near_east)) || ($across_x && ($near_south || $near_north))} {
+      lappend hidden "[$bterm getName] behind [$inst getName]"
+    }
+  }
+}
+if {[llength $hidden] > 0} {
+  error "Floorplan: [llength $hidden] pins behind a macro, such as [lrange $hidden 0 2]"
+}
+
 # Reserve a third of the M7 tracks for the top's buses as evenly spaced vertical bands.
 # Each band covers whole tracks, wire edge to wire edge, so the next track stays usable.
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -144,7 +195,6 @@ set track_count [llength $m7_tracks]
 set band_count $::env(M7_BANDS)
 set band_tracks [expr {int(ceil($track_count * $::env(M7_RESERVED_SHARE) / $band_count))}]
 set half_wire [expr {[$m7 getWidth] / 2}]
-set die_box [$block getDieArea]
 for {set band 0} {$band < $band_count} {incr band} {
   set centre [expr {int(($band + 0.5) * $track_count / $band_count)}]
   set first [expr {$centre - $band_tracks / 2}]

@@ -277,6 +277,146 @@ foreach {group patterns edge} $pin_groups {
     "[expr {$count - [llength $misplaced]}] pins on the $edge edge, [llength $misplaced] elsewhere [lrange $misplaced 0 3]"
 }
 
+# pin edges, order and sizes against the reference abstract, read line by line
+set reference {}
+set name ""
+set channel [open $::env(PIN_REFERENCE_LEF)]
+while {[gets $channel line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    SIZE {
+      lassign $words - lef_width - lef_height
+    }
+    PIN {
+      set name [lindex $words 1]
+      set signal 0
+      set rect {}
+    }
+    USE {
+      set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+    }
+    RECT {
+      if {[llength $rect] == 0} {
+        set rect [lrange $words 1 4]
+      }
+    }
+    END {
+      if {$name ne "" && [lindex $words 1] eq $name && $signal} {
+        lassign $rect x_low y_low x_high y_high
+        if {$x_low == 0} {
+          set edge left
+        } elseif {$x_high == $lef_width} {
+          set edge right
+        } elseif {$y_low == 0} {
+          set edge bottom
+        } else {
+          set edge top
+        }
+        set along [expr {$edge in {left right} ? $y_low : $x_low}]
+        dict lappend reference $edge [list $name $along [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+        set name ""
+      }
+    }
+  }
+}
+close $channel
+
+set placed_edges {}
+set sizes_differ {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set edge [pin_edge $bterm $die]
+  set along [expr {$edge in {left right} ? [$box yMin] : [$box xMin]}]
+  dict lappend placed_edges $edge [list [$bterm getName] $along [um [$box dx]] [um [$box dy]]]
+}
+set out_of_order {}
+set pin_count 0
+dict for {edge pins} $reference {
+  set expected [lmap pin [lsort -real -index 1 $pins] {lindex $pin 0}]
+  set found {}
+  if {[dict exists $placed_edges $edge]} {
+    set found [lmap pin [lsort -real -index 1 [dict get $placed_edges $edge]] {lindex $pin 0}]
+  }
+  incr pin_count [llength $expected]
+  if {$found ne $expected} {
+    lappend out_of_order $edge
+  }
+  foreach pin $pins {
+    dict set sizes [lindex $pin 0] [lrange $pin 2 3]
+  }
+}
+foreach {edge pins} $placed_edges {
+  foreach pin $pins {
+    lassign $pin name along width height
+    if {![dict exists $sizes $name] || abs($width - [lindex [dict get $sizes $name] 0]) > 1e-6 ||
+        abs($height - [lindex [dict get $sizes $name] 1]) > 1e-6} {
+      lappend sizes_differ $name
+    }
+  }
+}
+report "pins.order" [expr {[llength $out_of_order] == 0 && [llength $sizes_differ] == 0}] \
+  "$pin_count pins on [dict size $reference] edges against [file tail [file dirname $::env(PIN_REFERENCE_LEF)]],\
+  [llength $out_of_order] edges out of order [lsort $out_of_order], [llength $sizes_differ] pins of another size [lrange $sizes_differ 0 2]"
+
+# pins on their layer's tracks
+set off_track {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set grid [$block findTrackGrid [$pin_box getTechLayer]]
+      if {[pin_edge $bterm $die] in {left right}} {
+        set tracks [$grid getGridY]
+        set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      } else {
+        set tracks [$grid getGridX]
+        set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      }
+      set origin [lindex $tracks 0]
+      if {($centre - $origin) % ([lindex $tracks 1] - $origin) != 0} {
+        lappend off_track [$bterm getName]
+      }
+    }
+  }
+}
+report "pins.tracks" [expr {[llength $off_track] == 0}] \
+  "[llength $off_track] signal pins off their layer's tracks [lrange $off_track 0 3]"
+
+# no pin behind a macro: within a macro's halo along the edge, with the macro less than the
+# pin clearance from the core's side
+set halo [expr {round($::env(MACRO_HALO) / $um_per_dbu)}]
+set clearance [expr {round($::env(MACRO_PIN_CLEARANCE) / $um_per_dbu)}]
+set hidden {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set edge [pin_edge $bterm $die]
+  foreach macro [macro_insts $block] {
+    set box [$macro getBBox]
+    set across_x [expr {[$pin xMax] > [$box xMin] - $halo && [$pin xMin] < [$box xMax] + $halo}]
+    set across_y [expr {[$pin yMax] > [$box yMin] - $halo && [$pin yMin] < [$box yMax] + $halo}]
+    set behind [switch $edge {
+      left {expr {$across_y && [$box xMin] - [$core xMin] < $clearance}}
+      right {expr {$across_y && [$core xMax] - [$box xMax] < $clearance}}
+      bottom {expr {$across_x && [$box yMin] - [$core yMin] < $clearance}}
+      top {expr {$across_x && [$core yMax] - [$box yMax] < $clearance}}
+      default {expr 0}
+    }]
+    if {$behind} {
+      lappend hidden "[$bterm getName]:[$macro getName]"
+    }
+  }
+}
+report "pins.clear_of_macros" [expr {[llength $hidden] == 0}] \
+  "[llength $hidden] pins behind a macro or its $::env(MACRO_HALO) um halo [lrange $hidden 0 1]"
+
 # macros: orientation, grid, pins facing their logic
 set m4 [[ord::get_db_tech] findLayer M4]
 set m4_grid [$block findTrackGrid $m4]

@@ -17,12 +17,13 @@ fail() {
 [ -n "${SIM:-}" ] || fail "no simulator command in SIM"
 [ -n "${LIBERTY:-}" ] || fail "no cell libraries in LIBERTY"
 [ -n "${MACRO_MODELS:-}" ] || fail "no macro models in MACRO_MODELS"
-for file in design.json tests/reset_x_tb.sv $LIBERTY $MACRO_MODELS; do
+design=${DESIGN_FILE:-design.json}
+for file in $design tests/reset_x_tb.sv $LIBERTY $MACRO_MODELS; do
   [ -f "$file" ] || fail "$file is missing"
 done
 mkdir -p "$out" || fail "cannot make $out"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$out/rtl.f" \
-  || fail "cannot read the RTL files from design.json"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$out/rtl.f" \
+  || fail "cannot read the RTL files from $design"
 macros=()
 for model in $MACRO_MODELS; do
   macros+=(--skip "$(basename "$model" .sv)")

@@ -20,19 +20,28 @@ foreach vt {R L SL} {
   read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   read_liberty $kit/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
 }
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} {
+
+# read the routed layout, the Liberty of its macros and its extracted wires
+read_db $signoff_dir/layout/final.odb
+set block [ord::get_db_block]
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
+foreach macro [dict keys $macro_masters] {
   read_liberty $kit/$macro.lib
 }
-
-# read the routed layout and its extracted wires
-read_db $signoff_dir/layout/final.odb
 set spef $signoff_dir/parasitics/$corner.spef
 read_spef $spef
 puts "gates: read $spef"
 
-# read the functional constraints of the 1.2 GHz grade behind the built tree
+# Read the functional constraints that the layout was built with behind the built tree,
+# those of the 1.2 GHz grade unless the settings name others
 set ::clock_tree_built 1
-read_sdc $constraints_dir/func_fast.sdc
+set sdc_name [expr {[info exists ::env(SDC_FILE)] ? [file tail $::env(SDC_FILE)] : "func_fast.sdc"}]
+read_sdc $constraints_dir/$sdc_name
 
 # Read the wires again, because the constraints' arrival queries leave reduced nets that later loads miss.
 read_spef $spef
@@ -82,6 +91,19 @@ proc sinks_behind {net} {
   return $found
 }
 
+# the memories, as the instances whose Liberty cell is a memory, with their clock pins
+set memories {}
+foreach cell [get_cells -hierarchical -filter "is_memory" *] {
+  set clock_pins {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      lappend clock_pins [lindex [split [get_full_name $pin] /] end]
+    }
+  }
+  dict set memories [[sta::sta_to_db_inst $cell] getName] [lsort $clock_pins]
+}
+puts "gates: [dict size $memories] memories"
+
 set rows {}
 proc add_row {kind name pin} {
   lassign [rise_arrival $pin] early late
@@ -95,7 +117,6 @@ puts [format "gates: registers' mean %.1f ps" $register_mean]
 lappend rows [list registers core_clk mean - - $register_mean]
 
 # each clock gate: its clock pin, its output and what it feeds
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -106,7 +127,7 @@ foreach inst [$block getInsts] {
   set sinks [sinks_behind [[$inst findITerm GCLK] getNet]]
   set times {}
   foreach pin $sinks {
-    if {[regexp {/(clk|rclk|wclk)$} $pin]} {
+    if {[dict exists $memories [file dirname $pin]]} {
       add_row gate_macro $name $pin
     } else {
       lappend times [rise_arrival $pin]
@@ -127,10 +148,10 @@ foreach inst [$block getInsts] {
 
 # each ungated memory clock pin: the wrapper's buffers from the tree's tap to the pin
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![dict exists $memories [$inst getName]]} {
     continue
   }
-  foreach pin_name {clk rclk wclk} {
+  foreach pin_name [dict get $memories [$inst getName]] {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
       set group eigenvector
       set label "Eigenvector bank [expr {$index - 2}]"
     }
-  } elseif {[regexp {g_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_memory} $name -> index]} {
+  } elseif {[regexp {g_lane\\?\[([0-9]+)\\?\]\.u_lane\..*u_memory} $name -> index]} {
     set group lane
     set label "Lane $index memory"
   } else {

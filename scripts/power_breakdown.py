@@ -25,6 +25,8 @@ UNITS = [
     ("u_imager.u_steering.", "steering"),
     ("u_imager.g_lane[0].", "projection lane 0"),
     ("u_imager.g_lane[1].", "projection lane 1"),
+    ("u_imager.g_lane[2].", "projection lane 2"),
+    ("u_imager.g_lane[3].", "projection lane 3"),
     ("u_imager.u_scaling.", "scaling"),
     ("u_imager.u_map_out.", "map output"),
     ("u_imager.", "imager, other"),

@@ -1,6 +1,6 @@
 # Own sign-off checks
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(LAYOUT_BUILD)/checks
 CHECK_THREADS := 4
 
 # Take the routed netlist once the flow has written it, else the placed one
@@ -14,9 +14,9 @@ CELL_LIBERTY ?= $(filter-out $(foreach model,$(MACRO_MODELS),%/$(notdir $(model:
 RESET_X_NETLISTS ?= $(SYNTH_NETLIST)
 SLVT_NETLISTS ?= $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 SLVT_MAX_PCT ?= 32
-SIGNOFF_REPORT ?= build/signoff/bfe_fast/report.json
+SIGNOFF_REPORT ?= build/signoff/$(firstword $(SIGNOFF_CONFIGS))/report.json
 MEMORY_CLOCK_REPORT ?= $(RESULTS_DIR)/reports/5_eco_memory_clocks.rpt
-MEMORY_CLOCK_WINDOW := --low 0 --high 30 --pins 12
+MEMORY_CLOCK_WINDOW := --low 0 --high 30 --pins $(MEMORY_CLOCK_PIN_COUNT)
 IR_FACTOR ?= 1.25
 IR_MAX_PCT ?= 3
 
@@ -33,6 +33,7 @@ check-scan check-scan-fault reset-x-run: export MACRO_MODELS := $(MACRO_MODELS)
 check-scan check-scan-fault: export VERILATE = $(VERILATE_CMD)
 check-scan check-scan-fault: export THREADS = $(CHECK_THREADS)
 reset-x-run: export SIM = $(SIM_CMD)
+reset-x-run: export DESIGN_FILE := $(DESIGN_FILE)
 reset-x-run: export PLUSARGS = $(RESET_X_PLUSARGS)
 
 # Run every check and every fault demonstration, and list those that failed
