@@ -758,3 +758,101 @@ findings. Rows H6 to H15 are the hazards found while the respin was built.
      - None: gates are chosen by the design's structure, not by the sign-off's workload, and in the product the
        eigensolver idles for most of a bin, where these gates are shut.
      - The gates by unit in the run record.
+
+Release 5.0: the four-lane derivative
+-------------------------------------
+
+Release 5.0 adds a derivative with four projection lanes, built from the same RTL and scripts for 1.0 GHz, with
+its own outline, pins, grid and bump map, while the two-lane block stays as released. Its plan was reviewed from
+the requirements, the architecture with the plan, the locked limits with the derivative's file, the locked
+testbench, release 4.0 as released and the kit's views of fakeregfile_64x64. Rows J1 to J5 are that review's
+findings. Rows J6 to J11 are the derivative's hazards found while its first pass was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - A bench that derives 16 ceil(16/L) cycles a pixel-bin changes a locked file, so the lock item of every
+       configuration fails from that change on, and no pending row can cover it.
+     - high
+     - No locked file changes. The derivative lists its own package, ``tb/bfe_tb_pkg_l4.sv``, with the locked
+       bench and checks files, and a check holds the two packages equal but for PIXEL_CYCLES.
+     - The lock item of all three configurations in CI and in the sign-off runs; ``check-bench-package`` and
+       ``check-bench-package-fault`` (``tests/cases/bench_package``).
+   * - J2
+     - The limits' comment calls the cells figure a ceiling, where the size check allows 1.5 times it.
+     - low
+     - The comment calls it the planned size, set at twice the estimate, as in the two-lane files.
+     - The size item of the derivative's sign-off (78,355 of 160,000 planned).
+   * - J3
+     - A second layout in CI at half as much time again would take about 30 minutes against the 20-minute aim.
+     - medium
+     - The two flows through placement run side by side on 6 threads each, after the mutants and beside the
+       planted faults.
+     - CI's time in the run record.
+   * - J4
+     - The pin script copies release 1.1's abstract and stops on another die, the floorplan finds lane memories
+       by the 128-word name, and four memories spaced evenly on the east edge leave 7.5 um for 7.8 um of map
+       pins.
+     - medium
+     - The derivative places pins by edge, order and pitch from its settings, finds macro roles by instance
+       path, and stacks its lane memories in two pairs around the map pin window; the floorplan stops on a pin
+       behind a macro. The two-lane block keeps its fixed pins.
+     - ``check-floorplan`` and ``check-floorplan-fault`` on both layouts; the two-lane DEF comparison in
+       ``runs/derivative_l4.rst``.
+   * - J5
+     - The derate of typical-only memories names fakeregfile_128x64, which matches nothing at L = 4, so the
+       constraint check fails and the new memories keep 5%.
+     - medium
+     - The derate selects the Liberty cells of the instances that are memories, a query that holds for both
+       blocks. The two-lane synthesized netlist is unchanged by it.
+     - The sdc, constrained and exceptions items of all three configurations; the flow's stop on a query that
+       matches nothing.
+   * - J6
+     - Choosing the lane memory wrapper by its word count puts it in a generate block, which renames the
+       two-lane block's two lane memories and their write gates, so the two-lane layout moves.
+     - medium
+     - Kept, because the lane count must decide the memory in one place. The two-lane layout was built and
+       signed off again at both grades.
+     - ``equiv-release-4`` (the netlist against release 4.0's RTL under a name map) and
+       ``equiv-release-4-fault``; the two-lane sign-off runs in ``runs/derivative_l4.rst``.
+   * - J7
+     - A constraint query that synthesis does not know (``get_lib_cells -filter is_memory``) only warns there,
+       drops the memory derate and changes the two-lane netlist unnoticed.
+     - medium
+     - The derate uses a query that synthesis, the router and the sign-off all resolve, and the two-lane
+       netlist is compared line by line after each constraint change.
+     - ``equiv-release-4`` and the netlist comparison in the run record.
+   * - J8
+     - At L = 4 steering must fill the next pixel's phase bank within 64 cycles, where it takes 42.
+     - medium
+     - None needed: 21 to 22 cycles stay in hand.
+     - The imager unit test's steering stall and pixel-bin checks at L = 2, 3 and 4, and the planted faults
+       ``slow_steering`` and ``pixel_gap`` (``tests-imager-fault``).
+   * - J9
+     - The broadcast to four lanes across the east half and map output's four-way sum are new long paths.
+     - medium
+     - At L > 2 each lane registers the broadcast once more, and map output adds the lanes in pairs in a stage
+       of its own. Both cost two cycles of latency only.
+     - The imager unit test at L = 3 and 4, the faults ``broadcast_phasor`` and ``pair_carry``, and placement
+       slack by path class.
+   * - J10
+     - The maps might depend on the lane count through the order of the lane sums.
+     - low
+     - None: the lanes split the eigenvector slots and their sums add as integers, so the maps are equal.
+     - ``check_imaging.py``'s lane-count check at L = 2, 3 and 4, which fails with ``--bad-lanes``.
+   * - J11
+     - Three mutants that the two-lane bench catches survive at L = 4: a lane memory's read enable held high
+       (power only), and the map configuration taken in every cycle or never at a map's start, which the locked
+       bench does not expose at L = 4.
+     - low
+     - The sign-off's bars hold (27 of 30 and 16 of 20 at L = 4). The imager's unit test checks the read
+       enable and a configuration change during a map.
+     - The derivative's mutants item and the planted faults ``lane64_read_always``, ``grid_u0_reloaded`` and
+       ``grid_dv_reloaded`` (``tests-imager-fault``).

@@ -10,12 +10,16 @@ module imager_tb;
   localparam int MAX_BINS = 32;
   localparam int MAX_WORDS = 8192;
   localparam int TIMEOUT = 2_000_000;
+  localparam int ADDRESS_W = $clog2(PASS);
+  // issue to lane memory: the phasor latency, and the broadcast register above two lanes
+  localparam int READ_LATENCY = LANES > 2 ? 6 : 5;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
   logic              eig_done = 1'b0;
   logic [16*28-1:0]  eig_values = '0;
-  bfe_pkg::bin_ctx_t eig_ctx = '0;
+  bfe_pkg::bin_ctx_t eig_ctx;
+  bfe_pkg::bin_ctx_t ctx_noise = '0;
   logic              vec_rd_en;
   logic [7:0]        vec_rd_addr;
   logic [63:0]       vec_rd_data;
@@ -73,6 +77,14 @@ module imager_tb;
   logic        reset_seen = 1'b0;
   logic [37:0] held_beat;
 
+  logic [READ_LATENCY-1:0] read_issued = '0;
+  logic [ADDRESS_W-1:0] read_issued_address [READ_LATENCY];
+  int read_errors = 0;
+  int held_errors = 0;
+  int ctx_changes = 0;
+  logic [116:0] map_config;
+  logic [116:0] map_config_before;
+
   always #0.5 clk = !clk;
 
   imager #(
@@ -105,6 +117,58 @@ module imager_tb;
     if (rst_n && vec_rd_en && !eig_done) begin
       $error("imager_tb: eigenvector read while eig_done is low");
       errors++;
+    end
+  end
+
+  // Present the bin's context only while eig_done is high, and a new random one in every other
+  // cycle. A map must run on the context that was in force at its start.
+  assign eig_ctx = eig_done ? bfe_pkg::bin_ctx_t'(ctx_mem[current_bin]) : ctx_noise;
+
+  always @(posedge clk) begin
+    ctx_noise <= bfe_pkg::bin_ctx_t'({$urandom, $urandom, $urandom, $urandom});
+    if (rst_n && !eig_done && dut.issuing) begin
+      ctx_changes <= ctx_changes + 1;
+    end
+  end
+
+  // check that the map configuration changes only as a map starts
+  assign map_config = {dut.map_bin, dut.map_shift, dut.map_nu, dut.map_width, dut.map_height, dut.map_u0,
+                       dut.map_v0, dut.map_du, dut.map_dv, dut.map_wavenumber, dut.map_exponent};
+
+  always @(posedge clk) begin
+    map_config_before <= map_config;
+    if (rst_n && !dut.map_start && map_config !== map_config_before) begin
+      if (held_errors == 0) begin
+        $error("imager_tb: map configuration changed at cycle %0d with no map starting, from %030x to %030x",
+               cycle, map_config_before, map_config);
+      end
+      held_errors++;
+    end
+  end
+
+  // Follow each issued read to the lane memories. Every macro must read exactly then, at the
+  // issued address, since a read enable held high leaves the map intact and only costs power.
+  always @(posedge clk) begin
+    read_issued <= rst_n ? {read_issued[READ_LATENCY-2:0], dut.issue_enable} : '0;
+    read_issued_address[0] <= dut.issue_address;
+    for (int i = 1; i < READ_LATENCY; i++) begin
+      read_issued_address[i] <= read_issued_address[i-1];
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_read_check
+    always @(posedge clk) begin
+      if (rst_n && (dut.g_lane[l].u_lane.g_memory.u_memory.u_macro.ren_in !== read_issued[READ_LATENCY-1]
+          || read_issued[READ_LATENCY-1] && dut.g_lane[l].u_lane.g_memory.u_memory.u_macro.raddr_in
+             !== read_issued_address[READ_LATENCY-1])) begin
+        if (read_errors == 0) begin
+          $error("imager_tb: lane %0d memory has read enable %b address %0d at cycle %0d, where the imager issued %b address %0d",
+                 l, dut.g_lane[l].u_lane.g_memory.u_memory.u_macro.ren_in,
+                 dut.g_lane[l].u_lane.g_memory.u_memory.u_macro.raddr_in, cycle,
+                 read_issued[READ_LATENCY-1], read_issued_address[READ_LATENCY-1]);
+        end
+        read_errors++;
+      end
     end
   end
 
@@ -253,7 +317,6 @@ module imager_tb;
   // present one bin as the eigensolver does
   task automatic present(input int bin_index);
     current_bin = bin_index;
-    eig_ctx <= ctx_mem[bin_index];
     for (int k = 0; k < 16; k++) begin
       eig_values[28*k +: 28] <= eig_mem[16*bin_index + k];
     end
@@ -264,7 +327,6 @@ module imager_tb;
     end
     eig_done <= 1'b0;
     eig_values <= {14{32'hA5C3_0F96}};
-    eig_ctx <= 117'({4{32'h5A3C_F069}});
   endtask
 
   initial begin
@@ -336,12 +398,21 @@ module imager_tb;
         errors++;
       end
     end
+    if (read_errors != 0) begin
+      $error("imager_tb: %0d lane memory cycles with a read enable or address the imager did not issue", read_errors);
+      errors++;
+    end
+    if (held_errors != 0) begin
+      $error("imager_tb: map configuration changed in %0d cycles with no map starting", held_errors);
+      errors++;
+    end
     if (steering_stalls != 0) begin
       $error("imager_tb: steering held the lanes for %0d cycles", steering_stalls);
       errors++;
     end
     $display("imager_tb: scaling filled all %0d lanes with %0d words each, %0d times; largest lane total %0d bits",
              LANES, PASS, fills_checked, $clog2(total_max + 1));
+    $display("imager_tb: bin context redrawn in %0d cycles of running maps", ctx_changes);
     $display("imager_tb: %0d cycles with a beat stalled, %0d cycles with the lanes held by back-pressure",
              stalled_beats, lane_stalls);
     if (errors == 0) begin

@@ -55,7 +55,7 @@ for lanes in 2 3 4; do
     echo "run_imager: Verilator LANES=$lanes $args"
     "$out/obj_l$lanes/imager_tb" $args > "$out/verilator_l$lanes.log" 2>&1
     status=$?
-    grep -E "pixel-bin|stalled|steering|scaling filled|PASS|FAIL|Error|ERROR" "$out/verilator_l$lanes.log"
+    grep -E "pixel-bin|stalled|steering|scaling filled|context|PASS|FAIL|Error|ERROR" "$out/verilator_l$lanes.log"
     record $status "Verilator LANES=$lanes $args"
   done
 done
@@ -91,7 +91,7 @@ else
       $simulator -f "$out/files.f" --top-module imager_tb -GLANES=$lanes $args \
         > "$out/four_state_l$lanes.log" 2>&1
       status=$?
-      grep -E "stalled|steering|scaling filled|PASS|FAIL|Error|ERROR" "$out/four_state_l$lanes.log"
+      grep -E "stalled|steering|scaling filled|context|PASS|FAIL|Error|ERROR" "$out/four_state_l$lanes.log"
       record $status "four-state LANES=$lanes $args"
     done
   done
