@@ -213,7 +213,8 @@ path-classes: $(PLACED_ODB)
 early: $(PLACED_ODB)
 	$(SIGNOFF_CMD) run signoff/$(firstword $(SIGNOFF_CONFIGS)).toml --early $(PLACED_DEF)
 
-PICTURE_DIR := build/picture
+PICTURE_DIR := $(LAYOUT_BUILD)/picture
+PICTURE_FILE := $(if $(filter bfe,$(LAYOUT)),doc/layout.png,doc/layout_$(subst bfe_,,$(LAYOUT)).png)
 
 # picture of the final layout for the documents
 picture: $(FINAL_DEF)
@@ -223,7 +224,7 @@ picture: $(FINAL_DEF)
 	  | tee $(PICTURE_DIR)/picture.log | { grep -E '^Picture' || true; }
 	QT_QPA_PLATFORM=offscreen klayout -z -rd source=$(PICTURE_DIR)/layout_raw.png -rd key=$(PICTURE_DIR)/layout_key.txt \
 	  -rd width=800 -rd target=$(PICTURE_DIR)/layout.png -r scripts/small_picture.py
-	cp $(PICTURE_DIR)/layout.png doc/layout.png
+	cp $(PICTURE_DIR)/layout.png $(PICTURE_FILE)
 
 bench:
 	bash tests/run_bench.sh
