@@ -14,7 +14,9 @@ Running the checks
 
 Run the checks from the repository root through make. ``make check-own`` runs every check and every fault
 demonstration, goes on past a failure, and lists the targets that failed at the end. Outputs and logs go to
-``build/checks``. Builds and simulations use four threads.
+``build/checks``. Builds and simulations use four threads. ``make LAYOUT=bfe_l4 check-own`` runs the same checks
+on the four-lane derivative's layout and its sign-off report (``build/signoff/bfe_l4/report.json``), with 16
+memory clock pins, and writes to ``build/l4/checks``.
 
 .. list-table::
    :header-rows: 1

@@ -216,3 +216,30 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - not read
      - 0
      - 10,931.5 um2 of cells, 58.7% with the macros and spares
+   * - ``derivative_l4.rst``, first synthesis of the four-lane derivative
+     - ``211eb17``
+     - synthesis at 1.0 GHz
+     - -13.8 ps (estimate)
+     - -30.6 ps
+     - not timed
+     - n/a
+     - n/a
+     - 17,621.8 um2 of cells and macros; 77,382 cells
+   * - ``derivative_l4.rst``, first full pass of the derivative, ``--record``
+     - ``e438810``
+     - SIGNOFF PASS at 1.0 GHz (whole run, not ``--release``), 51.39 mW
+     - +77.2 ps (+107.3 ps at placement)
+     - 0
+     - +12.1 ps
+     - not read
+     - 0
+     - 12,370.0 um2 of cells, die 230.850 x 153.900 um
+   * - ``derivative_l4.rst``, two-lane layout built again with the shared changes, ``--release`` of both grades
+     - ``e438810``
+     - SIGNOFF PASS under ``--release`` at 1.2 and 1.0 GHz, 30 items each, record passing, 46.742 and 39.195 mW
+     - +52.0 ps at 0.833 ns, +187.8 ps at 1.0 ns
+     - 0
+     - +11.4 ps
+     - not read
+     - 0
+     - DEF equal to release 4.0's but for two renamed lane memories and their gates

@@ -37,3 +37,22 @@ bfe_fast,setup_slack_ns,0.052025
 bfe_fast,synth_cells,69134
 bfe_fast,timed_endpoints,50420
 bfe_fast,wire_length_um,380712
+bfe_l4,bench_cycles,178869
+bfe_l4,bench_pivot_cycles,105
+bfe_l4,bench_pixel_bin_cycles,64.006
+bfe_l4,bench_workload_end_ns,57775
+bfe_l4,bench_workload_start_ns,49646
+bfe_l4,cell_area_um2,12370
+bfe_l4,core_area_um2,33884.4
+bfe_l4,die_area_um2,35527.8
+bfe_l4,excepted_endpoints,330
+bfe_l4,exceptions,14
+bfe_l4,hold_slack_ns,0.01209
+bfe_l4,images_per_s,54.2484
+bfe_l4,max_delays_ns,1
+bfe_l4,period_ns,1
+bfe_l4,power_mw,51.3936
+bfe_l4,setup_slack_ns,0.077161
+bfe_l4,synth_cells,78423
+bfe_l4,timed_endpoints,57576
+bfe_l4,wire_length_um,432380

@@ -17,6 +17,8 @@ SLVT_MAX_PCT ?= 32
 SIGNOFF_REPORT ?= build/signoff/$(firstword $(SIGNOFF_CONFIGS))/report.json
 MEMORY_CLOCK_REPORT ?= $(RESULTS_DIR)/reports/5_eco_memory_clocks.rpt
 MEMORY_CLOCK_WINDOW := --low 0 --high 30 --pins $(MEMORY_CLOCK_PIN_COUNT)
+# the fault case is release 1.0's report, which has 12 pins whatever the layout
+MEMORY_CLOCK_FAULT_WINDOW := --low 0 --high 30 --pins 12
 IR_FACTOR ?= 1.25
 IR_MAX_PCT ?= 3
 
@@ -107,7 +109,7 @@ check-clock-leads:
 # release 1.0's report, with three pins up to 4 ps outside the window
 check-clock-leads-fault:
 	@mkdir -p $(CHECKS_DIR)/clock_leads_fault
-	python3 scripts/check_clock_leads.py $(MEMORY_CLOCK_WINDOW) tests/cases/clock_leads_outside/memory_clocks.rpt \
+	python3 scripts/check_clock_leads.py $(MEMORY_CLOCK_FAULT_WINDOW) tests/cases/clock_leads_outside/memory_clocks.rpt \
 	  > $(CHECKS_DIR)/clock_leads_fault/leads.log 2>&1; status=$$?; cat $(CHECKS_DIR)/clock_leads_fault/leads.log; [ $$status -ne 0 ]
 	grep -q 'CLOCK LEADS FAIL: 3 of 12 pins outside the window' $(CHECKS_DIR)/clock_leads_fault/leads.log
 	@echo "clock leads fault: the check failed on the three pins outside the window, as it must"
