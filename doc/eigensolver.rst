@@ -329,12 +329,13 @@ The reference model holds the design to floating point on random Hermitian
 matrices, one source at 40 dB from 256 snapshots, the same at half amplitude, a
 rank-one matrix, matrices with falling diagonals (most pivots then have
 a_qq < a_pp), a diagonal and a zero matrix. Eigenvalues are compared with those
-of the harvested 28-bit matrix:
+of the harvested 28-bit matrix, by magnitude, since the working matrix of a
+weak bin can have large negative eigenvalues:
 
 ============================================================ ================== ==============
 Check                                                        Tolerance          Largest seen
 ============================================================ ================== ==============
-Eigenvalues above 2^-10 of the largest, error / largest      2^-11              3.3 · 10^-4
+Eigenvalues above 2^-10 of the largest, error / largest      2^-10              3.3 · 10^-4
 Smaller eigenvalues, error                                   32 LSB             8 LSB
 Eigenvector residual ``||A·v − λ·v||`` / largest, 6 sweeps   2^-10              3.4 · 10^-4
 Off-diagonal norm / matrix norm, 6 sweeps                    2^-12              1.0 · 10^-4
@@ -345,7 +346,18 @@ Magnitude of a_pq after its pivot                            1/16 of before,    
 ============================================================ ================== ==============
 
 Random matrices need 6 sweeps for the residual; their eigenvalues are within
-tolerance after 4.
+tolerance after 4. ``model/check_eigen.py`` holds its cases to 2^-11 in the
+first row.
+
+``model/accuracy_study.py eigen`` measures the first four rows on two
+populations. On 150 matrices whose samples are whole quarter turns, the rounded
+coefficients are slightly more than unitary, and the first row reaches
+5.2 · 10^-4. A few per cent of scenes with several sources need 8 sweeps for the
+next three rows: of 300 scenes of three sources on a 4 x 4 grid, after 6 sweeps
+8 miss the off-diagonal row (up to 2.8 · 10^-3), 4 the small eigenvalues (up to
+302 LSB) and 1 the residual (2.3 · 10^-3), and after 8 all meet the four rows.
+8 of the 150 quarter-turn matrices also miss the off-diagonal row after 6
+sweeps (up to 4.7 · 10^-4) and meet it after 8.
 
 
 Verification

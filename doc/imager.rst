@@ -399,7 +399,9 @@ flops of a two-entry skid buffer. The stream follows AXI4-Stream:
 * ``map_tvalid`` is low from the first clock edge at which ``rst_n`` is low.
   The top also gates it with the synchronized core reset, so it is low in the
   whole cycle in which that reset is first asserted.
-* ``map_tlast`` and ``map_tuser`` are 0 while ``map_tvalid`` is low.
+* ``map_tlast`` and ``map_tuser`` are 0 while ``map_tvalid`` is low, except
+  in the cycle in which the synchronized core reset first holds
+  ``map_tvalid`` low, where they keep the held word's values.
 
 The imager counts the pixels that have started but whose words have not been
 transferred, and starts a pixel only while fewer than four are outstanding.

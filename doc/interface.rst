@@ -186,7 +186,8 @@ Map output
 
 The map port follows AXI4-Stream. A word is transferred at a rising edge of ``core_clk`` at which ``map_tvalid``
 and ``map_tready`` are both high. Once ``map_tvalid`` is high, it and ``map_tdata``, ``map_tlast`` and ``map_tuser``
-hold until the word is transferred, unless a core reset ends the map. All four outputs come straight from flops.
+hold until the word is transferred, unless a core reset ends the map. ``map_tdata``, ``map_tlast`` and ``map_tuser``
+come straight from flops, and ``map_tvalid`` from a flop gated by the synchronized core reset.
 
 Each map has W x H words, where W and H are the effective width and height that the bin took from MAP_SIZE. Pixels
 come in row order, y outer and x inner, and pixel (x, y) looks in the direction u = u0 + x * du, v = v0 + y * dv
@@ -211,6 +212,7 @@ from the setup phase. Keep ``apb_psel``, ``apb_pwrite``, ``apb_paddr`` and ``apb
 which ``apb_pready`` is high, as APB requires. ``apb_pready`` is low in the setup phase and in every cycle of the
 access phase until the core clock domain has answered, and high for exactly one cycle. ``apb_prdata`` and
 ``apb_pslverr`` are valid in that cycle. ``apb_prdata`` is 0 for a write and for a transfer with ``apb_pslverr`` high.
+``apb_clk`` may stop after the cycle in which ``apb_pready`` is high, and start again before the next transfer.
 
 Each transfer crosses into ``core_clk`` by a four-phase request and acknowledge handshake. At the rated clocks an
 access takes 5 ``apb_clk`` cycles, from the setup phase to the cycle with ``apb_pready`` high inclusive. An access
@@ -447,7 +449,9 @@ After a reset of the core alone, the first word that the channelizer offers must
 restarts its word count at reset, and a stream of one bin has no tag change at which the count could realign. The
 words taken between the fall of ``core_rst_n`` and edge 2 are discarded with the partial burst.
 
-After either reset you may start an access in the first ``apb_clk`` cycle after the pin rises. If the APB side is
+After either reset you may start an access in the first ``apb_clk`` cycle after the pin rises. After
+``core_rst_n``, at the rated clocks this access reaches the register file after the core has left reset, so it
+completes with ``apb_pslverr`` = 0. If the APB side is
 still in reset at that time, ``apb_pready`` stays low until it leaves reset and then serves the access, because
 the bridge starts a transfer on ``apb_psel`` whether or not it saw the setup phase.
 
@@ -470,8 +474,9 @@ order is free, either outcome can occur and both are correct.
        every other. An access in flight when ``core_rst_n`` falls always completes, with either outcome. Accesses
        during the reset complete with ``apb_pslverr`` = 1.
    * - APB access and ``apb_rst_n``
-     - The access is abandoned and ``apb_pready`` does not rise for it. The core side completes the handshake on its
-       own and returns to idle. A write takes effect if it reached the register file no later than the first
+     - A transfer whose ``apb_pready`` rises before edge 2 of ``apb_clk`` completes. A transfer still open at edge 2
+       is abandoned, and ``apb_pready`` does not rise for it. The core side completes the handshake on its own and
+       returns to idle. A write takes effect if it reached the register file no later than the first
        ``core_clk`` edge at which the core side is reset, and never afterwards. The order is free, so repeat the
        write after the reset.
    * - APB read and a change of the register in the same cycle (event, MAP_COUNT, EIGENVALUE capture, status)
@@ -481,6 +486,8 @@ order is free, either outcome can occur and both are correct.
    * - Reading the eigenvalues while a new bin finishes
      - The 17 reads of EIGENVALUE and EIG_INFO are separate accesses, so a bin that finishes between them mixes
        two bins. Clear EVENTS.EIG_DONE, read the registers, then read EVENTS, and read again if EIG_DONE is set.
+       At the rated clocks the accesses always fit between two bins. With a slower ``apb_clk``, set HOLD and wait
+       for STATUS.HOLD_ACTIVE before you read.
    * - Write to a sampled register while bins are imaged
      - The bin in progress keeps the values that it sampled at its start, and the write takes effect at the next
        bin.

@@ -243,3 +243,12 @@ tree was built); "ideal" means before the clock tree. ``signoff.csv`` is written
      - not read
      - 0
      - DEF equal to release 4.0's but for two renamed lane memories and their gates
+   * - ``model_accuracy.rst``, model study of the eigensolver's and the map's accuracy
+     - ``4699105``
+     - model only (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
